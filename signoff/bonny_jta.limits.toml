@@ -108,3 +108,8 @@ min    = 640.0
 [[goal]]
 figure = "bench_max_update_latency_cycles"
 max    = 600
+
+# Outline fixed at RTL freeze: die 258.228 x 199.530 um, core at 54% and 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max    = 51525.0
