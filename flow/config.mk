@@ -97,6 +97,10 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Clock nets that drive no register (feeds, quadrant and tap nets) go on
+# M6 and M7, which have about 60% of M4's and M5's resistance per um
+export MIN_CLK_ROUTING_LAYER = M6
+
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
@@ -113,3 +117,11 @@ export SETUP_SLACK_MARGIN     = 5
 # The flow's metric reports take minutes a stage at this size
 export SKIP_REPORT_METRICS    = 1
 
+# ----------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------
+
+# flow/eco.tcl repairs hold in func and shift at SS, TT and FF on the
+# routed database, and slew at SS, with these margins in ps
+export ECO_HOLD_MARGIN = 5
+export ECO_SLEW_MARGIN = 5

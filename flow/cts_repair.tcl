@@ -50,30 +50,45 @@ proc driving_registers {net} {
   return $registers
 }
 
+# The clock buffer or clock gate that drives a net, with its clock input
 proc driver_buffer {net} {
   foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if { [string match BUF* $master] || [string match ICG* $master] } {
       return [$iterm getInst]
     }
   }
   return "NULL"
 }
 
+proc clock_input {instance} {
+  set input [$instance findITerm A]
+  if { $input eq "NULL" } {
+    set input [$instance findITerm CLK]
+  }
+  return $input
+}
+
 # ----------------------------------------------------------------------
 # Macro clock pins on the register leaves
 # ----------------------------------------------------------------------
 
-# Each macro clock pin gets a buffer of its own at the pin. The buffers
-# hang on a feed buffer beside the buffer two levels above the leaf of
-# most of the registers that drive the macro's inputs, so a macro sits
-# at the same depth as those registers (design review DR-9) and no tap or
-# leaf carries the macro's 25 fF pin or its wire.
+# Each macro clock pin gets a cell of its own at the pin: its clock gate
+# where the macro has one, else a buffer. These hang on a feed buffer
+# beside the buffer two levels above the leaf of most of the registers
+# that drive the macro's inputs, so a macro sits at the same depth as
+# those registers (design review DR-9) and no tap or leaf carries the
+# macro's 25 fF pin or its wire.
 set feed_master  [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set macro_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set gate_master  [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
 set macro_feeds  {}
 set macro_index  0
 foreach entry $::macro_clock_pins {
-  lassign $entry instance_name pin root_net
+  lassign $entry instance_name pin root_net gate_name
   set instance [$block findInst $instance_name]
   set count {}
   foreach iterm [$instance getITerms] {
@@ -97,10 +112,10 @@ foreach entry $::macro_clock_pins {
   for {set level 0} {$level < 2} {incr level} {
     set driver [driver_buffer $upper]
     if { $driver eq "NULL" } {
-      utl::error FLW 942 "$instance_name/$pin: [$upper getName] has no buffer driving it"
+      utl::error FLW 942 "$instance_name/$pin: [$upper getName] has no clock buffer driving it"
     }
     set upper_driver $driver
-    set upper [[$driver findITerm A] getNet]
+    set upper [[clock_input $driver] getNet]
   }
   if { ![dict exists $macro_feeds [$upper getName]] } {
     set feed_name clock_macro_feed_[dict size $macro_feeds]
@@ -115,15 +130,21 @@ foreach entry $::macro_clock_pins {
   }
   set feed [dict get $macro_feeds [$upper getName]]
   set pin_box [[$instance findITerm $pin] getBBox]
-  set buffer  [odb::dbInst_create $block $macro_master clock_macro_$macro_index]
-  set output  [odb::dbNet_create $block clock_macro_${macro_index}_Y]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $output
-  [$instance findITerm $pin] connect $output
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 941 "$instance_name/$pin on [$feed getName] beside [$upper_driver getName] ([dict get $count $best] registers on $best)"
+  if { $gate_name ne "" } {
+    set cell [$block findInst $gate_name]
+    $cell swapMaster $gate_master
+    [$cell findITerm CLK] connect $feed
+  } else {
+    set cell   [odb::dbInst_create $block $macro_master clock_macro_$macro_index]
+    set output [odb::dbNet_create $block clock_macro_${macro_index}_Y]
+    $output setSigType CLOCK
+    [$cell findITerm A] connect $feed
+    [$cell findITerm Y] connect $output
+    [$instance findITerm $pin] connect $output
+  }
+  $cell setLocation [$pin_box xMin] [$pin_box yMin]
+  $cell setPlacementStatus PLACED
+  utl::info FLW 941 "$instance_name/$pin by [$cell getName] on [$feed getName] beside [$upper_driver getName] ([dict get $count $best] registers on $best)"
   incr macro_index
 }
 detailed_placement
@@ -250,13 +271,42 @@ unset_case_analysis [get_ports scan_mode]
 # ----------------------------------------------------------------------
 
 # Input delays count from the clock at the pin, with a minimum of 0, while
-# the registers that take the inputs see the clock about 280 ps later at
-# FF. Each data input therefore gets six HB4 delay cells behind its port
-# buffer, about 170 ps at FF, and repair adds the rest. Left to repair
-# alone, hold at the tone inputs stopped at -160 ps (RSZ-0064).
-set hold_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+# the registers that take the inputs see the clock a tree's insertion
+# later. Each data input gets delay cells behind its port buffer, as many
+# as its own hold need at FF asks, before repair adds the rest. Left to
+# repair alone, hold at the tone inputs stopped at -160 ps (RSZ-0064).
+# HB4 in SLVT gains less delay from FF to SS than in LVT (1.65 against
+# 1.78 times), which leaves the setup at SS more room.
+set hold_master  [[ord::get_db] findMaster HB4xp67_ASAP7_75t_SL]
+set hold_step    28.0
+set hold_target  [expr {$::env(HOLD_SLACK_MARGIN) + 5.0}]
 set untimed_inputs {clk_core clk_tx pclk scan_clk rst_core_n rst_tx_n presetn scan_mode scan_en}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Worst hold and setup slack over the pins of a net, in ps
+proc net_slacks {loads} {
+  set hold  1e9
+  set setup 1e9
+  foreach iterm $loads {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set hold  [expr {min($hold, [get_property $pin slack_min])}]
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+  }
+  return [list $hold $setup]
+}
+
+sta::worst_slack_cmd max
 set delayed_inputs 0
+set delay_cells    0
 foreach bterm [$block getBTerms] {
   if { [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" } {
     continue
@@ -265,12 +315,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set net [$bterm getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads $iterm
-    }
-  }
+  set loads [net_loads $net]
   if { ![llength $loads] } {
     continue
   }
@@ -279,12 +324,12 @@ foreach bterm [$block getBTerms] {
   set first [lindex $loads 0]
   if { [llength $loads] == 1 && [string match BUF* [[[$first getInst] getMaster] getName]] } {
     set net [[[$first getInst] findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads $iterm
-      }
-    }
+    set loads [net_loads $net]
+  }
+  lassign [net_slacks $loads] hold setup
+  set count [expr {int(ceil(($hold_target - $hold) / $hold_step))}]
+  if { $count < 1 } {
+    continue
   }
   set location [[$first getInst] getLocation]
   set name input_hold_[incr delayed_inputs]
@@ -292,7 +337,7 @@ foreach bterm [$block getBTerms] {
   foreach iterm $loads {
     $iterm disconnect
   }
-  for {set index 0} {$index < 6} {incr index} {
+  for {set index 0} {$index < $count} {incr index} {
     set cell   [odb::dbInst_create $block $hold_master ${name}_$index]
     set output [odb::dbNet_create $block ${name}_${index}_Y]
     [$cell findITerm A] connect $chain
@@ -304,8 +349,9 @@ foreach bterm [$block getBTerms] {
   foreach iterm $loads {
     $iterm connect $chain
   }
+  incr delay_cells $count
 }
-utl::info FLW 946 "$delayed_inputs data inputs delayed for hold"
+utl::info FLW 946 "$delayed_inputs data inputs delayed for hold with $delay_cells cells"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------

@@ -10,7 +10,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Clock nets are routed on M5 and above, so the tree builder and timing
-# repair estimate them with M5's resistance instead of the platform's
-# default for every layer
-set_wire_rc -clock -layer M5
+# The clock feeds, quadrant and tap nets are routed on M6 and M7
+# (MIN_CLK_ROUTING_LAYER), so the tree builder and timing repair estimate
+# clock wires with M6's resistance instead of the platform's default.
+# The short leaf nets run lower and come out slightly optimistic.
+set_wire_rc -clock -layer M6

@@ -20,7 +20,8 @@ case $stage in
   cts)       previous=place;     sections="Clock tree";               targets="do-cts" ;;
   grt)       previous=cts;       sections="Global route";             targets="do-grt" ;;
   route)     previous=grt;       sections="Detailed route";           targets="do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" ;;
-  final)     previous=route;     sections="Finishing";                targets="do-finish do-gds" ;;
+  eco)       previous=route;     sections="ECO";                      targets="run RUN_SCRIPT=$PWD/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco" ;;
+  final)     previous=eco;       sections="Finishing";                targets="do-finish do-gds" ;;
   *)         echo "stage.sh: unknown stage $stage" >&2; exit 2 ;;
 esac
 
@@ -87,6 +88,8 @@ case $stage in
     cp "$results/5_1_grt.odb" "$FLOW_WORK/grt.odb" ;;
   route)
     cp "$results/5_route.odb" "$FLOW_WORK/routed.odb" ;;
+  eco)
+    cp "$results/5_route.odb" "$FLOW_WORK/eco.odb" ;;
   final)
     cp "$results/6_final.odb" "$FLOW_WORK/final.odb" ;;
 esac

@@ -27,12 +27,13 @@ FLOORPLAN_INPUTS = $(FLOW_SDC) flow/stage.sh flow/layer_rc.tcl flow/constants.tc
                    flow/macros.tcl flow/pdn.tcl flow/scan_insert.tcl
 PLACE_INPUTS     = $(FLOW_SDC) flow/stage.sh flow/scan_trace.tcl flow/scan_stitch.tcl
 CTS_INPUTS       = $(FLOW_SDC) flow/stage.sh flow/clock_tree.tcl flow/cts_repair.tcl
+ECO_INPUTS       = $(FLOW_SDC) flow/stage.sh flow/eco.tcl
 
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts grt route final
+.PHONY: synth floorplan place cts grt route eco final
 
 synth:
 	@mkdir -p $(FLOW_WORK)
@@ -53,7 +54,11 @@ grt: cts
 route: grt
 	flow/stage.sh route flow/stage.sh
 
-final: route
+# Hold in both modes at every corner and slew, on the routed database
+eco: route
+	flow/stage.sh eco $(ECO_INPUTS)
+
+final: eco
 	flow/stage.sh final flow/stage.sh
 
 # ----------------------------------------------------------------------
@@ -62,19 +67,21 @@ final: route
 
 .PHONY: place-check check-floorplan check-floorplan-bad
 
+PLACE_CHECK_MODES = flow func shift
+
+place-check: $(PLACE_CHECK_MODES:%=place-check-%)
+
 # Each mode's SDC is read on the placed database. A name that the SDC
 # gives and the netlist lacks shows as "not found" in the log.
-place-check: place
+place-check-%: place
 	@status=0; \
-	for mode in flow func shift; do \
-	  MODE=$$mode FLOW_WORK=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
-	    openroad -no_init -no_splash -exit -threads $(FLOW_CORES) scripts/place_check.tcl \
-	    > $(FLOW_WORK)/place_check_$$mode.log 2>&1 || status=1; \
-	  grep "^PASS\|^FAIL\|^WAIVE" $(FLOW_WORK)/place_check_$$mode.log; \
-	  if grep "not found" $(FLOW_WORK)/place_check_$$mode.log; then \
-	    echo "FAIL sdc_$$mode     objects not found"; status=1; \
-	  fi; \
-	done; \
+	MODE=$* FLOW_WORK=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -exit -threads 2 scripts/place_check.tcl \
+	  > $(FLOW_WORK)/place_check_$*.log 2>&1 || status=1; \
+	grep "^PASS\|^FAIL\|^WAIVE" $(FLOW_WORK)/place_check_$*.log; \
+	if grep "not found" $(FLOW_WORK)/place_check_$*.log; then \
+	  echo "FAIL sdc_$*     objects not found"; status=1; \
+	fi; \
 	exit $$status
 
 check-floorplan: place

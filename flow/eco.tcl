@@ -1,0 +1,183 @@
+# ----------------------------------------------------------------------
+# eco.tcl
+# Hold and slew repair on the routed block, both modes
+# ----------------------------------------------------------------------
+
+set platform $::env(PLATFORM_DIR)
+set results  $::env(RESULTS_DIR)
+set work     $::env(FLOW_WORK)
+
+# ----------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------
+
+# The flow's threshold voltages at each corner. The macros have one
+# typical view, which serves every corner.
+proc corner_libraries {process} {
+  set files {}
+  foreach vt {LVT SLVT} {
+    foreach name [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+                       OA_${vt}_${process}_nldm_211120.lib.gz SEQ_${vt}_${process}_nldm_220123.lib \
+                       SIMPLE_${vt}_${process}_nldm_211120.lib.gz] {
+      lappend files $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$name
+    }
+  }
+  return $files
+}
+
+set macro_libraries {}
+foreach macro {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64} {
+  lappend macro_libraries $platform/lib/NLDM/$macro.lib
+}
+foreach process {SS TT FF} {
+  foreach file [corner_libraries $process] {
+    read_liberty $file
+  }
+}
+foreach file $macro_libraries {
+  read_liberty $file
+}
+
+read_db $work/routed.odb
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+# ----------------------------------------------------------------------
+# Parasitics of the routed block
+# ----------------------------------------------------------------------
+
+# Cut resistances in ohm, the platform's per-via figures, so that the
+# extraction counts the vias as sign-off does
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [$tech findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $work/eco_start.spef
+read_spef -name routed $work/eco_start.spef
+
+# ----------------------------------------------------------------------
+# Modes and corners
+# ----------------------------------------------------------------------
+
+# Six scenes, so that every repair sees both modes at all three corners.
+# The flow's own repair saw one SDC with the test controls free.
+read_sdc -mode func  constraints/bonny_jta.func.sdc
+read_sdc -mode shift constraints/bonny_jta.shift.sdc
+set scenes {}
+foreach mode {func shift} {
+  foreach process {SS TT FF} {
+    define_scene ${mode}_$process -mode $mode -liberty [concat [corner_libraries $process] $macro_libraries] \
+      -spef routed
+    lappend scenes ${mode}_$process
+  }
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+source $::env(LAYER_PARASITICS_FILE)
+
+proc report_scenes {title} {
+  foreach scene $::scenes {
+    foreach delay {min max} {
+      report_checks -scenes $scene -path_delay $delay -format end -group_path_count 1 -endpoint_path_count 1 \
+        -digits 1 > $::env(FLOW_WORK)/eco_check.txt
+      set worst ""
+      set file [open $::env(FLOW_WORK)/eco_check.txt]
+      foreach line [split [read $file] "\n"] {
+        if { [regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> slack] } {
+          if { $worst eq "" || $slack < $worst } {
+            set worst $slack
+          }
+        }
+      }
+      close $file
+      utl::info FLW 960 [format "%-6s %-9s %-3s worst slack %s ps" $title $scene $delay $worst]
+    }
+  }
+}
+report_scenes before
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# The flow's cell list, with the HB delay cells freed for hold
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}]
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+
+set before {}
+foreach instance [$block getInsts] {
+  dict set before [$instance getName] [list [[$instance getMaster] getName] [$instance getLocation]]
+}
+
+remove_fillers
+source $platform/fastroute.tcl
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2 -verbose
+
+# Only new and resized cells move in legalisation
+set changed {}
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$instance getMaster] getName] } {
+    if { [$instance getPlacementStatus] eq "PLACED" } {
+      $instance setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $instance
+  }
+}
+detailed_placement
+foreach instance [$block getInsts] {
+  if { [$instance getPlacementStatus] eq "LOCKED" } {
+    $instance setPlacementStatus PLACED
+  }
+}
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$instance getLocation] } {
+    lappend changed $instance
+  }
+}
+utl::info FLW 961 "[llength $changed] cells added, resized or moved"
+
+# The wires of every net on a changed cell are routed again
+set touched {}
+foreach instance $changed {
+  foreach iterm [$instance getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 962 "[dict size $touched] nets routed again"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if { ![design_is_routed] } {
+  utl::error FLW 963 "The ECO left unrouted nets"
+}
+
+# ----------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $work/eco_end.spef
+read_spef -name routed $work/eco_end.spef
+report_scenes after
+write_db $results/5_route.odb
