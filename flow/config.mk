@@ -55,6 +55,10 @@ export SYNTH_ARGS              = -noabc
 export SYNTH_REPEATABLE_BUILD  = 1
 export ABC_CLOCK_PERIOD_IN_PS  = 1000
 
+# Arrays are mapped and flops kept one per bit as read, so that every
+# flop keeps its RTL name for the equivalence check
+export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/canonicalize.tcl
+
 # The tracker's 128 x 110 constant table maps to logic and passes this
 # bound, which stays low enough to catch a RAM left in flops
 export SYNTH_MEMORY_MAX_BITS   = 16384

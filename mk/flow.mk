@@ -37,7 +37,7 @@ ECO_INPUTS       = $(FLOW_SDC) flow/stage.sh flow/eco.tcl
 
 synth:
 	@mkdir -p $(FLOW_WORK)
-	flow/stage.sh synth design.json $(FLOW_RTL)
+	flow/stage.sh synth design.json flow/canonicalize.tcl $(FLOW_RTL)
 
 floorplan: synth
 	flow/stage.sh floorplan $(FLOORPLAN_INPUTS)

@@ -21,7 +21,7 @@ signoff: final
 
 signoff-own:
 	@status=0; \
-	for target in reports reports-bad scan-shift scan-shift-bad xcheck xcheck-fault; do \
+	for target in reports reports-bad scan-shift scan-shift-bad xcheck xcheck-fault handoff handoff-bad; do \
 	  $(MAKE) --no-print-directory $$target > build/$$target.log 2>&1 \
 	    && echo "PASS  $$target" || { echo "FAIL  $$target (build/$$target.log)"; status=1; }; \
 	done; \
