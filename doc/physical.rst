@@ -128,43 +128,119 @@ clk_core, rst_core_n                        S     SW corner, 2 to 4 um from the 
 The grid runs from M1 rails to M9 straps, which are the block's supply
 pins. Its layers are listed below.
 
-=====  =========  ===========  ==========  =============================================
+=====  =========  ===========  ==========  ==============================================
 Layer  Direction  Width (um)   Pitch (um)  Role
-=====  =========  ===========  ==========  =============================================
+=====  =========  ===========  ==========  ==============================================
 M1     H          0.018        0.54        rails, with M2, on every row edge
 M2     H          0.018        0.54        rails
 M4     H          0.096        0.77, 1.54  macro supply pins (LEF)
 M5     V          0.120        5.40        straps, and over macros every 2.70 um
-M6     H          0.288        5.40        straps
-M8     H          1.600        10.80       mesh, in the gaps between M6 pairs
+M6     H          0.288        5.40        straps, stopped at the macro halos
+M8     H          1.600        5.40        mesh, both nets in each gap between M6 pairs
 M9     V          1.600        10.80       mesh, block supply pins
-=====  =========  ===========  ==========  =============================================
+=====  =========  ===========  ==========  ==============================================
 
-M7 carries signals only. M6 and M8 run the same way, so the mesh is joined
-to the straps by via stacks from M5 to M8 at their crossings, which lie in
-the gaps between M6 pairs. The via arrays above M6 use a cut pitch of
-0.114 um, because pdngen's default arrays there break the cut spacing of
-V6 to V8. Each M5-to-M8 stack holds at most five rows of cuts, so its M6
-landing pad is 0.51 um tall against M6's width limit of 0.64 um. Full
-arrays under the 1.6 um M8 straps left 1.5 um pads (run ``first-gds``).
+M7 carries signals only, so the clock trunk and H-tree keep it to
+themselves. M6 and M8 run the same way, so every M5 strap is joined to the
+M8 straps of its net by a via stack at each crossing, in the core and over
+the macros alike. Over a macro the stacks land on the macro grid's own M5
+straps, which cross the macro's M4 pins, so the macro grid holds M5 to M8
+inside each halo and the core M6 straps stop there. VDD has 1,172 stacks
+in the core and 871 over the macros (48 on each LTF macro), VSS about as
+many, and each net has 864 M8-to-M9 arrays. The two M8 straps in each gap
+stand 1.0 um apart, because straps this wide need that spacing (M8.S.8).
 
-The plan's estimate is 90 mW at TT, or 129 mA at 0.70 V, and 2% is 14 mV.
-The M9 straps are fed along their length, so the drop is in the path
-down to the rails. There are about 850 M5-to-M8 stacks for each net, which
-carry 0.15 mA each, through about 14 ohm of cuts (2.1 mV). An M5 strap
-(3.9 ohm/um) carries that current at most 5.4 um to a stack (1.6 mV).
+The via arrays above M6 use a cut pitch of 0.114 um, because pdngen's
+default arrays there break the cut spacing of V6 to V8. Each M5-to-M8 stack
+holds at most five rows of cuts, so its M6 landing pad is 0.51 um tall
+against M6's width limit of 0.64 um. Full arrays under the 1.6 um M8
+straps left 1.5 um pads (run ``first-gds``).
 
-The platform gives M8 and M9 no resistance, so ``flow/layer_rc.tcl`` adds
-the extraction rules' figures for every stage. OpenROAD's grid analysis
-on run ``sdc-reread``, at TT with an activity of
-0.1, gave a worst drop of 283 mV on VDD at 2.0 W. Of that power 1.91 W is
-internal power of the sequential cells, which is not credible for this
-kit, so only the shape of the result is used. Scaled to 90 mW the worst
-drop is about 13 mV (1.8%), with the median at 1.4 mV. The worst points lie
-in the bottom rows beside the tracker macros and under the clk_core root,
-and in the rows of the LTF channels. The grid therefore meets 2% only
-narrowly, and the block now holds twice the planned cells. Sign-off's IR
-check on the routed block, at the workload's power, decides it.
+5.1 Sizing
+----------
+
+Sign-off feeds each net over its M9 straps and adds the stated macro power
+(2.0 mW for each 256x64 macro, 1.2 mW for each 1R1W macro) to the power
+that the macros' Liberty gives at the workload. On run ``input-hold`` the
+block drew 139.9 mW, and 110.1 mW of it in the macros, because every macro
+clock pin toggled each cycle. With each macro's clock gated by its own
+access, the LTF banks and delay lines keep about 14 mW of Liberty power
+and the tracker macros next to none. The grid is sized for the macro
+figures below, where the 14 mW is shared in proportion to the ungated
+Liberty power (2.82 mW for an LTF macro, 3.68 mW for a delay line).
+
+==================  =====  ===========  ============  ==========
+Macro               Count  Stated (mW)  Liberty (mW)  Total (mW)
+==================  =====  ===========  ============  ==========
+fakeram_256x64      16     2.00         0.66          2.66
+fakeregfile_128x64  4      1.20         0.86          2.06
+fakeregfile_64x64   2      1.20         0.00          1.20
+==================  =====  ===========  ============  ==========
+
+The macros then draw 53.2 mW and the standard cells 29.8 mW, 83.0 mW in
+all, or 119 mA at 0.70 V. The design review puts the gated block at about
+91 mW, which the margin below covers. 2% of the supply is 14 mV.
+
+The old grid fed each LTF macro only through the M6 straps across it, from
+stacks on the one core M5 strap of its channel. The worst path of run
+``input-hold`` ran to the west column of chain 0, and its drop by level is
+listed below.
+
+=====================================================  =========
+Level on the worst VDD path, 139.9 mW                  Drop (mV)
+=====================================================  =========
+M9 to the stack, V8 and M8                             1.9
+stack from M8 to the channel's M5 strap (V7, V6, V5)   19.9
+channel M5 strap, 3.5 um to the M6 strap               15.7
+V5 and M6, 21 um across the channel and the macro      12.0
+macro M5 straps, V4 and M4 pins                        0.3
+total                                                  49.8
+=====================================================  =========
+
+Denser M6 would have shortened only the last but one level. The stacks
+over the macros take out the channel M5 strap and the M6 run, and spread
+each macro's current over 48 stacks instead of the few in its channel.
+The M8 pitch of 5.4 um doubles the core stacks, so no M5 strap carries its
+rows' current more than 2.7 um. No M7 straps were needed.
+
+5.2 Estimate before routing
+---------------------------
+
+``make ir-place`` runs OpenROAD's grid analysis on the placed database
+(``scripts/ir_place.tcl``), with the kit's extraction figures for each
+layer, each net fed over its M9 straps and the macros at the figures of
+section 5.1. The standard cells take the workload's instance power of the
+last sign-off run. Clock tree and hold cells are not placed yet, so the
+placed cells are scaled by one factor (1.42) to the whole standard-cell
+power. The target fails above the specification's limit, and ``make
+ir-place-bad`` shows it failing on the old grid. The drop map of each net
+is drawn by ``scripts/ir_map.py``. The results are listed below.
+
+==================================  ============  ===========  ===========
+Grid and power                      Block (mW)    VDD          VSS
+==================================  ============  ===========  ===========
+old, sign-off on the routed block   139.9         7.11%        6.05%
+old, placed, ungated macros         139.9         7.10%        6.06%
+old, placed, gated macros           83.0          4.03%        3.47%
+new, placed, ungated macros         139.9         1.67%        1.67%
+new, placed, gated macros           83.0          0.69%        0.69%
+==================================  ============  ===========  ===========
+
+The placed estimate on the old grid reproduces sign-off's figures to
+0.01%. On the new grid the worst gated point is a cell in the LTF channel
+of chain 2 (4.9 mV), where 1.2 mV falls in the stack, 1.6 mV in M5 and the
+stack down to M2, and 2.1 mV along 5 um of rail. Ungated, the tracker
+macros are worst (11.7 mV at 6.7 mW each). The routed block adds clock and
+hold buffers to the LTF channels, so sign-off will read more than the
+placed estimate there. These figures rest on the macros' typical Liberty
+and are estimates.
+
+The VDD maps of run ``input-hold`` and of the placed estimate on the new
+grid are shown below, on one colour scale that ends at the limit.
+
+.. image:: ../runs/ir-before.png
+
+.. image:: ../runs/ir-after-place.png
 
 6 Scan
 ======
@@ -211,45 +287,61 @@ The clk_core tree is built by ``flow/clock_tree.tcl`` ahead of the tree
 builder, and the builder makes only the clk_tx and pclk trees. Its levels
 are listed below, from the pin to the registers.
 
-======================  ======================  ====================================
-Level                   Cell                    Placement
-======================  ======================  ====================================
-Root mux                AO22x1 (clock_mux)      beside the clk_core pin, SW corner
-Trunk                   BUFx24 (SLVT)           at the mux
-H-tree root             BUFx24 (SLVT)           centre of the sinks
-Quadrant                4 x BUFx24 (SLVT)       centre of its four taps
-Tap                     16 x BUFx24 (SLVT)      centre of its group of sinks
-Leaf                    BUFx8 (SLVT)            centre of at most 24 sinks
-======================  ======================  ====================================
+==================  ============================  ==============================================
+Level               Cell                          Placement
+==================  ============================  ==============================================
+Root mux            AO22x2 (SLVT, clock_mux)      beside the clk_core pin, SW corner
+Feed                BUFx24 (SLVT), 1 or 2 each    at the root, then every 160 um at most on the
+                                                  line to its quadrant or to the spine
+Pad                 BUFx24 (SLVT), 0 to 2 each    ahead of a quadrant buffer that arrives early
+Quadrant            4 x BUFx24 (SLVT)             centre of its eight taps
+Tap                 32 x BUFx24 (SLVT)            centre of its group of sinks
+Leaf                BUFx8 (SLVT), or a copy of    centre of at most 24 sinks within 30 um
+                    the bank's ICGx5 (SLVT)
+==================  ============================  ==============================================
 
-The sinks below the taps are cut into 16 groups of equal count by four
-halvings at the median, across x first. Each quadrant is the union of four
-groups. Below each tap the sinks are halved along the wider side of their
-spread until no group holds more than 24, and each group gets a leaf
-buffer. A group is also halved while its sinks spread over more than 30 um,
-which keeps the leaves short in the channels between the LTF macros. Every
-register is therefore six cells below the pin.
+The sinks are cut into 32 groups of equal count by five halvings at the
+median, and each quadrant is the union of eight groups. Each quadrant and
+the N-band spine get a feed of their own from the root on the shortest
+route, so the far quadrants do not pass the centre of the sinks and no
+buffer drives more than one long wire. A feed buffer stands at the root and
+a repeater every 160 um at most on the straight line to the quadrant
+buffer, which for a BUFx24 on M6 is about the length that gives the least
+delay. Once the tree is placed, the arrival of each quadrant buffer's input
+is estimated at SS, and buffers ahead of an early quadrant bring it to
+within 30 ps of the latest. Below each tap the sinks are halved along the
+wider side of their spread until no group holds more than 24 and none
+spreads over more than 30 um, and each group gets a leaf.
 
-The registers of the north band (the tone and transmit port registers)
-hang on a spine in place of a quadrant. Its feed buffer is driven by the
-H-tree root, and its spine buffer and leaves stand at the same depth as the
-taps and leaves. The rotator clock gate takes a quadrant buffer's place on
-the H-tree root, resized to ICGx5, and its registers are split into taps of
-the quadrant taps' size. The trunk and H-tree nets carry a non-default rule
-of double spacing on M4 to M7 at the default width. Double-width wires
-broke the kit's rules against widths that are even multiples of the
-minimum on M4, M5 and M7 (run ``first-gds``).
+Registers behind a bank clock gate (the rotators, estimator, CORDIC and MAC
+gates of the specification, section 6.1) are placed in the tree like the
+others and tagged with their gate. A leaf holds the registers of one gate
+only, and each such leaf is a copy of that gate, sized to ICGx5, with the
+gate's enable and test enable. A gated register therefore sits at the same
+depth as the others, and the gate's own delay takes a leaf's place. The
+registers of the north band (the tone and transmit port registers) hang on
+the spine in place of a quadrant.
+
+The clock nets that drive no register (feeds, quadrant and tap nets) are
+routed on M6 and M7 (``MIN_CLK_ROUTING_LAYER``), whose resistance is about
+60% of M4's and M5's, and the flow estimates clock wires with M6's
+figures. The feed and quadrant nets carry a non-default rule of double
+spacing on M4 to M7 at the default width. Double-width wires broke the
+kit's rules against widths that are even multiples of the minimum on M4,
+M5 and M7 (run ``first-gds``).
 
 7.2 Macro clock pins
 --------------------
 
-The macro clock pins are taken off the trees before the tree is built.
-Afterwards each one gets a BUFx12f at the pin. For each macro the buffer
-two levels above the leaf of most of the registers driving its inputs is
-found (a quadrant buffer on clk_core), and a BUFx24 feed beside it drives
-the macro buffers below that quadrant (design review DR-9). A macro is then
-clocked at the same depth as those registers, and no tap or leaf carries
-the macro's 25 fF pin and its wire.
+Every macro clock pin is driven by the macro's own clock gate in its SRAM
+wrapper (specification, section 6.1). The gate's clock pin is taken off
+the tree before the tree is built. Afterwards the gate is placed at the
+macro's clock pin, sized to ICGx3, and fed from a BUFx24 placed beside the
+buffer two levels above the leaf of most of the registers that drive the
+macro's inputs (a tap on clk_core). A macro is then clocked at the same
+depth as those registers (design review DR-9), and no tap or leaf carries
+the macro's 25 fF pin and its wire. A macro without a gate gets a BUFx12f
+in the gate's place.
 
 7.3 Tree balance in shift
 -------------------------
@@ -274,9 +366,28 @@ margin of 5 ps. The HB delay cells are freed for this repair only. Port
 delays count from the clock at the block pin, as the port limits and the
 PHY's budgets do, so every picosecond of insertion delay comes out of the
 output budgets and must be added to every input path for hold. Each data
-input therefore gets six HB4xp67 cells behind its port buffer (about
-170 ps at FF) before the repair, which adds the rest. Repair alone stopped
-at -160 ps on the tone inputs (RSZ-0064).
+input therefore gets HB4xp67 (SLVT) delay cells behind its port buffer
+before the repair, as many as its own hold slack at FF asks with 28 ps a
+cell and a target of 20 ps. The SLVT cell gains less delay from FF to SS
+than the LVT one (1.65 against 1.78 times, from the kit's tables), which
+leaves the inputs' setup at SS more room. Repair alone stopped at -160 ps
+on the tone inputs (RSZ-0064).
+
+7.5 ECO
+-------
+
+The flow's repair sees one SDC with the test controls free, at SS and FF.
+``flow/eco.tcl`` runs as its own stage (``make eco``) on the routed
+database. It extracts the routed parasitics with the platform's rules and
+via resistances and times six scenes at once: func and shift, each at SS,
+TT and FF. ``repair_design`` repairs slew with a margin of 5 ps, and
+``repair_timing -hold`` repairs hold with a margin of 5 ps and no loss of
+setup. New and resized cells are legalised with every other cell locked,
+global routing is updated incrementally, and every signal net is routed
+again along the updated guides. Routing only the changed nets over the old
+wires stopped the detailed router with a crash on nets that were not
+touched. The worst slack of each scene before and after is printed
+(FLW-0960), and the final stage takes the result.
 
 8 Flow and checks
 =================
@@ -415,9 +526,10 @@ given without a limit, since no chain leaves its tree.
 
 OpenSTA passes no clock through an ICG whose SE or ENA pin is held by case
 analysis. In shift the clock report therefore releases the case analysis
-on scan_en, which reaches the clock network only at the rotator clock
-gate's SE pin. Without this the 1,320 registers below that gate would have
-no arrival, and the report would fail on them as unclocked.
+on scan_en, which reaches the clock network only at the clock gates' SE
+pins. Without this the registers and macros below the gates (about 5,000
+registers and the 22 macros) would have no arrival, and the report would
+fail on them as unclocked.
 
 9.3 Cells
 ----------

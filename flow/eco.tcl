@@ -110,8 +110,9 @@ foreach instance [$block getInsts] {
   dict set before [$instance getName] [list [[$instance getMaster] getName] [$instance getLocation]]
 }
 
+# The routing layers come with the database from the floorplan. Changing
+# them here left the clk_tx port net unconnected in detailed routing.
 remove_fillers
-source $platform/fastroute.tcl
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2 -verbose
@@ -142,23 +143,18 @@ foreach instance [$block getInsts] {
 }
 utl::info FLW 961 "[llength $changed] cells added, resized or moved"
 
-# The wires of every net on a changed cell are routed again
-set touched {}
-foreach instance $changed {
-  foreach iterm [$instance getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 962 "[dict size $touched] nets routed again"
+# Every signal net is routed again along the updated guides. Routing only
+# the nets of the changed cells over the old wires stopped the detailed
+# router on nets that were not touched (clk_tx, apb_clk), with a crash.
 global_route -end_incremental
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 962 "$rerouted nets routed again"
 
 # ----------------------------------------------------------------------
 # Routing

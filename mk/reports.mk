@@ -72,3 +72,21 @@ $(REPORT_BAD_DIR)/%.txt:
 	else \
 	  echo "bad case $*: did not fail $$5, see $@"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------
+# clk_core levels
+# ----------------------------------------------------------------------
+
+.PHONY: tree-estimate tree-levels
+
+# The tree built on the placed database and estimated at SS before CTS,
+# and the built tree on the final database with its SPEF at SS
+tree-estimate: place
+	@mkdir -p $(REPORT_DIR)
+	@TREE_BUILD=1 $(call report_session,$(FLOW_WORK)/placed.odb,,,func,slow,$(REPORT_DIR)/tree_estimate.txt,tree)
+	@cat $(REPORT_DIR)/tree_estimate.txt; grep -q "^EXIT 0" $(REPORT_DIR)/tree_estimate.txt
+
+tree-levels:
+	@mkdir -p $(REPORT_DIR)
+	@$(call report_session,$(REPORT_DB),$(REPORT_SPEF),,func,slow,$(REPORT_DIR)/tree_levels.txt,tree)
+	@cat $(REPORT_DIR)/tree_levels.txt; grep -q "^EXIT 0" $(REPORT_DIR)/tree_levels.txt

@@ -16,10 +16,10 @@ set trees {
 }
 
 # OpenSTA passes no clock through an ICG whose SE or ENA is held by case
-# analysis, so in shift the registers below the rotator clock gate would
-# have no arrival. scan_en is released here, since it reaches the clock
-# network only at that SE pin. The placement estimate is made again, so
-# that the gated nets take the clock wire RC.
+# analysis, so in shift the registers and macros below the clock gates
+# would have no arrival. scan_en is released here, since it reaches the
+# clock network only at the gates' SE pins. The placement estimate is made
+# again, so that the gated nets take the clock wire RC.
 if { $mode eq "shift" } {
   unset_case_analysis [get_ports scan_en]
   if { $spef eq "" } {
