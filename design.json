@@ -2,6 +2,7 @@
   "top": "bonny_jta",
   "files": [
     "rtl/sync_2ff.sv",
+    "rtl/sync_3ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",

@@ -52,8 +52,9 @@ set_output_delay -clock pclk -min 0    $apb_outputs
 # ----------------------------------------------------------------------
 
 # First stages of the sync_2ff synchronizers. The reset_sync flops also
-# carry the name stage1 and are told apart by their cell.
-set sync_cells [get_cells -hierarchical -filter "ref_name !~ DFFASRHQN*" */stage1*]
+# carry the name stage1 and are told apart by their cell. The stamped
+# synchronizer is bounded on its own below.
+set sync_cells [get_cells -hierarchical -filter "ref_name !~ DFFASRHQN* && full_name !~ */u_sync_tx_parity/*" */stage1*]
 set sync_d     [get_pins -of_objects $sync_cells -filter "name == D"]
 
 # Registers that capture data held steady across a synchronized toggle,
@@ -61,7 +62,8 @@ set sync_d     [get_pins -of_objects $sync_cells -filter "name == D"]
 set held_core [get_pins -of_objects [get_cells -hierarchical {*u_apb_regs/access_addr*
                 *u_apb_regs/access_write* *u_apb_regs/sign_wr_data*}] -filter "name == D"]
 set held_apb  [get_pins -of_objects [get_cells -hierarchical *u_apb_regs/prdata*] -filter "name == D"]
-set held_tx   [get_pins -of_objects [get_cells -hierarchical *u_precomp/frame_odd_tx*] -filter "name == D"]
+set held_tx   [get_pins -of_objects [get_cells -hierarchical {*u_precomp/pending_issue* *u_precomp/pending_shift*
+                *u_precomp/pending_late*}] -filter "name == D"]
 
 # Each crossing between the asynchronous clocks is bounded to one clk_core
 # period of path delay, without clock latency, and its hold check is
@@ -72,11 +74,21 @@ set held_tx   [get_pins -of_objects [get_cells -hierarchical *u_precomp/frame_od
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [concat $sync_d $held_core]
 set_false_path -hold -from [get_clocks pclk] -to [concat $sync_d $held_core]
 
-# clk_tx to clk_core: read pointer
+# clk_tx to clk_core: read pointer, late and underrun toggles
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_tx] -to $sync_d
 set_false_path -hold -from [get_clocks clk_tx] -to $sync_d
 
 # clk_core to pclk and clk_tx: acknowledge, read data, write pointer,
-# start toggle and the low bit of the delay
+# start toggle and the held start request
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [concat $sync_d $held_apb $held_tx]
 set_false_path -hold -from [get_clocks clk_core] -to [concat $sync_d $held_apb $held_tx]
+
+# clk_tx to clk_core: stamped parity. Its delay enters the frame start, so
+# it keeps its clock latency and is held to -137.5 to 262.5 ps from the
+# clk_tx pin to the first stage, less the clk_core network latency there.
+# The timer adds the 120 ps of clk_core source latency to the capture side,
+# which both values take off.
+set stamp_launch  [get_cells -hierarchical *u_precomp/tx_parity*]
+set stamp_capture [get_pins -of_objects [get_cells -hierarchical */u_sync_tx_parity/stage1*] -filter "name == D"]
+set_max_delay  142.5 -from $stamp_launch -to $stamp_capture
+set_min_delay -257.5 -from $stamp_launch -to $stamp_capture

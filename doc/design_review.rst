@@ -62,8 +62,8 @@ DR-10  Port registers under the NE tap       serious   The N-band port registers
 1.2 Second review
 -----------------
 
-The cases of the second review are listed below. Case R2-4 holds but is not
-fixed yet.
+The cases of the second review are listed below. Case R2-4 is fixed in the
+RTL (sections 1.3 and 1.4) and stays open until the runs that cover it pass.
 
 ====  ===================================  ========  ==========================================  ==============================
 ID    Failing case                         Severity  Fix                                         Covered by
@@ -79,10 +79,10 @@ R2-3  The read side cannot tell a frame's  serious   Bit 48 of each word marks t
       end from a gap, so a following                 word. The reader ends a frame only there    frames), test=backpressure
       frame plays early or a gap ends a              and outputs zeros with dac_valid low in an  (gaps in tx_valid)
       frame.                                         underrun (4.2).
-R2-4  The first sample may leave anywhere  serious   Open. The fix returns a divided clk_tx      open, listed in
-      in one clk_tx cycle, two samples,              toggle to clk_core, time-stamps it and      signoff/pending
-      which defeats the integer-sample               puts the remaining fraction into D.
-      delay.
+R2-4  The first sample may leave anywhere  serious   The read side starts at a counted clk_tx    open, listed in
+      in one clk_tx cycle, two samples,              edge that the core chooses from time        signoff/pending until
+      which defeats the integer-sample               stamps of clk_tx, with a shift of one       test=frame_phase and the SDF
+      delay.                                         sample (specification 4.3, 5.1).            sweep pass
 R2-5  Beats of a refused frame block the   serious   The block takes and discards every beat of  test=starts (refused frames
       port or enter the next frame.                  a refused frame through tx_last and takes   followed by a taken one)
                                                      the next start only after it (3.3).
@@ -91,6 +91,91 @@ R2-6  Latencies are added to the air       serious   R = T - TX_LATENCY - 200, a
       subtracted, so frames leave 800 ns             (3.3).                                      time against R)
       late.
 ====  ===================================  ========  ==========================================  ==============================
+
+1.3 Review of the corrections
+-----------------------------
+
+The corrections made to the plan after the first full pass were reviewed
+by a reviewer who had no part in them. The findings are listed below.
+
+=====  ====================================  ========  ==========================================  ==============================
+ID     Failing case                          Severity  Fix                                         Covered by
+=====  ====================================  ========  ==========================================  ==============================
+DC-2   D = 129 with R 2.2 ns after a clk_tx  serious   The shift is s = (D + r) mod 2 with its     test=frame_phase (clk_tx
+       edge: the fraction and the low bit              carry added to the start count. The         phases, 5 ppm either way, odd
+       of D each shift one sample, and the             stamped path is bounded both ways with      and even D, both r), SDF sweep
+       frame leaves 1.56 to 3.1 ns early.              clock latency and its centre is taken off   at SS and FF
+       The stamped bit has only a 1.0 ns               (4.3, 6.3).
+       maximum.
+DC-3   rst_core_n alone restarts the copy    serious   Either reset clears both counts, the copy   test=reset_start (each reset
+       of the count on clk_core while the              leaves reset first, and tx_start_ready      alone at its minimum length,
+       clk_tx counter runs on, so every                waits for a new reference (5.1, 6.2).       then a start checked against
+       later start names a count 125 us                                                            R)
+       off.
+DC-5   An underrun ends frame 1 after frame  moderate  Counts are compared modulo 256 with a half  test=late_start (an underrun
+       2's start count. A read side that               range of 128. A late frame starts at once   across the next frame's start
+       waits stalls a counter turn, one                and is counted in TX_ERRORS.LATE (4.3).     count)
+       that starts at once plays late with
+       no flag.
+=====  ====================================  ========  ==========================================  ==============================
+
+1.4 Review of the frame-start change
+------------------------------------
+
+The frame-start change of the specification (sections 4.3, 5.1, 6.2 and
+6.3) was reviewed before its RTL was written, by a reviewer who had no part
+in it and read only the requirements, the specification and a description
+of the change. The findings are listed below with the section of the
+specification that now holds each fix. The runs test=frame_phase,
+test=reset_start and test=late_start, and the SDF sweep of the frame start
+on the routed netlist, are added to the bench with this change.
+
+=====  ====================================  ========  ==========================================  ==============================
+ID     Failing case                          Severity  Fix                                         Covered by
+=====  ====================================  ========  ==========================================  ==============================
+FS-1   A late-flag request carries a count   moderate  A request is compared once, when it         test=late_start (frame 3 sent
+       from a wrapped delta, about 256 ns              arrives. A frame is on time only when it    after its R, frame 2's length
+       ahead. If the previous frame ends so            starts from a waiting request with          swept), model self-test
+       that the frame starts at that count,            tx_count = K - 3, and a late-flag request
+       it is judged on time and not                    never waits (4.3).
+       counted.
+FS-2   D = 2 with the first beats at R - 25  moderate  The beat deadline of 40 - 3 floor(D/2)      test=late_start (D = 2 and 3,
+       cycles: the zero word leaves on                 cycles holds for every D, a frame starts    beats at R - 25 and R - 40, a
+       time, but data word 0 is not yet in             only with its first word in the line, and   gap in tx_valid),
+       the line, so sample 0 is at least               a frame whose line runs empty is counted    test=backpressure
+       3.1 ns late and nothing is counted.             in TX_ERRORS.UNDERRUN (4.2, 4.3).
+FS-3   The window of 0 to 250 ps left out    moderate  Window -137.5 to 262.5 ps, derived with 5%  sign-off timing of the two
+       OCV. With derates it is about 50 to             OCV from the clk_tx tree of run input-hold  bounds at SS, TT and FF, SDF
+       150 ps at SS, about 10 ps above the             and the clk_core tree estimate, with 33.5   sweep at SS and FF
+       expected path.                                  ps of margin at the narrowest. The path
+                                                       term is 200 ps and the tolerance 1.015 ns
+                                                       (4.3, 6.3).
+FS-4   The ranges of delta and q held only   minor     Ranges are stated for each send time, q     model self-test (request sent
+       for a request sent at R - 32, and q             has 8 bits, and the K of a late request     at R - 32, R - 5 and R + 60)
+       had 6 bits while late requests reach            has no meaning (4.3).
+       163.
+FS-5   The ports did not say when the first  minor     The interface states the first word's       test=frame_phase (both shifts,
+       word leaves (R - 1.56 to R + 1.56 ns            window of 2.58 ns, the leading zero         sample 0 found from the data),
+       by D and r), both shifts can fit the            samples and PRED_TIME as the due time of    SDF sweep at SS and FF
+       tolerance, and no RTL run has the               position 0. The RTL holds no delay for
+       path spread.                                    simulation, and the spread is left to the
+                                                       timing check and the SDF sweep.
+FS-6   Nothing said what a TX_ERRORS read    minor     Two contention rows (interface section 4)   test=reset_start (rst_tx_n in
+       meeting a count returns, or that                and the time of each count (4.3).           each cycle after a late first
+       rst_tx_n can lose a count in flight.                                                        read), test=late_start
+                                                                                                   (TX_ERRORS reads during late
+                                                                                                   frames)
+FS-7   rst_tx_n during a taken start's       minor     A start taken before rst_tx_n, or in its    test=reset_start (rst_tx_n
+       prediction: nothing said whether the            first cycle, is dropped at any stage: PRED  during the prediction, before
+       prediction still queues R and writes            written, no zero words, beats discarded,    the request, before K and in
+       zero words, which would leave a                 nothing counted (6.2).                      play)
+       frame without its end word.
+FS-8   clk_tx stops for 20 ns inside a       minor     A stamp gap of 5 cycles makes the           test=late_start (clk_tx
+       reference window. E moves by half               reference invalid until a clean window      stopped 20 ns, starts due 60
+       the pause, and a start computed from            completes, and a request computed           and 150 cycles later)
+       it leaves about 10 ns off with no               meanwhile carries the late flag (5.1).
+       count.
+=====  ====================================  ========  ==========================================  ==============================
 
 2 Changes after review
 ======================

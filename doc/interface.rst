@@ -76,9 +76,10 @@ Aligner, section 2.1).
 A transmit start is taken when tx_start_valid and tx_start_ready are both
 high, and a beat when tx_valid and tx_ready are both high. tx_start_ready is
 high only when no frame is open, the core and clk_tx sides are out of reset,
-and the previous frame's last beat has been taken. tx_ready is low from the
-start until the prediction is done and the zero words are written, and
-afterwards low only while the delay lines are full. The beats of a refused
+the clk_tx reference is ready (Bonny-JTA Joint-Transmission Aligner,
+section 5.1), and the previous frame's last beat has been taken. tx_ready
+is low from the start until the prediction is done and the zero words are
+written, and afterwards low only while the delay lines are full. The beats of a refused
 frame, and the remaining beats of a frame cut by rst_tx_n, are taken at one
 a cycle and discarded through tx_last. A beat offered with no open frame is
 not taken.
@@ -88,6 +89,14 @@ not taken.
 
 dac_valid is high in each clk_tx cycle that carries a word of a frame, and
 dac_data is 0 whenever dac_valid is low.
+
+A frame leads its samples with 2 floor(D / 2) + s zero samples, where the
+shift s of 0 or 1 follows from the phase of clk_tx (Bonny-JTA
+Joint-Transmission Aligner, section 4.3). Its sample 0 is due at
+R + D x 1.5625 ns, with R in PRED_TIME. The first word of an on-time frame
+leaves at a clk_tx edge within 2.58 ns of R, and its sample 0 within the
+tolerance of the specification (Bonny-JTA Joint-Transmission Aligner,
+section 4.3).
 
 2.4 APB
 -------
@@ -133,6 +142,9 @@ Offset   Name           Type  Reset       Fields
 0x034    Q_TIMING       RW    0x00000001  [30:0] timing process noise per 1,024 cycles
 0x038    LAST_LATENCY   RO    0           [15:0] cycles from the last sounding's symbol 1
                                           tone 2047 to its state write
+0x03C    TX_ERRORS      RO    0           [15:0] LATE, frames not started at their start
+                                          count; [31:16] UNDERRUN, frames whose delay
+                                          line ran empty inside them; both saturate
 0x040    SNAP_PHASE     RO    0           phase of the snapshot peer
 0x044    SNAP_FREQ      RO    0           freq
 0x048    SNAP_TIMING    RO    0           timing
@@ -147,7 +159,8 @@ Offset   Name           Type  Reset       Fields
 0x070    PRED_STEP      RO    0           NCO step of the last taken start
 0x074    PRED_PHASE     RO    0           NCO start phase of the last taken start
 0x078    PRED_DELAY     RO    0           [7:0] D, [8] refused
-0x07C    PRED_TIME      RO    0           R[31:0], first output word at the DAC pins
+0x07C    PRED_TIME      RO    0           R[31:0], due time of stream position 0 at the
+                                          DAC pins
 0x400    SIGN0..SIGN63  WO    none        bit b of SIGNw is s_k for tone k = 32w + b;
 ..0x4FC                                   reads return 0
 =======  =============  ====  ==========  =================================================
@@ -181,5 +194,14 @@ Core register write and core reset   The write completes with pslverr and has no
 APB access and presetn               The access is abandoned. Both halves of the handshake
                                      are cleared.
 Two starts in one frame              Impossible: tx_start_ready stays low until tx_last.
-Start toggle during a playing frame  The next frame starts when the current one ends.
+Start count reached while a frame    The next frame's first word leaves two clk_tx cycles
+plays                                after the current frame's last word taken from the
+                                     line, and TX_ERRORS.LATE counts it.
+TX_ERRORS read and a count           The read returns the value before or after the
+                                     increment; the order is free.
+rst_tx_n and a TX_ERRORS count       A late frame is counted at most 1 ns after its first
+                                     word leaves, and an underrun at most 7 ns after its
+                                     first missing word was due. If rst_tx_n asserts from
+                                     two clk_tx cycles before that word to the count, the
+                                     count may be lost, and the reset cuts the frame.
 ===================================  =========================================================

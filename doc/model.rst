@@ -32,7 +32,16 @@ Peer tracker        ``Tracker.update``, ``Tracker.predict``,
                     ``Tracker.predict_transmit``
 Precompensator      ``precompensate``, ``delay_line_words``, ``dac_words``,
                     ``transmit_frame``
+Frame start         ``clk_tx_reference``, ``request_quotient``,
+                    ``start_request``
 ==================  ============================================================
+
+The shift of a frame follows from the phase of clk_tx, which the model does
+not hold. ``transmit_frame`` plays a frame with the shift of D mod 2 (r = 0)
+unless it is given one, and the committed DAC words are for that shift. The
+self-test sweeps the frame start in a timing model of both clocks, with
+stamps drawn inside the stamped path window, and checks the first sample
+against the tolerance of the specification (section 4.3).
 
 ``Tracker.update`` returns a trace of every intermediate value (prediction,
 innovation, S, l, recip, the three gains, dx and the covariance after each

@@ -17,8 +17,8 @@ transmission for the selected leader. The SoC places one instance for each of
 its 5 GHz and 6 GHz radios.
 
 The block is built flat on ASAP7 as one level, ``bonny_jta``. It runs at
-1.0 GHz at SS (0.63 V, 100 C) and holds about 50,000 placed cells and 22 SRAM
-macros. Ports and registers are specified in the interface specification
+1.0 GHz at SS (0.63 V, 100 C) and holds about 105,000 standard cells
+(section 1.3) and 22 SRAM macros. Ports and registers are specified in the interface specification
 (Bonny-JTA Interface Specification). Floorplan, power grid and scan are
 derived in the physical design notes (Bonny-JTA Physical Design).
 
@@ -66,6 +66,32 @@ rounds toward minus infinity. ``sat32(v)`` clamps v to -2^31 .. 2^31-1 and
 as a two's-complement value. ``round(x)`` for a real x is floor(x + 0.5).
 Angles are in turns: a 16-bit angle z means z / 2^16 turn, and a 32-bit
 phase means phase / 2^32 turn.
+
+1.3 Size
+--------
+
+The planned size of about 50,000 placed cells was an estimate made before
+the RTL. With ESTIMATOR_LANES at 2 the synthesized netlist holds 105,060
+standard cells beside the 22 macros. Most of the difference lies in three
+parts: six rotators (two estimator lanes and four transmit chains) with
+35,841 cells, the CORDIC, pipelined at one iteration a stage for 1 GHz, with
+10,300, and the tracker's 32 x 32-bit MAC with 7,605. Nothing is added or
+removed to move the count. The cells and flops of each unit after
+hierarchical synthesis are listed below.
+
+==============  =======  ======  ===================================
+Unit            Cells    Flops   Of which
+==============  =======  ======  ===================================
+Tone ingest       4,079     748
+LTF buffer        5,211   1,291  read registers beside the macros
+Estimator        28,259   2,444  two lane rotators, 10,425 cells
+CORDIC           10,300   1,130
+Peer tracker     20,899   3,248  MAC, 7,605 cells
+Precompensator   32,709   2,907  four transmit rotators, 25,416 cells
+APB registers     3,276     562
+Top level           327      62  time base, reset synchronizers
+Total           105,060  12,392
+==============  =======  ======  ===================================
 
 2 Sounding and estimation
 =========================
@@ -325,14 +351,15 @@ time base at the start's acceptance.
   samples with its bias of 128
 - start = wrap32(phase_pred + (D - 128) * step), the NCO phase of the frame's
   first sample, which leaves D - 128 samples after T
-- R = T - TX_LATENCY - 200, the time at which the frame's first output word
-  leaves the DAC pins, where 200 cycles are the 128 samples of bias and
+- R = T - TX_LATENCY - 200, the due time of position 0 of the frame's
+  output stream at the DAC pins, so that its first sample is due D samples
+  later (section 4.3), where 200 cycles are the 128 samples of bias and
   TX_LATENCY is the external latency from the DAC pins to the air (APB)
 
 The start is also refused if, when the prediction ends, fewer than 144
-cycles remain before R (128 cycles for the zero words and 16 for the start
-toggle). A prediction that does not wait ends within 200 cycles of the
-start's acceptance. A refused start increments ERRORS.REFUSED and writes 0
+cycles remain before R (128 cycles for the zero words and 16 of margin). A
+prediction that does not wait ends within 200 cycles of the start's
+acceptance. A refused start increments ERRORS.REFUSED and writes 0
 to PRED_STEP and PRED_PHASE, 0x100 to PRED_DELAY and R[31:0] to PRED_TIME. Its frame is accepted on
 the transmit port and discarded through tx_last, and the next start is taken
 only after that.
@@ -364,28 +391,159 @@ and, if the frame has an odd number of samples, a zero sample in bits
 --------------------------
 
 Each chain has a 128 x 64 two-clock macro written on clk_core and read on
-clk_tx, all four in lock step. The read side plays one word each clk_tx
-cycle onto ``dac_data[48c+47:48c]`` with dac_valid high. With D odd it
-applies one sample of extra delay: it outputs the previous word's high
-sample with the current word's low sample, so that a zero sample leads the
-frame and the last word's high sample leaves in one extra word, paired with
-a zero. A frame of N samples thus leaves in floor(D / 2) + ceil(N / 2) +
-(D mod 2) words, and its output stream is D zero samples, the N samples, and
-zero samples to the end of the last word, which is a whole zero word when D
-and N are both odd.
+clk_tx, all four in lock step. From the first word of a frame the read side
+plays one word each clk_tx cycle onto ``dac_data[48c+47:48c]`` with
+dac_valid high. A word launched at a rising edge of clk_tx carries its low
+sample at that edge and its high sample one DAC sample (1.5625 ns) later.
+Edges are taken at the block's clk_tx pin. The converter takes each word at
+the following edge, and that fixed delay is part of TX_LATENCY.
 
-The core side sends a start toggle, with D's low bit held beside it, so that
-the frame's first output word leaves the pins with dac_valid at a clk_tx
-rising edge in the window (R - 1 ns, R + 3.125 ns]. The read side ends a
-frame only at the word with bit 48 set and then waits for the next toggle.
-A toggle that arrives while a frame plays starts the next frame as soon as
-the current one ends. If the line runs empty inside a frame, dac_valid and
-dac_data are 0 until the next word arrives, and the frame goes on from
-there. Outside a frame both are 0.
+Each frame is read with a shift s of 0 or 1 sample, which the frame start
+sets (section 4.3). With s = 1 the read side outputs the previous word's
+high sample with the current word's low sample, so that a zero sample
+leads the frame's samples and the last word's high sample leaves in one
+extra word, paired with a zero. A frame of N samples thus leaves in
+floor(D / 2) + ceil(N / 2) + s words. They carry 2 floor(D / 2) + s zero
+samples, the N samples, and zero samples to the end of the last word, which
+is a whole zero word when s = 1 and N is odd.
 
-The window is one clk_tx cycle, which is two DAC samples, and the clocks
-are asynchronous. The integer-sample delay therefore does not fully align
-two transmitters. This is listed as an open item.
+The read side ends a frame only at the word with bit 48 set. If the line
+runs empty inside a frame, dac_valid and dac_data are 0 until the next word
+arrives, and the frame goes on from there. Such a frame is counted in
+TX_ERRORS.UNDERRUN (section 4.3). Outside a frame both are 0.
+
+4.3 Frame start
+---------------
+
+Stream position p of a frame is due at the DAC pins at R + p x 1.5625 ns,
+with R the frame time of section 3.3 on the time base (section 5). Sample n
+of the frame is position D + n. The read side starts every frame at a
+counted clk_tx edge. The core side chooses that edge and the shift s from
+the clk_tx reference of section 5.1, so that the frame's first sample
+leaves at the sample position nearest its due time.
+
+In cycle R - 32, or once the previous frame has begun to play if that is
+later, the core side sends the read side a start request of three fields,
+held steady and qualified by a toggle: the start count K (8 bits), the
+shift s and a late flag. They are computed from the latest reference
+(C, E) as listed below, where E is the time of edge C in sixteenths of a
+clk_core cycle. Counts are modulo 256.
+
+- v = (16 R - E + 12) mod 4096, in which (16 R - E) mod 4096 is the time
+  from edge C to R in sixteenths of a cycle
+- q = floor(v / 25), 8 bits, the number of whole DAC samples (25
+  sixteenths each) from edge C to the sample position nearest R
+- r = q mod 2 and K0 = C + floor(q / 2), so that the position r samples
+  after edge K0 is the one nearest R
+- s = (D + r) mod 2 and K = K0 + floor(((D mod 2) + r) / 2)
+- late = 1 if the request is sent in cycle R or later, or if the
+  reference was not valid when the request was computed (section 5.1),
+  else 0
+
+The ranges of these values depend on when the request is sent, as listed
+below. A late request can carry any value, and its K has no meaning.
+
+======================  ===================  ==========
+Request sent in cycle   (16 R - E) mod 4096  q
+======================  ===================  ==========
+R - 32                  1,000 to 1,420       40 to 57
+R - 31 to R - 1         500 to 1,420         20 to 57
+R or later              0 to 4,095           0 to 163
+======================  ===================  ==========
+
+An on-time frame's first word leaves at the clk_tx edge at which tx_count
+becomes K. The four cases of the low bit of D and r are listed below. With
+D odd and r = 1 the two single-sample shifts make a whole word, so the
+start moves one edge later instead, and the line always holds floor(D / 2)
+zero words. In the second case one zero sample more than D leads the
+frame.
+
+=======  ===  ===  ======  ==========================
+D mod 2  r    s    K       First word leaves close to
+=======  ===  ===  ======  ==========================
+0        0    0    K0      R
+0        1    1    K0      R - 1.5625 ns
+1        0    1    K0      R
+1        1    0    K0 + 1  R + 1.5625 ns
+=======  ===  ===  ======  ==========================
+
+An on-time frame whose line holds sample 0 when it is read sends its first
+sample within 1.015 ns either side of its due time R + D x 1.5625 ns. This
+holds for any phase of clk_tx and a frequency offset of up to 5 ppm
+between clk_tx and clk_core, once both clocks have run without a stop or a
+step for the 100 clk_core cycles before R. Jitter of the two clocks adds to
+it. The terms of the figure are listed below. At the nominal path delay
+the bound is 812.5 ps.
+
+======================  ========  ====================================================
+Term                    Bound     Cause
+======================  ========  ====================================================
+Sample grid             750 ps    v and 25 q are whole sixteenths, so the chosen
+                                  position lies within 12 sixteenths of R as the
+                                  reference places it
+Stamp resolution        62.5 ps   E is the centre of the eighth of a cycle that holds
+                                  edge C after the stamped path (section 5.1)
+Stamped path            200 ps    the first stage resolves tx_parity between -137.5
+                                  and 262.5 ps after the clk_tx edge, setup and hold
+                                  included (section 6.3), and the reference takes off
+                                  the centre of 62.5 ps
+Frequency offset        2.5 ps    5 ppm over at most 500 ns from edge C to the first
+                                  sample (90 cycles back to the reference, D up to 255)
+Total                   1,015 ps
+======================  ========  ====================================================
+
+The synchroniser's aperture needs no term of its own. A change of tx_parity
+inside the first stage's setup and hold window is taken at one of two
+clk_core edges, and the bounds of the stamped path are checked with that
+window included.
+
+The read side holds one request at a time. In the first cycle in which it
+holds a request, it compares K - 3 with tx_count modulo 256. A request
+without the late flag whose K - 3 lies 0 to 127 counts ahead of tx_count is
+waiting, and every other request has passed. A waiting request passes once
+tx_count has reached K - 3 without its frame starting, and then stays
+passed. A frame starts in the first cycle that meets all of the following,
+and its first read is issued in that cycle:
+
+- its request is waiting with tx_count equal to K - 3, or has passed
+- the previous frame has ended, or ends in that cycle
+- the frame's first word is in the line
+
+A frame is on time when it starts from a waiting request in the cycle in
+which tx_count equals K - 3, so that its first word leaves at edge K. Every
+other frame is late. A waiting request never starts its frame before K - 3,
+and a late frame starts as soon as the last two conditions hold. Its first
+word then leaves two clk_tx cycles after the previous frame's last word
+taken from the line, or later only when the request or the first word came
+later. It keeps its shift s.
+
+A frame is sure to be on time when all of the following hold:
+
+- the previous frame's first word left at least 48 ns before R, so that
+  the request is sent in cycle R - 32
+- the previous frame's last word taken from the line left at least 9 ns
+  before R
+- the frame's first two beats (its only beat in a one-beat frame) were
+  taken at least 40 - 3 floor(D / 2) clk_core cycles before R
+
+The third condition also puts line word floor(D / 2), which holds sample 0,
+in the line before it is read. For D of 28 or more the figure is negative,
+and the beats may be taken after R. The line must keep ahead of the read
+side for the rest of the frame as well. If it runs empty inside a frame,
+the samples after the gap leave late by the gap (section 4.2).
+
+The half range of 128 counts is needed only in the first cycle of a
+request. An on-time request arrives at most about 8 counts ahead of K - 3,
+a request sent before R at most about 8 counts behind, and a late request
+is not compared at all.
+
+Every late frame increments TX_ERRORS.LATE, and every frame in which the
+line ran empty after its first word and before its last increments
+TX_ERRORS.UNDERRUN (Bonny-JTA Interface Specification, section 3). A late
+frame is counted at most 1 ns after its first word leaves, and an underrun
+at most 7 ns after the first missing word was due. A reset of clk_tx
+before then can lose the count (Bonny-JTA Interface Specification, section
+4).
 
 5 Time base
 ===========
@@ -393,8 +551,57 @@ two transmitters. This is listed as an open item.
 A 48-bit counter on clk_core counts from 0 after rst_core_n and advances by
 one every cycle. Its low 32 bits leave on tx_time. In the cycle in which
 tx_time shows N, every event of the block (a tone's acceptance, a transmit
-start's acceptance) is stamped N. The PHY derives tx_start_time from
-tx_time, since a reset of clk_core alone restarts the count.
+start's acceptance) is stamped N. Time N, as a frame time or a stamp, is
+the rising edge of clk_core at the block's pin that begins that cycle. The
+PHY derives tx_start_time from tx_time, since a reset of clk_core alone
+restarts the count.
+
+5.1 clk_tx reference
+--------------------
+
+A counter on clk_tx, tx_count, holds 8 bits and advances by one at every
+rising edge of clk_tx. Edge c is the edge at which tx_count becomes c
+(modulo 256). A flop beside it, tx_parity, toggles at every edge, so it
+always equals bit 0 of tx_count. It is kept apart from the counter so that
+the stamped path has one short load. tx_parity crosses into clk_core
+through a synchroniser of three flops. The third flop is there because the
+bit changes 320 million times a second and a change taken wrongly would
+leave the copy below off by one until the next reset. The stamp m of edge c
+is the time of the clk_core edge at which the first stage takes the new
+value. A copy of tx_count on clk_core advances at every change that the
+synchroniser passes, so it holds c when the stamp of edge c is known.
+
+The eight edges c = 8k + 1 to 8k + 8 make one reference. They lie 3 1/8
+clk_core cycles apart, so the fractional parts of their times fall once in
+each eighth of a clk_core cycle, and together their stamps place edge
+8k + 1 within one eighth. With S the sum of the eight stamps, the reference
+is
+
+    C = 8k + 1,    E = 2 S - 184,
+
+in which E is the time of edge C in sixteenths of a clk_core cycle. If edge
+C lies at x cycles and the stamped path delays the bit by d cycles, the
+stamps are ceil(x + d + 25 j / 8) for j = 0 to 7, and their sum is S = 91 +
+ceil(8 (x + d)). Thus 2 S - 183 is 16 (x + d) within one sixteenth, and the
+last sixteenth of the constant takes off the nominal d of 62.5 ps. Any
+other d moves E by 16 (d - 0.0625 ns) / 1 ns sixteenths. Only E modulo
+4096 is used, so each stamp enters S with its low 11 bits.
+
+Each reference replaces the one before, so a new one arrives every eight
+clk_tx cycles (25 ns) and follows any drift between the clocks. After a
+reset the first reference covers edges 1 to 8. It is ready at most 50
+clk_core cycles after the later of rst_core_n and rst_tx_n ends, and
+tx_start_ready stays 0 until then.
+
+The stamps of consecutive edges lie 3 or 4 cycles apart. When 5 cycles pass
+without a change, clk_tx is taken as stopped. The reference is then
+invalid and the window in progress is dropped, until a window completes in
+which no two stamps lie more than 4 cycles apart. A request computed from
+an invalid reference carries the late flag (section 4.3). tx_start_ready
+does not fall for this. A stop is seen 5 cycles after the last change
+passes the synchroniser, so a stop that begins less than 15 cycles before
+a request is sent, or after it, can still move that frame. The condition of section 4.3
+on steady clocks excludes both cases.
 
 6 Clocks and resets
 ===================
@@ -416,6 +623,46 @@ scan_clk  10.0 ns   S edge, shift only  300 / 10 ps
 clk_core has 120 ps of source latency. Each tree root has a clock_mux that
 selects scan_clk when scan_mode is 1.
 
+Every macro clock pin and six register banks are driven through a
+clock_gate, whose test enable is scan_en, so every gate is open in shift. A
+macro's gate is open only in a cycle in which the macro is read or written.
+The register that takes the macro's read data stays on the free clock, and
+an idle macro holds its last read word. A bank's gate is open while any
+valid value is loaded into the bank. Each clk_core enable is a flop or a
+few gates from flops. The read gate of a delay line takes the read side's
+issue decision, a deeper cone that has a whole clk_tx cycle. The gates are
+listed below, with the flops of the synthesized netlist behind each bank
+gate.
+
+============================================================  ========  ======================================  ======================================
+Gate                                                          Clock     Open when                               Sinks
+============================================================  ========  ======================================  ======================================
+u_ltf_buffer.g_chain[c].g_bank[b].u_sram.u_clock_gate         clk_core  the bank's registered access enable     clk of one fakeram_256x64 (16 gates)
+u_peer_tracker.u_state_ram.u_clock_gate                       clk_core  a read or a write                       rclk and wclk of one fakeregfile_64x64
+u_peer_tracker.u_cov_ram.u_clock_gate                         clk_core  a read or a write                       rclk and wclk of one fakeregfile_64x64
+u_precomp.g_chain[c].u_delay_line.u_sram.u_write_clock_gate   clk_core  the registered write enable             wclk of one fakeregfile_128x64
+u_precomp.g_chain[c].u_delay_line.u_sram.u_read_clock_gate    clk_tx    a read issue                            rclk of one fakeregfile_128x64
+u_estimator.u_clock_gate_capture                              clk_core  a tone captured                         172 flops: tone, previous tone, index
+u_estimator.u_clock_gate_lanes                                clk_core  a main or lagging slot in this cycle    1,616 flops: both lanes, with their
+                                                                        or the four before                      rotators
+u_estimator.u_clock_gate_sums                                 clk_core  a lane-sum term in this cycle or the    328 flops: lane sums and accumulators
+                                                                        two before, a clear, or core reset
+u_estimator.u_cordic.u_clock_gate                             clk_core  a request in this cycle or the 18       838 flops: data and tag stages
+                                                                        before
+u_peer_tracker.u_mac32.u_clock_gate                           clk_core  an operation issued in one of the six   810 flops: stages 1 to 6 and the
+                                                                        cycles before                           accumulator
+u_precomp.u_clock_gate_rotator                                clk_core  a beat in the rotators                  1,320 flops: four transmit rotators
+============================================================  ========  ======================================  ======================================
+
+Of the 12,392 flops, 5,084 are behind a bank gate. The lane sums leave
+reset at zero because their gate is open in reset. The MAC's operand
+registers stay on the free clock, because the issue decision is too deep a
+cone for an enable below a clock tap. The CORDIC's 272 angle flops also
+stay on the free clock. Several of their bits hold one value from the
+first clock on and synthesis ties them off, which matches the RTL only
+once the stage has been clocked, so behind the gate the RTL equivalence
+check could not pair them.
+
 6.2 Resets
 ----------
 
@@ -428,44 +675,116 @@ alone is given below.
 Reset       Minimum  Effect
 ==========  =======  ===========================================================================
 rst_core_n  40 ns    Clears the time base, valid flags, sounding, estimator, tracker sequence,
-                     core registers, the core half of the APB handshake and of every delay line.
-                     Through reset crossings it also clears the pclk half of the handshake and
-                     the clk_tx half of every delay line. tone_ready, tx_ready and
-                     tx_start_ready are 0 during reset. An APB access to a core register
+                     core registers, the core half of the APB handshake and of every delay
+                     line, the start queue and the clk_tx reference with its copy of tx_count.
+                     Through reset crossings it also clears the pclk half of the handshake,
+                     the clk_tx half of every delay line, tx_count and tx_parity. tone_ready, tx_ready
+                     and tx_start_ready are 0 during reset. An APB access to a core register
                      is answered with pslverr and has no effect.
-rst_tx_n    12.5 ns  Clears the read side of every delay line and dac_valid. Through a reset
-                     crossing it clears the core half of every delay line. A frame in
-                     progress ends: its remaining beats are accepted and discarded through
-                     tx_last. tx_ready and tx_start_ready are 0 while the clk_tx side is in
-                     reset.
+rst_tx_n    12.5 ns  Clears tx_count, tx_parity, the read side of every delay line and dac_valid.
+                     Through a reset crossing it clears the core half of every delay line,
+                     the start queue and the clk_tx reference with its copy of tx_count. A
+                     frame in progress ends: its remaining beats are accepted and discarded
+                     through tx_last. tx_ready and tx_start_ready are 0 while the clk_tx
+                     side is in reset. Core registers, TX_ERRORS included, keep their values.
 presetn     40 ns    Clears the pclk half of the APB handshake, and through a reset crossing
                      the core half. Core registers keep their values. pready is 0 in reset.
 ==========  =======  ===========================================================================
 
 Each minimum is four cycles of the slowest clock that the reset reaches. The
-macros keep their contents through every reset. After the last reset ends,
-every port can take a transfer in its first cycle, with two exceptions.
-tone_ready rises three clk_core cycles after rst_core_n ends, once sign word
-0 has been fetched. A core register access over APB takes effect only once
-the core side has left reset, which takes three clk_core cycles.
+macros keep their contents through every reset.
+
+Either of rst_core_n and rst_tx_n clears tx_count and its copy on clk_core
+together, and the copy leaves reset first. The clk_core side of either
+reset ends within three clk_core cycles (3 ns) of the pin, while tx_count
+first advances at the third clk_tx edge after it, at least 6.25 ns later.
+The copy therefore sees every change of tx_parity from the first, and both
+counts restart from 0. A new reference is then built from edges 1 to 8
+(section 5.1), so a reset of one domain alone never leaves the two counts
+apart.
+
+A transmit start taken before rst_tx_n asserts, or in the cycle in which
+it asserts, is dropped at whatever stage it has reached. A prediction in
+progress runs to its end and writes the PRED registers as usual, but its
+frame writes no zero words and is not queued. Its beats, like those of a
+frame being written, are accepted and discarded through tx_last once the
+reset ends. A frame in the start queue, one whose request has been sent
+and one that is playing are cleared with the delay lines and never play.
+None of these frames is counted in ERRORS or TX_ERRORS.
+
+After the last reset ends, every port can take a transfer in its first
+cycle, with three exceptions. tone_ready rises three clk_core cycles after
+rst_core_n ends, once sign word 0 has been fetched. tx_start_ready rises
+once the first clk_tx reference is ready, at most 50 clk_core cycles after
+the later of rst_core_n and rst_tx_n ends. A core register access over APB
+takes effect only once the core side has left reset, which takes three
+clk_core cycles.
 
 6.3 Crossings
 -------------
 
-Every crossing is listed below. Each synchroniser is two flops.
+Every crossing is listed below. Each synchroniser is two flops, except the
+one for tx_parity, which has three (section 5.1).
 
-========  ========  =============================  =======================
-From      To        Signals                        Scheme
-========  ========  =============================  =======================
-pclk      clk_core  request toggle, address, data  toggle synchroniser,
-                                                   data held
-clk_core  pclk      acknowledge toggle, read data  toggle synchroniser,
-                                                   data held
-clk_core  clk_tx    write pointer, 8-bit Gray      synchroniser
-clk_core  clk_tx    start toggle, D low bit held   synchroniser, data held
-clk_tx    clk_core  read pointer, 8-bit Gray       synchroniser
-any       any       reset requests                 reset synchroniser
-========  ========  =============================  =======================
+========  ========  =====================================  =======================
+From      To        Signals                                Scheme
+========  ========  =====================================  =======================
+pclk      clk_core  request toggle, address, data          toggle synchroniser,
+                                                           data held
+clk_core  pclk      acknowledge toggle, read data          toggle synchroniser,
+                                                           data held
+clk_core  clk_tx    write pointer, 8-bit Gray              synchroniser
+clk_core  clk_tx    start toggle, start count, shift and   toggle synchroniser,
+                    late flag                              data held
+clk_tx    clk_core  read pointer, 8-bit Gray               synchroniser
+clk_tx    clk_core  tx_parity                              synchroniser, stamped
+clk_tx    clk_core  late toggle, underrun toggle           toggle synchroniser
+any       any       reset requests                         reset synchroniser
+========  ========  =====================================  =======================
+
+Every crossing path is bounded to 1.0 ns of path delay, counted without
+clock latency, and its hold check is dropped. Each level of tx_parity lasts
+one clk_tx cycle, and each level of the late and underrun toggles at least
+two, so the synchronisers take every change. The fields of a start request
+change with its toggle and are held until its frame has started.
+
+The tx_parity path is bounded both ways instead, with clock latency
+counted, because its delay enters the frame start (section 4.3). Its delay
+d runs from the clk_tx pin through the clk_tx tree and tx_parity to the
+first synchroniser stage, less the clk_core network latency at that stage.
+With the first stage's setup and hold times included, d must lie between
+-137.5 and 262.5 ps at every corner, and the reference takes off the
+centre of 62.5 ps. The timer adds the 120 ps of clk_core source latency to
+the capture clock, so the constraints state the window as a maximum delay
+of 142.5 ps and a minimum delay of -257.5 ps from tx_parity to the first
+stage.
+
+The window is derived from the clock tree figures below. The clk_tx
+figures are the network latency of the routed run input-hold (236 to 258,
+178 to 196 and 144 to 163 ps at SS, TT and FF, about 20 ps of skew). The
+clk_core figures at SS are an estimate for the present tree (390 to 450 ps
+of insertion less 120 ps of source latency), and those at TT and FF are
+taken from the first tree, whose insertion at FF was at most 371 ps. The
+launch adds 85 ps (SS), 60 ps (TT) or 45 ps (FF) of clock-to-output and
+up to 20 ps of wire. Each check applies 5% OCV (late 1.05, early 0.95), the
+clk_core uncertainty (30 ps setup, 10 ps hold) and the first stage's setup
+or hold time. The worst case of each check is listed below, in ps.
+
+=====  ======  ======  =========  =======  ======  ======
+Check  Corner  Launch  clk_core   Library  Bound   Margin
+                       network    time     needed
+=====  ======  ======  =========  =======  ======  ======
+max    SS      363     270        20       174.7   87.8
+max    FF      228     178        9        109.3   153.2
+min    SS      321     330        14       -65.6   71.9
+min    TT      238     284        10       -92.1   45.4
+min    FF      189     251        10       -104.0  33.5
+=====  ======  ======  =========  =======  ======  ======
+
+The narrowest margin is 33.5 ps, at FF on the minimum side, and rests on
+the first tree's FF latency. The layout run after this change reports the
+path at every corner, and the window and the stamped path term of section
+4.3 are narrowed together from those figures.
 
 7 Memories
 ==========
@@ -498,3 +817,62 @@ start before the frame state machine. The outline is fixed with it: a die
 of 258.228 x 199.530 um (51,524 um2) and a core of 253.908 x 195.210 um. A
 later change to the RTL needs a reason from a report, a review finding or
 a failing test, and is recorded with that reason.
+
+9.1 Changes after the freeze
+----------------------------
+
+The changes to the RTL and its constraints since the freeze are listed
+below with their reasons.
+
+===============================================  ==================  ==============================================
+Change                                           Files               Reason
+===============================================  ==================  ==============================================
+tx_count and tx_parity on clk_tx, tx_parity      precomp, sync_3ff   Review case R2-4: the first word left anywhere
+synchronised and stamped on clk_core, and a                          in one clk_tx cycle (two samples) around R.
+clk_tx reference from every eight stamps (5.1)
+Start request with start count, shift and late   precomp             Review case R2-4, as above.
+flag, sent in cycle R - 32, in place of a
+toggle sent a fixed lead ahead (4.3)
+Read shift s = (D + r) mod 2, with its carry     precomp,            Review finding DC-2: with D = 129 and R 2.2 ns
+added to the start count (4.2, 4.3)              delay_line          after an edge, the fraction and the low bit of
+                                                                     D each asked for one sample of shift, and the
+                                                                     frame left up to 3.1 ns early.
+Stamped path bounded both ways with clock        functional          Review findings DC-2 and FS-3: the stamped bit
+latency to -137.5 to 262.5 ps, its centre        constraints         was bounded only by a 1.0 ns maximum, and the
+taken off in the reference (6.3)                                     first window of 0 to 250 ps left about 10 ps
+                                                                     at SS once OCV was counted.
+Either reset clears tx_count and its copy, the   precomp             Review finding DC-3: a reset of one domain
+copy leaving reset first, and tx_start_ready                         alone restarted one count while the other ran
+waits for a new reference (6.2)                                      on, so every later start named a wrong count.
+A request is compared once, when it arrives,     precomp,            Review findings DC-5 and FS-1: a frame whose
+and a frame is on time only when it starts at    apb_regs,           count had passed behind an underrun either
+K - 3 from a waiting request. Late frames are    bonny_jta           stalled a counter turn or played late with no
+counted in TX_ERRORS.LATE (4.3)                                      flag, and a late request's wrapped count could
+                                                                     make a late frame look on time.
+A frame starts only with its first word in the   precomp,            Review finding FS-2: with D of 2 or more an
+line, and a frame whose line runs empty is       apb_regs            on-time zero word could lead a late sample 0,
+counted in TX_ERRORS.UNDERRUN (4.2, 4.3)                             and no register showed it.
+A stamp gap of 5 cycles invalidates the          precomp             Review finding FS-8: a clk_tx pause inside a
+reference, and requests computed from an                             window moved the reference by half the pause
+invalid reference carry the late flag (5.1)                          with no indication.
+A start taken in the first cycle of rst_tx_n     precomp             Review finding FS-7: such a start was cleared
+reaches the frame control and is dropped                             before the frame control saw it, so its beats
+there (6.2)                                                          were never taken.
+A clock_gate in every SRAM wrapper, open only    sram_sp_256x64,     IR report of run input-hold: 7.11% on VDD at
+in a cycle in which the macro is accessed, and   sram_2p_64x64,      139.9 mW, of which 110.1 mW in the macros,
+scan_en wired down to it (6.1)                   sram_dp_128x64,     because every macro clock pin charged 1.345 pJ
+                                                 ltf_buffer,         on each edge of a clock that ran every cycle.
+                                                 peer_tracker,
+                                                 delay_line,
+                                                 precomp, bonny_jta
+Bank clock gates on the estimator's tone         estimator,          The register-bank gates of the clock plan
+capture, lanes and sums, the CORDIC pipeline     cordic_vector,      (estimator, CORDIC and MAC) were not built, and
+and the MAC pipeline, with scan_en (6.1)         mac32,              the same IR report.
+                                                 peer_tracker,
+                                                 bonny_jta
+The CORDIC angle stages stay on the free clock   cordic_vector       The RTL equivalence check, on a synthesis that
+(6.1)                                                                keeps every flop, could not pair 157 registers
+                                                                     behind the CORDIC gate: angle bits that hold
+                                                                     one value after the first clock are tied off
+                                                                     by synthesis.
+===============================================  ==================  ==============================================

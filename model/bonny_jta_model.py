@@ -503,14 +503,15 @@ def delay_line_words(rotated, delay):
     return words
 
 
-def dac_words(line_words, delay):
+def dac_words(line_words, shift):
     output = []
-    if delay % 2 == 0:
+    if shift == 0:
         for word in line_words:
             output.append([w & ((1 << 48) - 1) for w in word])
         return output
 
-    # odd delay pairs each word's low sample with the previous high sample
+    # a shift of one sample pairs each word's low sample with the previous
+    # high sample
     previous = [0] * CHAINS
     for word in line_words:
         output.append([((w & 0xFFFFFF) << 24) | previous[c] for c, w in enumerate(word)])
@@ -523,13 +524,50 @@ def dac_bus(word):
     return sum((chain & ((1 << 48) - 1)) << (48 * c) for c, chain in enumerate(word))
 
 
-def dac_word_count(samples, delay):
-    return delay // 2 + (samples + 1) // 2 + delay % 2
+def dac_word_count(samples, delay, shift):
+    return delay // 2 + (samples + 1) // 2 + shift
 
 
-def transmit_frame(beats, prediction):
+# The shift follows from the phase of clk_tx at the frame start. Without
+# one the frame is played with r = 0, that is s = D mod 2.
+def transmit_frame(beats, prediction, shift=None):
     if prediction["refused"]:
         return []
+    if shift is None:
+        shift = prediction["delay"] % 2
     rotated = precompensate(beats, prediction["phase"], prediction["step"])
     words = delay_line_words(rotated, prediction["delay"])
-    return [dac_bus(word) for word in dac_words(words, prediction["delay"])]
+    return [dac_bus(word) for word in dac_words(words, shift)]
+
+
+# ----------------------------------------------------------------------
+# Frame start
+# ----------------------------------------------------------------------
+
+SAMPLE_SIXTEENTHS = 25
+STAMP_CONSTANT = 184
+ISSUE_LEAD = 3
+
+
+def clk_tx_reference(first_count, stamps):
+    """C and E of the window whose first edge is first_count"""
+    total = sum(stamp & 0x7FF for stamp in stamps) & 0x7FF
+    return first_count & 0xFF, (2 * total - STAMP_CONSTANT) & 0xFFF
+
+
+def request_quotient(v):
+    """floor(v / 25) as the RTL forms it"""
+    five = v + (v << 2)
+    fraction = ((v << 5) - v) >> 8
+    return ((five + fraction) >> 7) & 0xFF
+
+
+def start_request(read_time, reference, delay):
+    count, edge_time = reference
+    v = (16 * read_time - edge_time + 12) & 0xFFF
+    q = request_quotient(v)
+    r = q & 1
+    base = (count + (q >> 1)) & 0xFF
+    start = (base + ((delay & 1) & r)) & 0xFF
+    return {"v": v, "delta": (16 * read_time - edge_time) & 0xFFF, "q": q, "r": r,
+            "count": start, "issue": (start - ISSUE_LEAD) & 0xFF, "shift": (delay + r) & 1}

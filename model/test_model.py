@@ -257,19 +257,100 @@ def test_framing():
     failures = 0
     for delay in (0, 1, 2, 3, 127, 128, 254, 255):
         for count in (1, 2, 3, 4, 7, 300):
-            samples = [[(rng.randrange(-2048, 2048), rng.randrange(-2048, 2048)) for _ in range(4)]
-                       for _ in range(count)]
-            words = model.dac_words(model.delay_line_words(samples, delay), delay)
-            stream = []
-            for word in words:
-                stream += [word[0] & 0xFFFFFF, word[0] >> 24]
-            expected = [0] * delay + [model.pack_sample(*beat[0]) for beat in samples]
-            expected += [0] * (len(stream) - len(expected))
-            if len(words) != model.dac_word_count(count, delay) or stream != expected:
-                failures += 1
-            if len(stream) - delay - count > 2:
-                failures += 1
-    check("delay-line framing, D and N corners", failures, 0, "cases")
+            for shift in (0, 1):
+                samples = [[(rng.randrange(-2048, 2048), rng.randrange(-2048, 2048)) for _ in range(4)]
+                           for _ in range(count)]
+                words = model.dac_words(model.delay_line_words(samples, delay), shift)
+                stream = []
+                for word in words:
+                    stream += [word[0] & 0xFFFFFF, word[0] >> 24]
+                lead = 2 * (delay // 2) + shift
+                expected = [0] * lead + [model.pack_sample(*beat[0]) for beat in samples]
+                expected += [0] * (len(stream) - len(expected))
+                if len(words) != model.dac_word_count(count, delay, shift) or stream != expected:
+                    failures += 1
+                if len(stream) - lead - count > 2:
+                    failures += 1
+    check("delay-line framing, D, N and shift corners", failures, 0, "cases")
+
+
+# ----------------------------------------------------------------------
+# Frame start
+# ----------------------------------------------------------------------
+
+# Stamped path window with setup and hold, and the first-sample tolerance
+PATH_WINDOW_NS = (-0.1375, 0.2625)
+FRAME_START_BOUND_NS = 1.015
+NOMINAL_BOUND_NS = 0.8125
+
+# The request is sent in cycle R - lead from the reference that was ready
+# nine cycles before, that is four cycles of request pipeline and the
+# reference registers, which load four cycles after the last stamp.
+REFERENCE_AGE = 9
+REQUEST_RANGES = {32: (1000, 1420, 40, 57), 5: (500, 1420, 20, 57)}
+
+
+def window_stamps(rng, origin, period, k, path):
+    first = 8 * k + 1
+    return first, [math.ceil(origin + (first + j - 1) * period + rng.uniform(*path)) for j in range(8)]
+
+
+def frame_start_case(rng, lead, ppm, path=PATH_WINDOW_NS, delay=None):
+    period = 3.125 * (1 + rng.uniform(-ppm, ppm) * 1e-6)
+    origin = rng.uniform(0, 3.125)
+    read_time = rng.randrange(400, 2400)
+    delay = rng.randrange(256) if delay is None else delay
+    ready = read_time - lead - REFERENCE_AGE
+
+    # latest window whose last stamp is ready
+    k = int((ready - origin - 1) / (8 * period))
+    window = window_stamps(rng, origin, period, k, path)
+    while window[1][7] > ready:
+        k -= 1
+        window = window_stamps(rng, origin, period, k, path)
+    following = window_stamps(rng, origin, period, k + 1, path)
+    if following[1][7] <= ready:
+        window = following
+
+    request = model.start_request(read_time, model.clk_tx_reference(*window), delay)
+    edge = window[0] + (request["q"] >> 1) + ((delay & 1) & request["r"])
+    first_sample = origin + (edge - 1) * period + (2 * (delay // 2) + request["shift"]) * period / 2
+    return first_sample - (read_time + delay * 1.5625), request, delay
+
+
+def test_frame_start(trials):
+    mismatches = sum(model.request_quotient(v) != v // 25 for v in range(4096))
+    check("start request quotient, every 12-bit v", mismatches, 0, "values")
+
+    rng = random.Random(17)
+    worst = 0.0
+    cases_seen = set()
+    for _ in range(trials):
+        error, request, delay = frame_start_case(rng, 32, 5.0)
+        worst = max(worst, abs(error))
+        cases_seen.add((delay % 2, request["r"]))
+    check("first-sample error, request at R - 32, 5 ppm", worst, FRAME_START_BOUND_NS, "ns")
+    check("D parity and r cases reached", 4 - len(cases_seen), 0, "missing")
+
+    worst = 0.0
+    for _ in range(trials):
+        error, _, _ = frame_start_case(rng, 32, 0.0, path=(0.0625, 0.0625))
+        worst = max(worst, abs(error))
+    check("first-sample error at the nominal path", worst, NOMINAL_BOUND_NS + 1e-9, "ns")
+
+    for lead, (delta_low, delta_high, q_low, q_high) in REQUEST_RANGES.items():
+        outside = 0
+        for _ in range(trials // 4):
+            _, request, _ = frame_start_case(rng, lead, 5.0)
+            if not (delta_low <= request["delta"] <= delta_high and q_low <= request["q"] <= q_high):
+                outside += 1
+        check(f"request ranges, sent at R - {lead}", outside, 0, "requests")
+
+    largest = 0
+    for _ in range(trials // 4):
+        _, request, _ = frame_start_case(rng, -60, 5.0)
+        largest = max(largest, request["q"])
+    check("q of a request sent at R + 60", largest, 163, "samples")
 
 
 # ----------------------------------------------------------------------
@@ -281,6 +362,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--trials", type=int, default=3, help="soundings per DR-1 path and noise level")
     parser.add_argument("--no-derotation", action="store_true", help="sum the phase without the slope")
+    parser.add_argument("--starts", type=int, default=8000, help="frame starts in the phase sweep")
     args = parser.parse_args()
 
     test_tables()
@@ -292,6 +374,7 @@ def main():
     test_covariance()
     test_long_gaps()
     test_framing()
+    test_frame_start(args.starts)
 
     print(f"{'check':48s} {'measured':>10s} {'bound':>10s}  unit     result")
     for name, measured, bound, unit, passed in results:

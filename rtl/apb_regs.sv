@@ -67,7 +67,9 @@ module apb_regs (
   input  logic [31:0] pred_step,
   input  logic [31:0] pred_phase,
   input  logic [7:0]  pred_delay,
-  input  logic [31:0] pred_read_time
+  input  logic [31:0] pred_read_time,
+  input  logic        late_frame,
+  input  logic        underrun_frame
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4A54_4131;
@@ -88,6 +90,7 @@ module apb_regs (
   localparam logic [9:0] ADDR_Q_FREQ        = 10'h00C;
   localparam logic [9:0] ADDR_Q_TIMING      = 10'h00D;
   localparam logic [9:0] ADDR_LAST_LATENCY  = 10'h00E;
+  localparam logic [9:0] ADDR_TX_ERRORS     = 10'h00F;
   localparam logic [9:0] ADDR_SNAP_PHASE    = 10'h010;
   localparam logic [9:0] ADDR_SNAP_FREQ     = 10'h011;
   localparam logic [9:0] ADDR_SNAP_TIMING   = 10'h012;
@@ -122,7 +125,7 @@ module apb_regs (
 
   always_comb begin
     addr_listed = 1'b0;
-    if (word_addr <= ADDR_LAST_LATENCY)
+    if (word_addr <= ADDR_TX_ERRORS)
       addr_listed = 1'b1;
     if (word_addr >= ADDR_SNAP_PHASE && word_addr <= ADDR_SNAP_PFT)
       addr_listed = 1'b1;
@@ -342,12 +345,16 @@ module apb_regs (
   logic [15:0] update_count;
   logic [15:0] sequence_count;
   logic [15:0] refused_count;
+  logic [15:0] late_count;
+  logic [15:0] underrun_count;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       update_count   <= '0;
       sequence_count <= '0;
       refused_count  <= '0;
+      late_count     <= '0;
+      underrun_count <= '0;
     end else begin
       if (update_done)
         update_count <= update_count + 16'd1;
@@ -355,6 +362,10 @@ module apb_regs (
         sequence_count <= sequence_count + 16'd1;
       if (refused && refused_count != 16'hFFFF)
         refused_count <= refused_count + 16'd1;
+      if (late_frame && late_count != 16'hFFFF)
+        late_count <= late_count + 16'd1;
+      if (underrun_frame && underrun_count != 16'hFFFF)
+        underrun_count <= underrun_count + 16'd1;
     end
   end
 
@@ -402,6 +413,7 @@ module apb_regs (
       ADDR_Q_FREQ:        read_value = {1'b0, q_freq};
       ADDR_Q_TIMING:      read_value = {1'b0, q_timing};
       ADDR_LAST_LATENCY:  read_value = {16'd0, last_latency};
+      ADDR_TX_ERRORS:     read_value = {underrun_count, late_count};
       ADDR_SNAP_PHASE:    read_value = snap_phase;
       ADDR_SNAP_FREQ:     read_value = snap_freq;
       ADDR_SNAP_TIMING:   read_value = snap_timing;

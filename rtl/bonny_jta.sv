@@ -266,6 +266,7 @@ module bonny_jta #(
   ltf_buffer u_ltf_buffer (
     .clk           (core_clk),
     .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
     .write_request (ltf_write_request),
     .write_pair    (ltf_write_pair),
     .write_data    (ltf_write_data),
@@ -298,6 +299,7 @@ module bonny_jta #(
   ) u_estimator (
     .clk            (core_clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .rx_latency     (rx_latency),
     .stream_valid   (stream_valid),
     .stream_index   (stream_index),
@@ -337,6 +339,7 @@ module bonny_jta #(
   peer_tracker u_peer_tracker (
     .clk             (core_clk),
     .core_rst_n      (core_rst_n),
+    .scan_en         (scan_en),
     .time_base       (time_base),
     .meas_valid      (meas_valid),
     .meas_ready      (meas_ready),
@@ -398,6 +401,9 @@ module bonny_jta #(
   // Precompensator and DAC bus
   // ----------------------------------------------------------------------
 
+  logic late_frame;
+  logic underrun_frame;
+
   precomp u_precomp (
     .clk              (core_clk),
     .core_rst_n       (core_rst_n),
@@ -425,7 +431,9 @@ module bonny_jta #(
     .pred_delay       (pred_delay),
     .pred_read_time   (pred_read_time),
     .dac_valid        (dac_valid),
-    .dac_data         (dac_data)
+    .dac_data         (dac_data),
+    .late_frame       (late_frame),
+    .underrun_frame   (underrun_frame)
   );
 
   // ----------------------------------------------------------------------
@@ -485,7 +493,9 @@ module bonny_jta #(
     .pred_step         (pred_step),
     .pred_phase        (pred_phase),
     .pred_delay        (pred_delay),
-    .pred_read_time    (pred_read_time[31:0])
+    .pred_read_time    (pred_read_time[31:0]),
+    .late_frame        (late_frame),
+    .underrun_frame    (underrun_frame)
   );
 
 endmodule

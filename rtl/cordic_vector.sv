@@ -8,6 +8,7 @@ module cordic_vector #(
 ) (
   input  logic                 clk,
   input  logic                 core_rst_n,
+  input  logic                 scan_en,
 
   input  logic                 in_valid,
   input  logic [TAG_WIDTH-1:0] in_tag,
@@ -58,7 +59,30 @@ module cordic_vector #(
       valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
   end
 
+  // ----------------------------------------------------------------------
+  // Pipeline clock
+  // ----------------------------------------------------------------------
+
+  // The data and tag stages clock only from a request until it leaves.
+  // The registered term covers every stage after the first.
+  logic pipe_busy;
+  logic pipe_clk;
+
   always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      pipe_busy <= 1'b0;
+    else
+      pipe_busy <= in_valid | (|valid_pipe[LATENCY-3:0]);
+  end
+
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (in_valid | pipe_busy),
+    .scan_en   (scan_en),
+    .gated_clk (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
     tag_pipe[0] <= in_tag;
     for (int s = 1; s < LATENCY; s++)
       tag_pipe[s] <= tag_pipe[s-1];
@@ -83,7 +107,7 @@ module cordic_vector #(
   logic signed [35:0] held_y;
   logic        [13:0] magnitude_high;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     held_x    <= in_x;
     held_y    <= in_y;
     magnitude_high <= 14'((magnitude_x | magnitude_y) >> 22);
@@ -108,7 +132,7 @@ module cordic_vector #(
   logic signed [25:0] coarse_y;
   logic        [1:0]  fine_shift;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     coarse_x   <= 26'(held_x >>> {shift[3:2], 2'b00});
     coarse_y   <= 26'(held_y >>> {shift[3:2], 2'b00});
     fine_shift <= shift[1:0];
@@ -128,16 +152,21 @@ module cordic_vector #(
   logic signed [25:0] iter_y [ITERATIONS];
   logic        [15:0] iter_z [ITERATIONS+1];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (scaled_x < 0) begin
       iter_x[0] <= -26'(scaled_x);
       iter_y[0] <= -26'(scaled_y);
-      iter_z[0] <= 16'd32768;
     end else begin
       iter_x[0] <= 26'(scaled_x);
       iter_y[0] <= 26'(scaled_y);
-      iter_z[0] <= 16'd0;
     end
+  end
+
+  // The angle stages stay on the free clock. Several of their bits hold
+  // one value from the first clock on, and synthesis ties them off, which
+  // matches the RTL only once the stage has been clocked.
+  always_ff @(posedge clk) begin
+    iter_z[0] <= (scaled_x < 0) ? 16'd32768 : 16'd0;
   end
 
   // ----------------------------------------------------------------------
@@ -160,7 +189,7 @@ module cordic_vector #(
 
       assign step_x = iter_x[i] >>> i;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge pipe_clk) begin
         iter_y[i+1] <= up ? iter_y[i] - step_x : iter_y[i] + step_x;
       end
     end
@@ -170,7 +199,7 @@ module cordic_vector #(
 
       assign step_y = iter_y[i] >>> i;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge pipe_clk) begin
         iter_x[i+1] <= up ? iter_x[i] + step_y : iter_x[i] - step_y;
       end
     end

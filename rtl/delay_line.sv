@@ -4,6 +4,8 @@
 // ----------------------------------------------------------------------
 
 module delay_line (
+  input  logic        scan_en,
+
   // Write side on the core clock
   input  logic        wr_clk,
   input  logic        wr_rst_n,
@@ -21,7 +23,7 @@ module delay_line (
   input  logic        read_en,
   input  logic [6:0]  read_addr,
   input  logic        word_valid,
-  input  logic        odd,
+  input  logic        shift,
   input  logic        flush,
   output logic        word_last,
   output logic [47:0] dac_data
@@ -82,6 +84,7 @@ module delay_line (
   /* verilator lint_on UNUSEDSIGNAL */
 
   sram_dp_128x64 u_sram (
+    .scan_en (scan_en),
     .wr_clk  (wr_clk),
     .wr_en   (sram_wr_en),
     .wr_addr (sram_wr_addr),
@@ -95,14 +98,14 @@ module delay_line (
   assign word_last = sram_rd_data[48];
 
   // ----------------------------------------------------------------------
-  // Odd-delay shift and DAC register
+  // Sample shift and DAC register
   // ----------------------------------------------------------------------
 
   logic [23:0] previous_high;
   logic [47:0] dac_next;
 
   always_comb begin
-    if (word_valid && odd)
+    if (word_valid && shift)
       dac_next = {sram_rd_data[23:0], previous_high};
     else if (word_valid)
       dac_next = sram_rd_data[47:0];
@@ -118,7 +121,7 @@ module delay_line (
       dac_data      <= '0;
     end else begin
       dac_data <= dac_next;
-      if (word_valid && odd)
+      if (word_valid && shift)
         previous_high <= sram_rd_data[47:24];
       else if (word_valid || flush)
         previous_high <= '0;

@@ -8,6 +8,7 @@ module estimator #(
 ) (
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   input  logic        stream_valid,
   input  logic [11:0] stream_index,
@@ -55,6 +56,7 @@ module estimator #(
   // The ingest output register holds a tone for two cycles, and the
   // second one lines up with the buffer's main read
   logic        capture;
+  logic        capture_clk;
   logic [79:0] stream_tone;
   logic [79:0] previous_tone;
   logic [11:0] tone_index;
@@ -66,12 +68,17 @@ module estimator #(
       capture <= stream_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      stream_tone   <= stream_data;
-      previous_tone <= stream_tone;
-      tone_index    <= stream_index;
-    end
+  clock_gate u_clock_gate_capture (
+    .clk       (clk),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    stream_tone   <= stream_data;
+    previous_tone <= stream_tone;
+    tone_index    <= stream_index;
   end
 
   // ----------------------------------------------------------------------
@@ -136,6 +143,32 @@ module estimator #(
   end
 
   // ----------------------------------------------------------------------
+  // Lane clock
+  // ----------------------------------------------------------------------
+
+  // The lanes clock in every slot and until the slot's rotation leaves
+  // them, which takes longer than its products
+  logic                      lane_slot;
+  logic [ROTATE_LATENCY-2:0] lane_recent;
+  logic                      lane_clk;
+
+  assign lane_slot = (|main_slot) || (|lag_slot);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      lane_recent <= '0;
+    else
+      lane_recent <= {lane_recent[ROTATE_LATENCY-3:0], lane_slot};
+  end
+
+  clock_gate u_clock_gate_lanes (
+    .clk       (clk),
+    .enable    (lane_slot || (|lane_recent)),
+    .scan_en   (scan_en),
+    .gated_clk (lane_clk)
+  );
+
+  // ----------------------------------------------------------------------
   // Lanes
   // ----------------------------------------------------------------------
 
@@ -180,7 +213,7 @@ module estimator #(
     assign lag_pick      = lag_option[lag_phase];
 
     estimator_lane u_lane (
-      .clk         (clk),
+      .clk         (lane_clk),
       .stream_re   (stream_pick[9:0]),
       .stream_im   (stream_pick[19:10]),
       .previous_re (previous_pick[9:0]),
@@ -260,6 +293,7 @@ module estimator #(
   localparam int QUANTITIES = 6;
 
   logic [QUANTITIES-1:0] tree_add;
+  logic [QUANTITIES-1:0] clear_next;
   logic [QUANTITIES-1:0] accumulate_clear;
 
   assign tree_add = {{2{lag_tag[LAG_DELAY-2][0]}},
@@ -268,14 +302,45 @@ module estimator #(
 
   // A sum is cleared in the cycle before its first term arrives, which
   // keeps the clear off the adder inputs. That cycle never carries a term.
+  assign clear_next = {{2{lag_tag[LAG_DELAY-3][1]}},
+                       {2{main_tag[MAIN_DELAY-3][3]}},
+                       {2{main_tag[MAIN_DELAY-3][1]}}};
+
   always_ff @(posedge clk) begin
     if (!core_rst_n)
       accumulate_clear <= '0;
     else
-      accumulate_clear <= {{2{lag_tag[LAG_DELAY-3][1]}},
-                           {2{main_tag[MAIN_DELAY-3][3]}},
-                           {2{main_tag[MAIN_DELAY-3][1]}}};
+      accumulate_clear <= clear_next;
   end
+
+  // ----------------------------------------------------------------------
+  // Sum clock
+  // ----------------------------------------------------------------------
+
+  // The lane sums and accumulators clock for a term, for the cycle after
+  // it that empties the lane sum and adds the last carry, and for a
+  // clear. They also clock in reset, so that the lane sums leave it at
+  // zero as the clear check expects.
+  logic sum_add;
+  logic sum_recent;
+  logic sum_clk;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      sum_add    <= 1'b0;
+      sum_recent <= 1'b1;
+    end else begin
+      sum_add    <= |tree_add;
+      sum_recent <= (|tree_add) || sum_add || (|clear_next);
+    end
+  end
+
+  clock_gate u_clock_gate_sums (
+    .clk       (clk),
+    .enable    ((|tree_add) || sum_recent),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
 
   // ----------------------------------------------------------------------
   // Lane sums
@@ -301,7 +366,7 @@ module estimator #(
 
   for (genvar q = 0; q < QUANTITIES; q++) begin : g_tree
     if (LANES == 2) begin : g_one
-      always_ff @(posedge clk) begin
+      always_ff @(posedge sum_clk) begin
         lane_sum[q] <= tree_add[q] ? 23'(lane_value[q][0]) + 23'(lane_value[q][1]) : 23'sd0;
       end
     end else begin : g_two
@@ -310,6 +375,9 @@ module estimator #(
       always_ff @(posedge clk) begin
         pair_sum[0] <= 22'(lane_value[q][0]) + 22'(lane_value[q][1]);
         pair_sum[1] <= 22'(lane_value[q][2]) + 22'(lane_value[q][3]);
+      end
+
+      always_ff @(posedge sum_clk) begin
         lane_sum[q] <= tree_add[q] ? 23'(pair_sum[0]) + 23'(pair_sum[1]) : 23'sd0;
       end
     end
@@ -339,7 +407,7 @@ module estimator #(
         sum_carry[q] <= low_total[18];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sum_clk) begin
       if (accumulate_clear[q]) begin
         sum_low[q]  <= '0;
         sum_high[q] <= '0;
@@ -422,6 +490,7 @@ module estimator #(
   ) u_cordic (
     .clk        (clk),
     .core_rst_n (core_rst_n),
+    .scan_en    (scan_en),
     .in_valid   (cordic_in_valid),
     .in_tag     (cordic_in_tag),
     .in_x       (cordic_in_x),

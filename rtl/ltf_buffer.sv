@@ -6,6 +6,7 @@
 module ltf_buffer (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   input  logic         write_request,
   input  logic [9:0]   write_pair,
@@ -83,12 +84,13 @@ module ltf_buffer (
       // Write data arrives one cycle after its request, in step with the
       // registered controls
       sram_sp_256x64 u_sram (
-        .clk   (clk),
-        .en    (enable),
-        .we    (write),
-        .addr  (address),
-        .wdata (write_data[64*c +: 64]),
-        .rdata (read_word[c][b])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .en      (enable),
+        .we      (write),
+        .addr    (address),
+        .wdata   (write_data[64*c +: 64]),
+        .rdata   (read_word[c][b])
       );
     end
   end

@@ -6,6 +6,7 @@
 module mac32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [31:0] in_a,
   input  logic [31:0] in_b,
@@ -127,6 +128,34 @@ module mac32 (
   end
 
   // ------------------------------------------------------------------
+  // Pipeline clock
+  // ------------------------------------------------------------------
+
+  // Stages 1 to 6 and the accumulator clock only while an operation is
+  // in them. The operand registers stay on the free clock, because the
+  // issue decision is too deep a cone for a gate below a clock tap.
+  logic valid1;
+  logic valid2;
+  logic valid3;
+  logic valid4;
+  logic pipe_enable;
+  logic pipe_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pipe_enable <= 1'b0;
+    else
+      pipe_enable <= in_valid | valid0 | valid1 | valid2 | valid3 | valid4;
+  end
+
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (pipe_enable),
+    .scan_en   (scan_en),
+    .gated_clk (pipe_clk)
+  );
+
+  // ------------------------------------------------------------------
   // Stage 1: Booth rows and first three carry-save levels
   // ------------------------------------------------------------------
 
@@ -191,7 +220,6 @@ module mac32 (
     level3[5] = level2[7];
   end
 
-  logic        valid1;
   logic [5:0][63:0] rows1;
   logic [5:0]  shift1;
   logic [1:0]  sat1;
@@ -205,7 +233,7 @@ module mac32 (
       valid1 <= valid0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     rows1     <= level3;
     shift1    <= shift0;
     sat1      <= sat0;
@@ -229,7 +257,6 @@ module mac32 (
     {level6[1], level6[0]} = compress(level5[0], level5[1], level5[2]);
   end
 
-  logic        valid2;
   logic [63:0] sum2;
   logic [63:0] carry2;
   logic [5:0]  shift2;
@@ -244,7 +271,7 @@ module mac32 (
       valid2 <= valid1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     sum2      <= level6[0];
     carry2    <= level6[1];
     shift2    <= shift1;
@@ -257,7 +284,6 @@ module mac32 (
   // Stages 3 and 4: final add, low half then high half
   // ------------------------------------------------------------------
 
-  logic        valid3;
   logic [31:0] low3;
   logic        low_carry3;
   logic [31:0] sum_high3;
@@ -274,7 +300,7 @@ module mac32 (
       valid3 <= valid2;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     {low_carry3, low3} <= {1'b0, sum2[31:0]} + {1'b0, carry2[31:0]};
     sum_high3          <= sum2[63:32];
     carry_high3        <= carry2[63:32];
@@ -285,7 +311,6 @@ module mac32 (
   end
 
   logic [63:0] total;
-  logic        valid4;
   logic [63:0] total4;
   logic [5:0]  shift4;
   logic [1:0]  sat4;
@@ -300,14 +325,14 @@ module mac32 (
       valid4 <= valid3;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     total4 <= total;
     shift4 <= shift3;
     sat4   <= sat3;
     tag4   <= tag3;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (valid3 && acc_load3)
       accumulator <= total;
   end
@@ -332,7 +357,7 @@ module mac32 (
       valid5 <= valid4;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     shifted5 <= $signed(total4) >>> shift4;
     sat5     <= sat4;
     tag5     <= tag4;
@@ -354,7 +379,7 @@ module mac32 (
     endcase
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     out_result  <= saturate(shifted5, sat5);
     out_clamped <= clamps(shifted5[63:8], sat5);
     out_tag     <= tag5;

@@ -6,6 +6,7 @@
 module peer_tracker (
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic [47:0] time_base,
 
   input  logic        meas_valid,
@@ -788,6 +789,7 @@ module peer_tracker (
   mac32 u_mac32 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .in_valid    (issue && uop.op == OP_MAC),
     .in_a        (operand_a),
     .in_b        (operand_b),
@@ -1209,6 +1211,7 @@ module peer_tracker (
 
   sram_2p_64x64 u_state_ram (
     .clk     (clk),
+    .scan_en (scan_en),
     .rd_en   (state_rd_en),
     .rd_addr (state_rd_addr),
     .rd_data (state_rd_data),
@@ -1220,6 +1223,7 @@ module peer_tracker (
 
   sram_2p_64x64 u_cov_ram (
     .clk     (clk),
+    .scan_en (scan_en),
     .rd_en   (cov_rd_en),
     .rd_addr (cov_rd_addr),
     .rd_data (cov_rd_data),

@@ -38,16 +38,18 @@ module precomp (
 
   // DAC bus
   output logic         dac_valid,
-  output logic [191:0] dac_data
+  output logic [191:0] dac_data,
+
+  // Frame errors, one pulse a frame
+  output logic         late_frame,
+  output logic         underrun_frame
 );
 
-  // The start toggle changes at the clk_core edge that begins cycle
-  // R - TOGGLE_LEAD. The read side needs two clk_tx edges to synchronize it
-  // and three more to issue the read, register the macro output and load
-  // the DAC register, so the first word leaves 12.5 to 15.625 ns after the
-  // toggle. A lead of 13 ns puts that edge in (R - 0.5 ns, R + 2.625 ns]
-  // plus the toggle's own launch-to-capture delay.
-  localparam int TOGGLE_LEAD = 13;
+  // The start request changes at the clk_core edge that begins cycle
+  // R - REQUEST_LEAD. The read side holds it at most about 14 ns later and
+  // decides at tx_count = K - 3, no earlier than R - 12 ns, which leaves two
+  // clk_tx cycles of margin.
+  localparam int REQUEST_LEAD = 32;
 
   // Pipeline depth of the saturating rotator
   localparam int ROTATOR_LATENCY = 5;
@@ -94,6 +96,7 @@ module precomp (
   logic        line_full;
   logic        line_full_after;
   logic        queue_full_next;
+  logic        reference_ready;
 
   assign start_accept = tx_start_valid & tx_start_ready;
   assign beat_accept  = tx_valid & tx_ready;
@@ -155,8 +158,10 @@ module precomp (
   // An accepted start is registered before it reaches the state machine,
   // because tx_start_valid arrives late and the state decodes fan out to
   // the whole frame control. Its time and stamp are still taken at the port.
+  // A clk_tx reset does not clear it: a start taken as that reset asserts
+  // goes on to the frame control, which drops it with its beats.
   always_ff @(posedge clk) begin
-    if (!core_rst_n || cut)
+    if (!core_rst_n)
       start_taken <= 1'b0;
     else
       start_taken <= start_accept;
@@ -181,7 +186,7 @@ module precomp (
       tx_start_ready <= 1'b0;
       tx_ready       <= 1'b0;
     end else begin
-      tx_start_ready <= (state_next == IDLE) && !start_accept && !queue_full_next;
+      tx_start_ready <= (state_next == IDLE) && !start_accept && !queue_full_next && reference_ready;
       tx_ready       <= (state_next == DISCARD) || ((state_next == DATA) && space_next);
     end
   end
@@ -286,12 +291,160 @@ module precomp (
   end
 
   // ----------------------------------------------------------------------
-  // Start toggle
+  // clk_tx reference
   // ----------------------------------------------------------------------
 
-  // The toggle time of the queue head is worked out in 16-bit steps:
-  // target = R - TOGGLE_LEAD - 1, then gap = target - time base.
-  localparam logic [16:0] TARGET_OFFSET = 17'(TOGGLE_LEAD + 1);
+  // A stamp is taken as the time base in the cycle in which the change of
+  // tx_parity leaves the synchronizer, two cycles after the first stage
+  // took it. Eight stamps carry 16 such cycles, so E = 2 S - 184 becomes
+  // 2 S - 216 on these sums.
+  localparam logic [11:0] STAMP_OFFSET = 12'd216;
+
+  logic        tx_parity;
+  logic        parity_core;
+  logic        parity_seen;
+  logic        parity_step;
+  logic [7:0]  copy_count;
+  logic [2:0]  step_age;
+  logic        step_gap;
+  logic        window_first;
+  logic        window_last;
+  logic        window_clean;
+  logic        window_done;
+  logic [10:0] stamp_sum;
+  logic        reference_valid;
+  logic [11:0] reference_time;
+  logic [7:0]  reference_issue;
+
+  sync_3ff u_sync_tx_parity (
+    .clk (clk),
+    .d   (tx_parity),
+    .q   (parity_core)
+  );
+
+  // Copy of tx_count, one step for every edge
+  always_ff @(posedge clk) begin
+    if (!line_rst_n) begin
+      parity_seen <= 1'b0;
+      copy_count  <= '0;
+    end else begin
+      parity_seen <= parity_core;
+      if (parity_step)
+        copy_count <= copy_count + 8'd1;
+    end
+  end
+
+  assign parity_step  = parity_core != parity_seen;
+  assign window_first = parity_step && (copy_count[2:0] == 3'd0);
+  assign window_last  = parity_step && (copy_count[2:0] == 3'd7);
+
+  // Steps come 3 or 4 cycles apart, so 5 cycles without one mean that
+  // clk_tx has stopped
+  assign step_gap = step_age[2];
+
+  always_ff @(posedge clk) begin
+    if (!line_rst_n)
+      step_age <= '0;
+    else if (parity_step)
+      step_age <= '0;
+    else if (!step_gap)
+      step_age <= step_age + 3'd1;
+  end
+
+  // Stamp sum of edges 8k + 1 to 8k + 8
+  always_ff @(posedge clk) begin
+    if (window_first)
+      stamp_sum <= time_base[10:0];
+    else if (parity_step)
+      stamp_sum <= stamp_sum + time_base[10:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!line_rst_n) begin
+      window_clean <= 1'b0;
+      window_done  <= 1'b0;
+    end else begin
+      if (window_first)
+        window_clean <= 1'b1;
+      else if (step_gap)
+        window_clean <= 1'b0;
+      window_done <= window_last && window_clean && !step_gap;
+    end
+  end
+
+  // The reference keeps C - 3, the count at which the read side decides
+  always_ff @(posedge clk) begin
+    if (window_done) begin
+      reference_time  <= {stamp_sum, 1'b0} - STAMP_OFFSET;
+      reference_issue <= copy_count - 8'd10;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!line_rst_n) begin
+      reference_valid <= 1'b0;
+      reference_ready <= 1'b0;
+    end else begin
+      if (window_done)
+        reference_valid <= 1'b1;
+      else if (step_gap)
+        reference_valid <= 1'b0;
+      if (window_done)
+        reference_ready <= 1'b1;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Start request
+  // ----------------------------------------------------------------------
+
+  // The request of the queue head is worked out every cycle from the latest
+  // reference, and taken when it is sent. q = floor(v / 25) is formed as
+  // (5 v + (31 v >> 8)) >> 7, which is exact for every 12-bit v.
+  logic [11:0] request_v;
+  logic [14:0] request_five;
+  logic [8:0]  request_fraction;
+  logic [7:0]  request_q;
+  logic [7:0]  request_base   [3];
+  logic        request_odd    [3];
+  logic        request_stale  [3];
+  // The low bits of these sums only carry into the quotient
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0] thirty_one_v;
+  logic [14:0] quotient_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]  next_issue;
+  logic        next_shift;
+  logic        next_stale;
+
+  assign thirty_one_v = {request_v, 5'd0} - {5'd0, request_v};
+  assign quotient_sum = request_five + {6'd0, request_fraction};
+
+  always_ff @(posedge clk) begin
+    request_v        <= {queue_time[queue_head][7:0], 4'd12} - reference_time;
+    request_base[0]  <= reference_issue;
+    request_odd[0]   <= queue_odd[queue_head];
+    request_stale[0] <= !reference_valid;
+
+    request_five     <= {3'd0, request_v} + {1'b0, request_v, 2'd0};
+    request_fraction <= thirty_one_v[16:8];
+    request_base[1]  <= request_base[0];
+    request_odd[1]   <= request_odd[0];
+    request_stale[1] <= request_stale[0];
+
+    request_q        <= quotient_sum[14:7];
+    request_base[2]  <= request_base[1];
+    request_odd[2]   <= request_odd[1];
+    request_stale[2] <= request_stale[1];
+
+    next_issue <= request_base[2] + {1'b0, request_q[7:1]} + {7'd0, request_odd[2] & request_q[0]};
+    next_shift <= request_odd[2] ^ request_q[0];
+    next_stale <= request_stale[2];
+  end
+
+  // The send time of the queue head is worked out in 16-bit steps:
+  // target = R - REQUEST_LEAD - 1, then gap = target - time base.
+  localparam logic [16:0] TARGET_OFFSET = 17'(REQUEST_LEAD + 1);
 
   logic [3:0]  setup_step;
   logic        target_borrow;
@@ -301,12 +454,17 @@ module precomp (
   logic [15:0] gap_high;
   logic [15:0] time_high;
   logic        head_late;
+  logic        head_near;
   logic        toggle_armed;
   logic        toggle_due;
   logic        toggle_match;
   logic        toggle_send;
+  logic [5:0]  lead_left;
+  logic        send_late;
   logic        start_toggle;
-  logic        start_odd;
+  logic [7:0]  start_issue;
+  logic        start_shift;
+  logic        start_late;
   logic        start_outstanding;
   logic [7:0]  outstanding_word;
   logic [7:0]  outstanding_distance;
@@ -331,10 +489,12 @@ module precomp (
       gap_high <= toggle_time[31:16] - time_high - {15'd0, gap_borrow};
   end
 
-  // A head whose toggle time is already near or past, because it waited
+  // A head whose send time is already near or past, because it waited
   // behind the previous start, is sent at once. The compare starts three
-  // cycles after the time base was sampled for the gap.
+  // cycles after the time base was sampled for the gap. A head that is past
+  // by less than REQUEST_LEAD - 3 cycles still has that much lead left.
   assign head_late = gap_high[15] || (gap_high == 16'd0 && gap_low < 16'd3);
+  assign head_near = (gap_high == 16'd0) || (gap_high == 16'hFFFF && gap_low >= 16'(-(REQUEST_LEAD - 3)));
 
   assign toggle_match = toggle_armed && (time_base[31:0] == toggle_time);
   assign toggle_send  = (toggle_match || toggle_due) && !start_outstanding;
@@ -364,22 +524,76 @@ module precomp (
     end
   end
 
-  // A toggle waits while the previous frame has not yet started to play
+  // Cycles left before a request sent now would be sent in cycle R or
+  // later, counted down while the request is due and held back
+  always_ff @(posedge clk) begin
+    if (!line_rst_n)
+      lead_left <= '0;
+    else if (check_late)
+      lead_left <= (head_late && head_near) ? 6'(gap_low[5:0] + 6'(REQUEST_LEAD - 3)) : '0;
+    else if (toggle_match)
+      lead_left <= 6'(REQUEST_LEAD - 1);
+    else if (lead_left != 6'd0)
+      lead_left <= lead_left - 6'd1;
+  end
+
+  assign send_late = !toggle_match && (lead_left == 6'd0);
+
+  // A request waits while the previous frame has not yet started to play.
+  // The count sent is K - 3, at which the read side decides.
   assign outstanding_distance = read_ptr_core - outstanding_word;
 
   always_ff @(posedge clk) begin
     if (!line_rst_n) begin
       start_toggle      <= 1'b0;
-      start_odd         <= 1'b0;
+      start_issue       <= '0;
+      start_shift       <= 1'b0;
+      start_late        <= 1'b0;
       start_outstanding <= 1'b0;
       outstanding_word  <= '0;
     end else if (toggle_send) begin
       start_toggle      <= ~start_toggle;
-      start_odd         <= queue_odd[queue_head];
+      start_issue       <= next_issue;
+      start_shift       <= next_shift;
+      start_late        <= send_late || next_stale;
       start_outstanding <= 1'b1;
       outstanding_word  <= queue_word[queue_head];
     end else if (outstanding_distance != 8'd0 && !outstanding_distance[7]) begin
       start_outstanding <= 1'b0;
+    end
+  end
+
+  // Late and underrun toggles from the read side
+  logic late_toggle;
+  logic late_core;
+  logic late_seen;
+  logic underrun_toggle;
+  logic underrun_core;
+  logic underrun_seen;
+
+  sync_2ff u_sync_late (
+    .clk   (clk),
+    .d     (late_toggle),
+    .q     (late_core)
+  );
+
+  sync_2ff u_sync_underrun (
+    .clk   (clk),
+    .d     (underrun_toggle),
+    .q     (underrun_core)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!line_rst_n) begin
+      late_seen      <= 1'b0;
+      underrun_seen  <= 1'b0;
+      late_frame     <= 1'b0;
+      underrun_frame <= 1'b0;
+    end else begin
+      late_seen      <= late_core;
+      underrun_seen  <= underrun_core;
+      late_frame     <= late_core != late_seen;
+      underrun_frame <= underrun_core != underrun_seen;
     end
   end
 
@@ -551,12 +765,23 @@ module precomp (
   // Converter side
   // ----------------------------------------------------------------------
 
+  logic [7:0] tx_count;
   logic [7:0] write_gray_tx;
   logic [7:0] write_ptr_tx;
   logic       toggle_tx;
   logic       toggle_seen;
+  logic       request_arrived;
+  logic       pending_valid;
+  logic       pending_first;
+  logic       pending_waiting;
+  logic [7:0] pending_issue;
+  logic       pending_shift;
+  logic       pending_late;
+  logic [7:0] issue_distance;
+  logic       request_waiting;
+  logic       request_due;
   logic       playing;
-  logic       frame_odd_tx;
+  logic       frame_shift_tx;
   logic       flush;
   logic [7:0] issue_ptr;
   logic [7:0] commit_ptr;
@@ -570,6 +795,11 @@ module precomp (
   /* verilator lint_on UNUSEDSIGNAL */
   logic       frame_end;
   logic       frame_start;
+  logic       start_read;
+  logic       start_word;
+  logic       frame_open;
+  logic       underrun;
+  logic       underrun_counted;
 
   sync_2ff #(
     .WIDTH (8)
@@ -592,32 +822,82 @@ module precomp (
       write_ptr_tx <= gray_to_binary(write_gray_tx);
   end
 
+  // Cycle count, with its low bit kept in a flop of its own for the
+  // stamped crossing
+  always_ff @(posedge tx_clk) begin
+    if (!read_rst_n) begin
+      tx_count  <= '0;
+      tx_parity <= 1'b0;
+    end else begin
+      tx_count  <= tx_count + 8'd1;
+      tx_parity <= ~tx_parity;
+    end
+  end
+
+  // Start request, held by the core until its frame has started
+  assign request_arrived = (toggle_tx != toggle_seen) && !pending_valid;
+
+  always_ff @(posedge tx_clk) begin
+    if (request_arrived) begin
+      pending_issue <= start_issue;
+      pending_shift <= start_shift;
+      pending_late  <= start_late;
+    end
+  end
+
+  // The count is compared once, in the request's first cycle. A request
+  // that waits for its count passes for good once the count goes by.
+  assign issue_distance  = pending_issue - tx_count;
+  assign request_waiting = pending_first ? (!pending_late && !issue_distance[7]) : pending_waiting;
+  assign request_due     = request_waiting && (issue_distance == 8'd0);
+
   // Reads run two words ahead of the frame-end flag, so the words read
-  // past the end are dropped and the pointer steps back behind the end
+  // past the end are dropped and the pointer steps back behind the end.
+  // A frame starts only with its first word in the line.
   assign frame_end   = word_valid && word_last[0];
-  assign frame_start = (toggle_tx != toggle_seen) && (!playing || frame_end);
   assign issue_base  = frame_end ? commit_ptr + 8'd1 : issue_ptr;
+  assign frame_start = pending_valid && (request_due || !request_waiting) && (!playing || frame_end)
+                       && (issue_base != write_ptr_tx);
   assign issue       = ((playing && !frame_end) || frame_start) && (issue_base != write_ptr_tx);
+
+  // A gap after the frame's first word reached the DAC register stage and
+  // before its end word is an underrun
+  assign underrun = frame_open && !word_valid;
 
   always_ff @(posedge tx_clk) begin
     if (!read_rst_n) begin
-      toggle_seen  <= 1'b0;
-      playing      <= 1'b0;
-      frame_odd_tx <= 1'b0;
-      flush        <= 1'b0;
-      issue_ptr    <= '0;
-      commit_ptr   <= '0;
-      macro_valid  <= 1'b0;
-      word_valid   <= 1'b0;
-      dac_valid    <= 1'b0;
-      read_gray    <= '0;
+      toggle_seen      <= 1'b0;
+      pending_valid    <= 1'b0;
+      pending_first    <= 1'b0;
+      pending_waiting  <= 1'b0;
+      playing          <= 1'b0;
+      frame_shift_tx   <= 1'b0;
+      flush            <= 1'b0;
+      issue_ptr        <= '0;
+      commit_ptr       <= '0;
+      macro_valid      <= 1'b0;
+      word_valid       <= 1'b0;
+      dac_valid        <= 1'b0;
+      read_gray        <= '0;
+      start_read       <= 1'b0;
+      start_word       <= 1'b0;
+      frame_open       <= 1'b0;
+      underrun_counted <= 1'b0;
+      late_toggle      <= 1'b0;
+      underrun_toggle  <= 1'b0;
     end else begin
+      if (request_arrived)
+        toggle_seen <= toggle_tx;
+      pending_valid   <= request_arrived || (pending_valid && !frame_start);
+      pending_first   <= request_arrived;
+      pending_waiting <= request_waiting && !request_due;
       if (frame_start) begin
-        toggle_seen  <= toggle_tx;
-        frame_odd_tx <= start_odd;
+        frame_shift_tx <= pending_shift;
+        if (!request_due)
+          late_toggle <= ~late_toggle;
       end
       playing     <= frame_start || (playing && !frame_end);
-      flush       <= frame_end && frame_odd_tx;
+      flush       <= frame_end && frame_shift_tx;
       issue_ptr   <= issue_base + {7'd0, issue};
       macro_valid <= issue;
       word_valid  <= macro_valid && !frame_end;
@@ -625,6 +905,16 @@ module precomp (
       if (word_valid)
         commit_ptr <= commit_ptr + 8'd1;
       read_gray <= commit_ptr ^ (commit_ptr >> 1);
+
+      start_read <= frame_start;
+      start_word <= start_read;
+      frame_open <= (frame_open || start_word) && !frame_end;
+      if (start_word)
+        underrun_counted <= 1'b0;
+      else if (underrun)
+        underrun_counted <= 1'b1;
+      if (underrun && !underrun_counted)
+        underrun_toggle <= ~underrun_toggle;
     end
   end
 
@@ -634,6 +924,7 @@ module precomp (
 
   for (genvar c = 0; c < 4; c++) begin : g_chain
     delay_line u_delay_line (
+      .scan_en     (scan_en),
       .wr_clk      (clk),
       .wr_rst_n    (line_rst_n),
       .sample      (rotated[c]),
@@ -648,7 +939,7 @@ module precomp (
       .read_en     (issue),
       .read_addr   (issue_base[6:0]),
       .word_valid  (word_valid),
-      .odd         (frame_odd_tx),
+      .shift       (frame_shift_tx),
       .flush       (flush),
       .word_last   (word_last[c]),
       .dac_data    (dac_data[48*c +: 48])

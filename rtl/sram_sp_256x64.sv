@@ -5,6 +5,7 @@
 
 module sram_sp_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -12,10 +13,20 @@ module sram_sp_256x64 (
   output logic [63:0] rdata
 );
 
+  // Macro clock only in an access cycle
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (en),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   logic [63:0] macro_rdata;
 
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (en),
     .we_in   (we),
     .addr_in (addr),
@@ -25,6 +36,7 @@ module sram_sp_256x64 (
 
   // The macro output is captured every cycle with nothing ahead of the
   // flop, because the derated clock-to-output leaves no room for a mux.
+  // An idle macro gets no clock edge and holds its last read.
   always_ff @(posedge clk) begin
     rdata <= macro_rdata;
   end

@@ -66,8 +66,15 @@ reason = "the flops are swapped for scan flops after floorplan and the chains ar
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_regs.ack_toggle", "u_apb_regs.request_toggle", "u_precomp.read_gray",
-          "u_precomp.start_toggle", "u_precomp.write_gray"]
-reason = "APB request and acknowledge toggles, the start toggle and the Gray-coded delay-line pointers, each into a sync_2ff"
+          "u_precomp.start_toggle", "u_precomp.write_gray", "u_precomp.late_toggle",
+          "u_precomp.underrun_toggle"]
+reason = "APB request and acknowledge toggles, the start toggle, the late and underrun toggles and the Gray-coded delay-line pointers, each into a sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_precomp.tx_parity"]
+stages = 3
+reason = "clk_tx parity, which changes at every clk_tx edge, into the sync_3ff whose first stage time-stamps it; the path is bounded both ways in the functional constraints"
 
 [[crossing]]
 scheme = "reset"
@@ -107,6 +114,6 @@ reason = "held in clk_core while the acknowledge toggle passes its synchronizer,
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_precomp.start_odd"]
-to     = ["u_precomp.frame_odd_tx"]
-reason = "held in clk_core while the start toggle passes its synchronizer, and taken in clk_tx on the synchronized toggle"
+from   = ["u_precomp.start_issue", "u_precomp.start_shift", "u_precomp.start_late"]
+to     = ["u_precomp.pending_issue", "u_precomp.pending_shift", "u_precomp.pending_late"]
+reason = "start request held in clk_core from its toggle until its frame has started, and taken in clk_tx on the synchronized toggle"
