@@ -409,8 +409,9 @@ clk_core  clk_tx    write pointer, 8-bit Gray              synchronizer
 clk_core  clk_tx    start toggle, start count, shift and   toggle synchronizer,
                     late flag                              data held
 clk_tx    clk_core  read pointer, 8-bit Gray               synchronizer
-clk_tx    clk_core  tx_count bit 0                         synchronizer, stamped
-clk_tx    clk_core  late toggle                            toggle synchronizer
+clk_tx    clk_core  tx_parity                              synchronizer (three
+                                                           flops), stamped
+clk_tx    clk_core  late toggle, underrun toggle           toggle synchronizer
 any       any       reset requests                         reset synchronizer
 ========  ========  =====================================  =======================
 
@@ -418,10 +419,11 @@ The timing models hold none of them. A top that times the block flat must
 take their bounds from the block's own SDC. clk_tx and pclk may have any
 phase against clk_core.
 
-The stamped tx_count crossing and the late toggle come with the frame start
-change of the specification (section 9.1). The database of run
-``input-hold`` predates that change and has a start toggle with the low bit
-of the delay held in their place.
+The stamped tx_parity crossing and the late and underrun toggles come with
+the frame start change of the specification (section 9.1). Unlike the
+others, the tx_parity path is bounded both ways with clock latency
+counted, because its delay enters the frame start, so a top that times the
+block flat must keep both of its bounds.
 
 9 Known misses
 ==============

@@ -181,6 +181,7 @@ proc gate_driving {net} {
 
 set ::macro_clock_pins {}
 set macro_gates {}
+set gate_roots  {}
 foreach instance [$block getInsts] {
   if { ![[$instance getMaster] isBlock] } {
     continue
@@ -192,10 +193,14 @@ foreach instance [$block getInsts] {
     }
     set gate [gate_driving [$iterm getNet]]
     if { $gate ne "NULL" } {
-      set gate_clock [$gate findITerm CLK]
-      lappend ::macro_clock_pins [list [$instance getName] $pin [[$gate_clock getNet] getName] [$gate getName]]
-      lappend macro_gates $gate
-      $gate_clock disconnect
+      # A two-port macro's one gate drives both of its clock pins
+      if { $gate ni $macro_gates } {
+        set gate_clock [$gate findITerm CLK]
+        dict set gate_roots [$gate getName] [[$gate_clock getNet] getName]
+        lappend macro_gates $gate
+        $gate_clock disconnect
+      }
+      lappend ::macro_clock_pins [list [$instance getName] $pin [dict get $gate_roots [$gate getName]] [$gate getName]]
     } else {
       lappend ::macro_clock_pins [list [$instance getName] $pin [[$iterm getNet] getName] ""]
       $iterm disconnect

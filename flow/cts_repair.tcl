@@ -87,14 +87,32 @@ set macro_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set gate_master  [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
 set macro_feeds  {}
 set macro_index  0
+# Entries that share a gate (both clock pins of a two-port macro) are
+# taken together, and the gate is placed once
+set gate_pins {}
 foreach entry $::macro_clock_pins {
   lassign $entry instance_name pin root_net gate_name
+  if { $gate_name ne "" } {
+    dict lappend gate_pins $gate_name $pin
+  }
+}
+set placed_gates {}
+foreach entry $::macro_clock_pins {
+  lassign $entry instance_name pin root_net gate_name
+  if { $gate_name in $placed_gates } {
+    continue
+  }
+  set pins [expr {$gate_name eq "" ? [list $pin] : [dict get $gate_pins $gate_name]}]
   set instance [$block findInst $instance_name]
   set count {}
   foreach iterm [$instance getITerms] {
     set name [[$iterm getMTerm] getName]
     regsub {\[.*} $name {} bus
-    if { $bus ni [dict get $sampled_pins $pin] || [$iterm getNet] eq "NULL" } {
+    set sampled {}
+    foreach clock_pin $pins {
+      lappend sampled {*}[dict get $sampled_pins $clock_pin]
+    }
+    if { $bus ni $sampled || [$iterm getNet] eq "NULL" } {
       continue
     }
     foreach register [driving_registers [$iterm getNet]] {
@@ -134,6 +152,7 @@ foreach entry $::macro_clock_pins {
     set cell [$block findInst $gate_name]
     $cell swapMaster $gate_master
     [$cell findITerm CLK] connect $feed
+    lappend placed_gates $gate_name
   } else {
     set cell   [odb::dbInst_create $block $macro_master clock_macro_$macro_index]
     set output [odb::dbNet_create $block clock_macro_${macro_index}_Y]

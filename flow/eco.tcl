@@ -175,5 +175,12 @@ if { ![design_is_routed] } {
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $work/eco_end.spef
 read_spef -name routed $work/eco_end.spef
+
+# The clocks come back ideal after routing in this session, so they are
+# propagated again for the report
+foreach mode {func shift} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
 report_scenes after
 write_db $results/5_route.odb
