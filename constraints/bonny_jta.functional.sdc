@@ -88,7 +88,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [concat $sync_d $held_apb $
 # clk_tx pin to the first stage, less the clk_core network latency there.
 # The timer adds the 120 ps of clk_core source latency to the capture side,
 # which both values take off.
-set stamp_launch  [get_cells -hierarchical *u_precomp/tx_parity*]
+# The bounds name clk_tx as the launch clock, so that the flow's SDC, in
+# which scan_clk also reaches both flops, does not hold scan_clk's path to
+# them.
+set stamp_launch  [get_pins -of_objects [get_cells -hierarchical *u_precomp/tx_parity*] -filter "direction == output"]
 set stamp_capture [get_pins -of_objects [get_cells -hierarchical */u_sync_tx_parity/stage1*] -filter "name == D"]
-set_max_delay  142.5 -from $stamp_launch -to $stamp_capture
-set_min_delay -257.5 -from $stamp_launch -to $stamp_capture
+set_max_delay  142.5 -from [get_clocks clk_tx] -through $stamp_launch -to $stamp_capture
+set_min_delay -257.5 -from [get_clocks clk_tx] -through $stamp_launch -to $stamp_capture

@@ -101,6 +101,13 @@ by a reviewer who had no part in them. The findings are listed below.
 =====  ====================================  ========  ==========================================  ==============================
 ID     Failing case                          Severity  Fix                                         Covered by
 =====  ====================================  ========  ==========================================  ==============================
+DC-1   The farthest taps lie about 390 um    serious   The 230 ps budget stands. Each quadrant     make tree-estimate before each
+       from the SW pin. A five-level tree              and the spine get a repeated feed of their  attempt, make tree-levels and
+       comes to about 325 ps derated, and              own on the shortest route, early quadrants  make reports on the routed run,
+       ideally repeated wire alone to                  are padded, bank gates stand in place of    the lower bound in the
+       about 225 ps, so taking out levels              leaves, and the input delay cells are       physical design notes (11),
+       gains little.                                   sized from each input's own hold need       sign-off setup at SS on the
+                                                       (physical design notes, 7).                 tone and transmit inputs
 DC-2   D = 129 with R 2.2 ns after a clk_tx  serious   The shift is s = (D + r) mod 2 with its     test=frame_phase (clk_tx
        edge: the fraction and the low bit              carry added to the start count. The         phases, 5 ppm either way, odd
        of D each shift one sample, and the             stamped path is bounded both ways with      and even D, both r), SDF sweep
@@ -112,6 +119,11 @@ DC-3   rst_core_n alone restarts the copy    serious   Either reset clears both 
        clk_tx counter runs on, so every                waits for a new reference (5.1, 6.2).       then a start checked against
        later start names a count 125 us                                                            R)
        off.
+DC-4   With each macro gated by its          serious   Stacks from the macro grid's M5 straps to   make ir-place on the placed
+       access the block falls to about 91              every crossing M8 strap and an M8 pitch of  grid (ir-place-bad fails on the
+       mW, and the present grid still                  5.4 um, sized for the gated power and       old grid), sign-off's ir check
+       drops about 4.6%.                               estimated before routing (physical design   on the routed run, drop maps
+                                                       notes, 5).                                  before and after in runs/
 DC-5   An underrun ends frame 1 after frame  moderate  Counts are compared modulo 256 with a half  test=late_start (an underrun
        2's start count. A read side that               range of 128. A late frame starts at once   across the next frame's start
        waits stalls a counter turn, one                and is counted in TX_ERRORS.LATE (4.3).     count)

@@ -110,8 +110,7 @@ foreach instance [$block getInsts] {
   dict set before [$instance getName] [list [[$instance getMaster] getName] [$instance getLocation]]
 }
 
-# The routing layers come with the database from the floorplan. Changing
-# them here left the clk_tx port net unconnected in detailed routing.
+# The routing layers come with the database from the floorplan
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)

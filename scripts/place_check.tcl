@@ -55,7 +55,7 @@ set warnings [lsearch -all -inline -glob $lines {Warning*}]
 set other [lsearch -all -inline -not -glob $warnings {*unconstrained endpoints*}]
 if { $mode eq "shift" && [llength $warnings] > 0 && [llength $other] == 0 } {
   puts [format "WAIVE %-12s %s" setup_$mode \
-    "[lrange $warnings 0 2] behind the clock gate whose SE is held at 1, which OpenSTA does not pass; signoff times them"]
+    "[lrange $warnings 0 2] behind the clock gates whose SE is held at 1, which OpenSTA does not pass; signoff times them"]
 } else {
   verdict setup_$mode [expr {[llength $warnings] == 0}] \
     "[llength $warnings] check_setup findings [lrange $warnings 0 2]"
