@@ -125,7 +125,8 @@ export SKIP_REPORT_METRICS    = 1
 # ECO
 # ----------------------------------------------------------------------
 
-# flow/eco.tcl repairs hold in func and shift at SS, TT and FF on the
-# routed database, and slew at SS, with these margins in ps
-export ECO_HOLD_MARGIN = 5
-export ECO_SLEW_MARGIN = 5
+# flow/eco.tcl repairs setup and hold in func and shift at SS, TT and FF
+# on the routed database, and slew at SS, with these margins in ps
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN  = 5
+export ECO_SLEW_MARGIN  = 5

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # eco.tcl
-# Hold and slew repair on the routed block, both modes
+# Setup, hold and slew repair on the routed block, both modes
 # ----------------------------------------------------------------------
 
 set platform $::env(PLATFORM_DIR)
@@ -114,6 +114,10 @@ foreach instance [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+# Setup first, with a margin for the change that routing the touched
+# nets again brings (run closure-1: func SS went from -5.8 to -10.5 ps
+# across an ECO that repaired hold only)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 1 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2 -verbose
 
 # Only new and resized cells move in legalisation
