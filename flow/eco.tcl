@@ -113,6 +113,58 @@ foreach instance [$block getInsts] {
 # The routing layers come with the database from the floorplan
 remove_fillers
 global_route -start_incremental
+
+# ----------------------------------------------------------------------
+# Input delay chains
+# ----------------------------------------------------------------------
+
+# The clock tree stage sizes each input's chain of HB4 delay cells from
+# placement estimates at 28 ps a cell. In place a cell takes about 33 ps at
+# FF and 66 at SS, so routed inputs end with 70 to 135 ps of hold to spare
+# at FF while setup at SS misses (run closure-2). The last cell of a chain
+# is taken out while the input misses its setup margin in any scene and its
+# hold after the removal keeps the margin in every scene. A cell's FF delay
+# is counted at 40 ps.
+set trim_step   40.0
+set trim_setup  $::env(ECO_SETUP_MARGIN)
+set trim_hold   $::env(ECO_HOLD_MARGIN)
+set trim_chains {}
+foreach instance [$block getInsts] {
+  if { [regexp {^(input_hold_[0-9]+)_([0-9]+)$} [$instance getName] -> chain index] } {
+    dict lappend trim_chains $chain $index
+  }
+}
+set trimmed 0
+dict for {chain indices} $trim_chains {
+  set indices [lsort -integer $indices]
+  while { [llength $indices] > 1 } {
+    set first [$block findInst ${chain}_0]
+    set last  [$block findInst ${chain}_[lindex $indices end]]
+    set input_pin [get_pins ${chain}_0/A]
+    set setup [get_property $input_pin slack_max]
+    set hold  [get_property $input_pin slack_min]
+    if { $setup >= $trim_setup || $hold - $trim_step < $trim_hold } {
+      break
+    }
+    set upstream [[[$block findInst ${chain}_[lindex $indices end-1]] findITerm Y] getNet]
+    set output   [[$last findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $upstream
+    }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    set indices [lrange $indices 0 end-1]
+    incr trimmed
+  }
+}
+utl::info FLW 964 "$trimmed input delay cells taken out"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 # Setup first, with a margin for the change that routing the touched
 # nets again brings (run closure-1: func SS went from -5.8 to -10.5 ps

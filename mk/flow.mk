@@ -5,7 +5,7 @@
 
 FLOW_HOME  ?= /opt/orfs/flow
 FLOW_WORK  ?= $(CURDIR)/build/flow
-FLOW_CORES ?= 4
+FLOW_CORES ?= 12
 
 # The platform's list, with DFFHQx4 barred because it has no scan twin.
 # It must go on the command line, where the platform cannot overwrite it.
