@@ -59,8 +59,10 @@ set sync_d     [get_pins -of_objects $sync_cells -filter "name == D"]
 
 # Registers that capture data held steady across a synchronized toggle,
 # by the clock that captures them
+# Synthesis names the low six bits of access_addr after the output that
+# they drive (sign_wr_index).
 set held_core [get_pins -of_objects [get_cells -hierarchical {*u_apb_regs/access_addr*
-                *u_apb_regs/access_write* *u_apb_regs/sign_wr_data*}] -filter "name == D"]
+                *u_apb_regs/sign_wr_index* *u_apb_regs/access_write* *u_apb_regs/sign_wr_data*}] -filter "name == D"]
 set held_apb  [get_pins -of_objects [get_cells -hierarchical *u_apb_regs/prdata*] -filter "name == D"]
 set held_tx   [get_pins -of_objects [get_cells -hierarchical {*u_precomp/pending_issue* *u_precomp/pending_shift*
                 *u_precomp/pending_late*}] -filter "name == D"]
@@ -90,8 +92,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [concat $sync_d $held_apb $
 # which both values take off.
 # The bounds name clk_tx as the launch clock, so that the flow's SDC, in
 # which scan_clk also reaches both flops, does not hold scan_clk's path to
-# them.
-set stamp_launch  [get_pins -of_objects [get_cells -hierarchical *u_precomp/tx_parity*] -filter "direction == output"]
+# them. Only tx_parity drives the first stage's D pin.
 set stamp_capture [get_pins -of_objects [get_cells -hierarchical */u_sync_tx_parity/stage1*] -filter "name == D"]
-set_max_delay  142.5 -from [get_clocks clk_tx] -through $stamp_launch -to $stamp_capture
-set_min_delay -257.5 -from [get_clocks clk_tx] -through $stamp_launch -to $stamp_capture
+set_max_delay  142.5 -from [get_clocks clk_tx] -to $stamp_capture
+set_min_delay -257.5 -from [get_clocks clk_tx] -to $stamp_capture

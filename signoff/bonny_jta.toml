@@ -103,8 +103,9 @@ reason = "asynchronous assertion, release synchronized in pclk and in clk_core f
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.request_addr", "u_apb_regs.request_write", "u_apb_regs.request_data"]
-to     = ["u_apb_regs.access_addr", "u_apb_regs.access_write", "u_apb_regs.sign_wr_data"]
-reason = "held in pclk while the request toggle passes its synchronizer, and taken in clk_core on the synchronized toggle"
+to     = ["u_apb_regs.access_addr", "u_apb_regs.access_write", "u_apb_regs.sign_wr_data",
+          "u_apb_regs.sign_wr_index"]
+reason = "held in pclk while the request toggle passes its synchronizer, and taken in clk_core on the synchronized toggle; sign_wr_index is the name that synthesis gives the low six bits of access_addr, which drive that output"
 
 [[crossing]]
 scheme = "qualified"
