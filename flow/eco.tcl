@@ -198,44 +198,19 @@ foreach instance [$block getInsts] {
 }
 utl::info FLW 961 "[llength $changed] cells added, resized or moved"
 
-# Every signal net is routed again along the updated guides. Routing only
-# the nets of the changed cells over the old wires stopped the detailed
-# router on nets that were not touched (clk_tx, apb_clk), with a crash.
+# Every signal net is routed again, by the flow's own detailed-route
+# step in a session of its own, from a database in the state that global
+# routing leaves. Routing them in this session left the router's patches
+# out of the database: sign-off then found 42,538 routing markers
+# (Min_Area, Corner_Spacing) and 31,234 V1.M2.EN.2 markers on the result
+# of run closure-3, while the router had counted none.
 global_route -end_incremental
-set rerouted 0
+set unrouted 0
 foreach net [$block getNets] {
   if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    incr unrouted
   }
 }
-utl::info FLW 962 "$rerouted nets routed again"
-
-# ----------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-if { ![design_is_routed] } {
-  utl::error FLW 963 "The ECO left unrouted nets"
-}
-
-# ----------------------------------------------------------------------
-# Result
-# ----------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $work/eco_end.spef
-read_spef -name routed $work/eco_end.spef
-
-# The clocks come back ideal after routing in this session, so they are
-# propagated again for the report
-foreach mode {func shift} {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-report_scenes after
-write_db $results/5_route.odb
+utl::info FLW 962 "$unrouted nets left for detailed routing"
+write_db $results/5_1_grt.odb

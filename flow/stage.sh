@@ -20,7 +20,7 @@ case $stage in
   cts)       previous=place;     sections="Clock tree";               targets="do-cts" ;;
   grt)       previous=cts;       sections="Global route";             targets="do-grt" ;;
   route)     previous=grt;       sections="Detailed route";           targets="do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" ;;
-  eco)       previous=route;     sections="ECO";                      targets="run RUN_SCRIPT=$PWD/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco" ;;
+  eco)       previous=route;     sections="ECO";                      targets="run RUN_SCRIPT=$PWD/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" ;;
   final)     previous=eco;       sections="Finishing";                targets="do-finish do-gds" ;;
   *)         echo "stage.sh: unknown stage $stage" >&2; exit 2 ;;
 esac
@@ -60,6 +60,11 @@ start=$(date +%s)
 # Synthesis copies the SDC once, so later stages take it afresh
 if [ "$stage" = floorplan ]; then
   cp constraints/bonny_jta.flow.sdc "$results/1_synth.sdc"
+fi
+# The ECO stage leaves its repaired database where detailed routing reads
+# the global route, so the route stage takes the global route back first
+if [ "$stage" = route ]; then
+  cp "$FLOW_WORK/grt.odb" "$results/5_1_grt.odb"
 fi
 eval "$ORFS_MAKE $targets"
 
