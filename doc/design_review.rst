@@ -30,8 +30,9 @@ DR-1   A plain sum of tones is the           serious   Phase is summed over firs
        1.5 samples into the window gives               lagging second read (specification 2.4).    self-test accuracy figures
        a phase 180 degrees wrong.
 DR-2   Post-FFT tones carry the LTF signs,   serious   A 2,048-bit sign table in the tracker       every case uses a generated
-       so sums add as sqrt(2000) and                   macros' spare words negates tones at        sign sequence; test=wrong_sign
-       follow noise.                                   ingest (specification 2.2).                 must see a wrong estimate
+       so sums add as sqrt(2000) and                   macros' spare words negates tones at        sign sequence; test=paths
+       follow noise.                                   ingest (specification 2.2).                 must see a wrong estimate in
+                                                                                                   case wrong_sign
 DR-3   D = 127 and 2,560 samples leave the   serious   tx_last ends the frame, the last word is    test=delays (D = 0, 1, 2, 127,
        last sample stranded in the packing             padded, and D's low bit is a one-sample     128, 129, 254, 255, even and
        register.                                       shift on the read side (4.1, 4.2).          odd N), word by word
@@ -95,8 +96,8 @@ R2-6  Latencies are added to the air       serious   R = T - TX_LATENCY - 200, a
 1.3 Review of the corrections
 -----------------------------
 
-The corrections made to the plan after the first full pass were reviewed
-by a reviewer who had no part in them. The findings are listed below.
+The corrections made to the plan after the first full pass had an
+independent review. The findings are listed below.
 
 =====  ====================================  ========  ==========================================  ==============================
 ID     Failing case                          Severity  Fix                                         Covered by
@@ -135,9 +136,8 @@ DC-5   An underrun ends frame 1 after frame  moderate  Counts are compared modul
 ------------------------------------
 
 The frame-start change of the specification (sections 4.3, 5.1, 6.2 and
-6.3) was reviewed before its RTL was written, by a reviewer who had no part
-in it and read only the requirements, the specification and a description
-of the change. The findings are listed below with the section of the
+6.3) had an independent review before its RTL was written, which read
+only the requirements, the specification and a description of the change. The findings are listed below with the section of the
 specification that now holds each fix. The runs test=frame_phase,
 test=reset_start and test=late_start, and the SDF sweep of the frame start
 on the routed netlist, are added to the bench with this change.
@@ -201,18 +201,30 @@ change has had a separate review.
 3 Layout runs against the review
 ================================
 
-The findings that need a layout were judged on run ``input-hold`` (routed,
-extracted, sign-off and ``make reports``). The results are listed below.
+The findings that need a layout were last judged on run ``closure-4``
+(routed, extracted, sign-off and ``make reports``), whose clock trees and
+placement are those of run ``closure-3``. The results are listed below.
 
 =====  ====================================================  ===========
 ID     Result                                                Status
 =====  ====================================================  ===========
-DR-7   clk_core insertion 468.6 ps at SS against 350 ps,     missed
-       with a 301 ps mean network delay against 230 ps
+DR-7   clk_core insertion 447.1 ps at SS against 350 ps,     missed
+       with a 327.1 ps network maximum against 230 ps
 DR-8   no path between scan_clk and a functional clock in    holds
-       the flow; 7,035 HB4xp67 in all, 5.18% of cell area
+       the flow; hold buffers 5.86% of cell area
 DR-9   macro clock pins at the depth of their input          holds
-       registers; hold buffers 5.18% against 10%
+       registers; hold buffers 5.86% against 10%
 DR-10  port registers on the spine; sign-off's clocks        holds
-       check passed all 16 items on the routed block
+       check passed all 16 items, port registers within
+       40.6 ps of the mean at SS against 50 ps
+DC-1   second tree built on shortest-route feeds: 447.1 ps   missed
+       at SS (468.6 before), skew 80.9 ps (85.3 before);
+       a third tree of another kind came out about 100 ps
+       later; the bound is about 370 ps (physical design
+       notes, 11); tone and transmit inputs meet setup at
+       SS (+7.8 ps worst in func) and hold at FF
+DC-4   placed estimate 0.69% on VDD at gated power (4.03%    holds on the
+       on the old grid); sign-off's ir check did not run,    estimate
+       because its workload run needs the frame-start
+       bench
 =====  ====================================================  ===========

@@ -369,9 +369,19 @@ output budgets and must be added to every input path for hold. Each data
 input therefore gets HB4xp67 (SLVT) delay cells behind its port buffer
 before the repair, as many as its own hold slack at FF asks with 28 ps a
 cell and a target of 20 ps. The SLVT cell gains less delay from FF to SS
-than the LVT one (1.65 against 1.78 times, from the kit's tables), which
-leaves the inputs' setup at SS more room. Repair alone stopped at -160 ps
-on the tone inputs (RSZ-0064).
+than the LVT one (1.65 against 1.78 times, from the kit's tables at a
+5 ps input slew), which leaves the inputs' setup at SS more room. SLVT has
+the smallest ratio of the kit's three flavours (RVT about 2.0), and the
+HB cells have about the same ratio as the buffers of the same flavour, so
+no other cell gives more. Repair alone stopped at -160 ps on the tone
+inputs (RSZ-0064).
+
+In place, with the routed wires, slews and the 5% derates, an HB4 of the
+chain takes about 33 ps at FF and 66 ps at SS, so the chains sized at
+28 ps come out one or two cells too long. In run ``closure-2`` the routed
+inputs kept 74 to 135 ps of hold at FF while 13 of them missed setup at SS
+by up to 18 ps (tx_valid, tone_data and tx_data bits). The ECO stage takes
+the surplus cells out on the routed database (section 7.5).
 
 7.5 ECO
 -------
@@ -380,20 +390,33 @@ The flow's repair sees one SDC with the test controls free, at SS and FF.
 ``flow/eco.tcl`` runs as its own stage (``make eco``) on the routed
 database. It extracts the routed parasitics with the platform's rules and
 via resistances and times six scenes at once: func and shift, each at SS,
-TT and FF. ``repair_design`` repairs slew with a margin of 5 ps, and
+TT and FF. ``repair_design`` repairs slew with a margin of 5 ps,
+``repair_timing -setup`` repairs setup with a margin of 10 ps, and
 ``repair_timing -hold`` repairs hold with a margin of 5 ps and no loss of
-setup. New and resized cells are legalised with every other cell locked,
-global routing is updated incrementally, and every signal net is routed
-again along the updated guides. Routing only the changed nets over the old
+setup. Ahead of the repair, the last cell of an input's delay chain is
+taken out while the input misses its setup margin in any scene and keeps
+its hold margin in every scene with 40 ps less delay (FLW-0964). The setup
+margin covers the change that routing every net again
+brings. In run ``closure-1``, whose stage repaired hold only, func setup at
+SS went from -5.8 to -10.5 ps across the stage. New and resized cells are legalised with every other cell locked and
+global routing is updated incrementally. The stage then takes every
+signal wire off and writes the database where detailed routing reads the
+global route, and the flow's own detailed-route and fill steps route it
+again in a session of their own. Routing only the changed nets over the old
 wires stopped the detailed router with a crash on nets that were not
-touched. The worst slack of each scene before and after is printed
-(FLW-0960), and the final stage takes the result.
+touched (run ``eco-trial``). Routing every net in the ECO's own session
+left the router's patches out of the database (run ``closure-3``, 42,538
+routing markers in sign-off). The worst slack of each scene before and
+after the repair is printed (FLW-0960), and the final stage takes the
+routed result.
 
 8 Flow and checks
 =================
 
-The flow is run by make from the project root, four threads by default
-(``FLOW_CORES``). Each stage runs again only when the content of its inputs
+The flow is run by make from the project root at twelve threads
+(``FLOW_CORES``). The thread count is part of every stage's input, because
+placement and routing repeat exactly only at a fixed count, so every target
+that depends on a stage must be run with the same count. Each stage runs again only when the content of its inputs
 changes: its RTL, SDC, hooks, its own section of ``flow/config.mk``, the
 tool versions and the previous stage. The scan swap replaces every flop,
 so the SDC that ORFS writes after the floorplan has lost the exceptions on
@@ -426,8 +449,20 @@ Target                        Result
 ``make grt``                  ``build/flow/grt.odb``, global route and repair
 ``make route``                ``build/flow/routed.odb``, detailed route and fill
                               cells
+``make eco``                  ``build/flow/eco.odb``, setup, hold and slew
+                              repaired in both modes at SS, TT and FF, routed
+                              again (section 7.5)
 ``make final``                ``6_final.odb``, ``.gds``, ``.v``, ``.sdc`` and
                               ``.spef`` in the flow's results
+``make tree-estimate``        the clk_core tree built on the placed database and
+                              each level estimated at SS
+``make tree-levels``          each level of the built tree at SS with the final
+                              SPEF
+``make ir-place``             static IR drop of the grid on the placed database
+                              at the last sign-off run's gated power, and the
+                              drop maps (``ir-place-bad`` fails on the old grid)
+``make handoff``              hand-off views, their checks and the tree and cell
+                              tables (integration notes)
 ``make signoff``              ``make final``, then ``signoff run`` and the
                               project's own checks (``make signoff-own``)
 ``make signoff-own``          reports and their bad cases, the scan shift
@@ -615,25 +650,64 @@ Every failing endpoint starts at a tx_* port, whose transmit-start logic
 takes ten levels after the port's 400 ps. Registering tx_start_valid and
 tx_start_time at the port is needed in the RTL.
 
-11 Clock root budget
-====================
+11 clk_core tree attempts
+=========================
 
-The clk_core trunk and H-tree were estimated on the placed outline with
-``scripts/trunk_estimate.py``: the root clock_mux cell, two BUFx12f (SLVT)
-on 224 um of double-width M6 and M7 to the core centre, and a four-level
-H-tree (168 um to each of 16 taps) with a BUFx12f at each branch, timed at
-SS with a 5% derate. The results are given below.
+The specification allows the clk_core network at most 230 ps at SS (350 ps
+of insertion with the 120 ps source latency) and a skew of 80 ps. Three
+trees of different kinds were built, and all figures below are at SS with
+the 5% derates, in ps, insertion including the source latency.
 
-==================  ===========  ========
-Part                Budget (ps)  Estimate
-==================  ===========  ========
-Root clock_mux      35           35
-Trunk               60           56
-H-tree              50           102
-Leaves              85           37 left
-==================  ===========  ========
+=========  ==========================================  ============  =========  =======  ======================
+Attempt    Tree                                        Judged on     Insertion  Skew     Run
+=========  ==========================================  ============  =========  =======  ======================
+1          central trunk and quadrant H-tree, six      routed, SPEF  468.6      85.3     ``input-hold``
+           cell levels
+2          a feed of its own on the shortest route to  routed, SPEF  447.1      80.9     ``closure-3``
+           each quadrant and the spine, padded
+           quadrants, gate copies as leaves
+           (section 7.1)
+3          the stock tree builder below the root mux,  CTS, placed   about 562  about 57  ``tree-stock``
+           24 sinks and 30 um a cluster, balanced      estimate
+           levels
+=========  ==========================================  ============  =========  =======  ======================
 
-The H-tree misses its share because each of its four buffered levels costs
-about 25 ps at SS. With the budgeted leaves the insertion delay would be
-about 400 ps against 350 ps. An H-tree with buffers at two of its four
-levels, or fewer and larger leaf clusters, is needed to hold the budget.
+Attempt 2 is the tree of the flow. Its levels were estimated on the placed
+database before it was built (``make tree-estimate``) and measured on the
+routed database (``make tree-levels``), as listed below. Each figure is the
+arrival at the cells of the level, minimum, mean and maximum.
+
+==============  =====================  =====================
+Level           Estimate               Routed
+==============  =====================  =====================
+Root mux        168.0                  167.2
+Feed            205.7, 227.4, 267.4    201.8, 220.0, 251.3
+Pad             255.6, 273.6, 286.6    246.1, 262.0, 271.6
+Quadrant        303.1, 315.9, 334.0    289.7, 298.7, 309.0
+Tap             346.4, 369.6, 398.4    331.2, 349.4, 368.2
+Spine           354.0                  335.8
+Sinks           382.3, 413.8, 453.6    366.2, 394.5, 447.1
+==============  =====================  =====================
+
+The estimate lies above the routed figure at every level below the root
+mux, by 4 to 16 ps at the feeds and up to 30 ps at the taps. The cause of
+that difference was not analysed. The routed sinks include the 24 macro clock pins, which the estimate does not
+list. The latest sinks are the macro clock pins of the tracker's covariance
+RAM and of the spine (447.1 and 444.2), and the earliest are the registers
+of quadrant 2, next to the pin (366.2). Without the macro pins the skew is
+78.0.
+
+The lower bound for this pin and outline follows from the distance. The
+farthest sinks lie about 440 um (Manhattan) from the clk_core pin at the
+SW corner. At SS the root mux takes 48 ps, a BUFx24 with 160 um of M6 takes
+31 to 38 ps (the feed levels above), so covering 440 um takes three such
+stages (about 105 ps). One fan-out stage from the feed to the taps of a
+quadrant (about 45 ps) and the tap and leaf stages to at most 24 sinks
+within 30 um (about 54 ps) follow. That makes about 250 ps of network
+delay, or 370 ps of insertion, against the 230 ps and 350 ps of the
+specification, before any padding for skew. The routed tree of attempt 2
+has 327.1 ps of network delay, and most of the difference lies in the feed
+to the NE quadrant, which reaches its quadrant buffer 141 ps after the root
+mux against about 105 ps for straight repeated wire. Attempt 3, which
+leaves the distribution below the root mux to the tree builder, came out
+about 100 ps later than attempt 2 at CTS and was not taken further.

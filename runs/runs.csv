@@ -7,3 +7,10 @@ first-gds,2026-12-23,1ca31e9,final,0.057,not read,-0.049,0,386,14457
 tree-names,2026-12-23,52c8e4a,grt,not read,not read,not read,not read,not run,not read
 pin-budgets,2026-12-23,3d9f37f,cts,-0.004,-0.008,-0.160,not run,not run,not read
 input-hold,2026-12-23,47040b6,final,-0.037,-2.688,-0.011,0,0,14849
+tree-feeds,2026-12-23,9f98869,route (stopped: out of memory beside the ECO trial),not read,not read,not read,0,not run,not read
+eco-trial,2026-12-23,9f98869 on the database of input-hold,eco,-0.037,not read,0.004,not run,0,not read
+tree-stock,2026-12-23,9f98869 with the stock tree builder below the root mux,cts (trial),not read,not read,not read,not run,not run,not read
+closure-1,2026-12-23,fb73f94,final (sign-off cut off by a machine stop),-0.011,not read,0.005,0,0,not read
+closure-2,2026-12-23,ab8e2db,eco (stopped before its result was written: the stage's script was edited while it ran),-0.022,not read,0.004,0,0,not read
+closure-3,2026-12-23,89666d1,final and sign-off,0.008,not read,0.006,0,31234 (V1.M2.EN.2 and others beyond a stock block's),15280
+closure-4,2026-12-23,ec22141 (ECO and final stages on the routed database of closure-3),final and sign-off,0.008,not read,0.006,0,0,15280

@@ -1,0 +1,217 @@
+.. ----------------------------------------------------------------------
+.. closure.rst
+.. Closure runs on the RTL with the frame-start change and clock gates
+.. ----------------------------------------------------------------------
+
+=========================
+Runs closure-1 to closure-4
+=========================
+
+These runs took the RTL of commit 3faf749 (frame start on a counted clk_tx
+edge, macro and bank clock gates) through the flow with the second clk_core
+tree, the strengthened power grid and the ECO stage, at twelve threads.
+Each run changed one thing that the one before it showed. The picture shows
+M4 to M7 of the final DEF of run closure-3, drawn by
+``scripts/layout_image.py``.
+
+.. image:: closure.png
+
+=============  ========  =====================================================  ==========================================
+Run            Flow      Reached                                                Decided
+=============  ========  =====================================================  ==========================================
+closure-1      fb73f94   GDS; the sign-off run was cut off by a machine stop,   the ECO must repair setup too
+                         and its logs were lost with the machine
+closure-2      ab8e2db   ECO stage, stopped before its result was written       the input delay chains are too long
+                         (its script was edited while it ran)
+closure-3      89666d1   GDS and ``signoff run --record``                       timing met; the ECO's own routing broke
+                                                                                routing and DRC
+closure-4      ec22141   ECO and final stages only, on the routed database of   see section 5
+                         closure-3, then ``signoff run --record``
+=============  ========  =====================================================  ==========================================
+
+Stage times of closure-3 at twelve threads were: synthesis 224 s,
+floorplan 67 s, placement 485 s, clock tree 477 s, global route 543 s,
+detailed route 1,191 s, ECO 1,533 s and the final stage 314 s.
+
+1 Setup at SS and the input delay chains
+========================================
+
+The ECO stage of closure-1 repaired hold only, and func setup at SS went
+from -5.8 to -10.5 ps across it. Closure-2 added setup repair with a 10 ps
+margin. Its stage read -18.3 ps before the repair, and setup repair changed
+nothing on the failing paths:
+
+.. code-block:: text
+
+   [INFO FLW-0960] before func_SS   max worst slack -18.3 ps
+   [INFO RSZ-0094] Found 117 endpoints with setup violations.
+   [INFO FLW-0960] after  func_SS   max worst slack -22.0 ps
+
+Every failing endpoint starts at an input. The worst path runs from
+tx_valid through its port buffer and six HB4xp67 (SLVT) cells, which take
+396 ps at SS, to a beat_data register. The same inputs kept 74 to 135 ps of
+hold at FF (read on the routed database of closure-2, func mode):
+
+==================  ==============  ============
+Input               Setup at SS     Hold at FF
+==================  ==============  ============
+tx_valid            -18.3           +73.7
+tx_data[69]         -12.0           +132.5
+tone_data[44]       -11.6           +84.8
+tone_data[56]       -10.4           +92.3
+tx_start_time[0]    -5.2            +134.6
+==================  ==============  ============
+
+The clock tree stage sizes each chain at 28 ps a cell at FF, while a cell
+of the chain takes about 33 ps at FF and 66 ps at SS in place, so the
+chains came out one or two cells long. The ECO stage now takes the last
+cell of a chain out while the input misses its setup margin and keeps its
+hold margin in every scene with 40 ps less delay. In closure-3 it took out
+52 cells, and every scene then met timing after routing:
+
+.. code-block:: text
+
+   [INFO FLW-0964] 52 input delay cells taken out
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0032] Inserted 8 hold buffers.
+   [INFO FLW-0960] after  func_SS   max worst slack 7.8 ps
+   [INFO FLW-0960] after  func_FF   min worst slack 7.5 ps
+
+2 Routing of the ECO
+====================
+
+Sign-off on closure-3 failed routing with 42,538 markers and DRC with
+31,234 V1.M2.EN.2 and 2,292 M3.S.6 markers, classes that stock blocks pass,
+and 11 wires missing from the GDS. The ECO stage had routed every signal
+net again in its own session, and its router had counted no violation:
+
+.. code-block:: text
+
+   routing | rules/Min_Area/M2 | 30036 in violations.txt: clk_core at 4.905 2.241 um, ...
+   routing | rules/Corner_Spacing/M3 | 7353 in violations.txt: ...
+   drc | rule/V1.M2.EN.2 | 31234 of 'enclosure of V1 by M2 on one side : 5nm' ...; stock blocks have none
+
+Sign-off's routing check alone was then run on the stock route of the
+same run (``routed.odb``), which passed, and on the ECO's result, which
+failed. The DEF of the ECO's result holds 643 patch shapes (RECT) on its
+nets, against 187,915 in the DEF of the stock route. The ECO stage now writes its repaired database in the state that
+global routing leaves and hands it to the flow's own detailed-route step,
+which runs in a session of its own (physical design notes, section 7.5).
+Why the router in the ECO's session drops its patches was not found.
+
+3 Clock trees
+=============
+
+``make reports`` and ``make tree-levels`` on the final database of
+closure-3 and its SPEF gave the figures below (ps, insertion including the
+120 ps source latency of clk_core). The estimate on the placed database
+and each level are compared in the physical design notes, section 11.
+
+==================================  ======  ======  ======  =====
+Figure                              SS      TT      FF      Limit
+==================================  ======  ======  ======  =====
+clk_core insertion, max             447.1   387.0   359.2   350
+clk_core network, min               246.2   193.9   166.4
+clk_core network, mean              274.5   218.1   189.1
+clk_core network, max               327.1   267.0   239.2   230
+clk_core skew                       80.9    73.1    72.8    80
+clk_tx skew                         39.5    30.3    25.8    80
+pclk skew                           6.5     6.3     6.3     80
+==================================  ======  ======  ======  =====
+
+Against run input-hold the insertion fell by 21.5 ps at SS and the skew by
+4.4 ps. The latest sinks are the macro clock pins of the tracker's
+covariance RAM (447.1) and the spine, and without the 24 macro clock pins
+the skew is 78.0 ps. Sign-off's clocks check passed all 16 items,
+with the port registers within 40.6 ps of the mean against 50 ps.
+
+4 Sign-off of closure-3
+=======================
+
+``signoff run signoff/bonny_jta.toml --record`` on closure-3 passed lock,
+size, placement, structure, design, grid, equiv, macros, constrained,
+clocks, sdc, corners and parasitics. The rtl check proved all 12,485
+registers, 2,072 macro inputs and 262 outputs equal to the RTL, so its
+pending row is removed. Every slack item passed, at every mode and corner,
+and the three slack rows were removed:
+
+==========  ===========  ===========
+Scene       Setup (ps)   Hold (ps)
+==========  ===========  ===========
+func SS     +7.8         +34.6
+func TT     +102.1       +20.3
+func FF     +150.4       +6.5
+shift SS    +838.9       +21.9
+shift TT    +880.5       +20.3
+shift FF    +899.6       +6.5
+==========  ===========  ===========
+
+The other failures and what followed them are listed below.
+
+==============  ==========================================================  ==========================================
+Check           Finding                                                     Followed by
+==============  ==========================================================  ==========================================
+routing, drc,   the ECO's own routing (section 2)                           the ECO hands off to the flow's router
+lvs
+crossings       u_apb_regs.request_addr to sign_wr_index, unlisted; the     sign_wr_index added to the crossing entry
+                low six bits of access_addr take that name in synthesis     and to the held request's constraints
+exceptions      the stamped-path bounds written with -through matched no    written -from clk_tx -to the first stage;
+                path for sign-off, while OpenSTA applied them (+15.0 ps)    the same single path
+electrical      u_precomp/_5328_/A1 333.4 ps and scan_out_buffer_14/Y       listed in the pending rows
+                320.3 ps against 320 ps at SS
+bench, gatesim, the committed bench predates the frame-start change and     the bench's frame-start runs
+coverage,       fails on the new RTL; power and ir need its workload
+mutants, power,
+ir, goals
+==============  ==========================================================  ==========================================
+
+5 Closure-4
+===========
+
+Closure-4 ran the ECO stage of commit ec22141 and the final stage on the
+routed database of closure-3, with the constraints of commit 2832caa, in a
+copy of the flow's work folder, and sign-off was run on its result. The
+ECO took out the same 52 delay cells and added the same 8 hold buffers as
+in closure-3, and the flow's detailed-route step then routed the block
+again from the ECO's global route in 1,728 s for the whole stage, with no
+marker left. The clock trees and cells are those of closure-3 (section 3),
+and ``make reports`` gave the same figures. A clean checkout rebuilds the
+whole flow with the new constraints, which was not run in this session.
+
+``signoff run signoff/bonny_jta.toml --record`` then passed lock, size,
+placement, structure, design, grid, equiv, crossings, lvs, parasitics,
+corners, macros, drc, constrained, clocks, exceptions, sdc and routing:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 372 s
+   PASS  drc          3 of 3 items passed, 1533 s
+   PASS  routing      5 of 5 items passed, 1766 s
+   PASS  exceptions   3 of 3 items passed, 1633 s
+   PASS  crossings    10 of 10 items passed, 245 s
+
+DRC counted no marker in the classes that stock blocks pass (45,636 in the
+others, not judged). Timing met in every mode and corner, with the slack
+figures of section 4, and the pending rows of rtl and slack were the only
+failures of those two checks. The worst path of each mode at SS and FF
+from sign-off's reports is given below (setup includes recovery in
+shift).
+
+.. code-block:: text
+
+   func  SS setup  +7.8 ps   tx_data[64] -> u_precomp/beat_data[64]
+   func  SS hold  +34.6 ps   u_cordic/valid_pipe[15] -> u_cordic/iter_x[2][22]
+   func  FF setup +150.4 ps  u_precomp/tx_parity -> u_sync_tx_parity/stage1
+   func  FF hold   +6.5 ps   g_lane[0].stream_option[8] -> g_lane[0].previous_option[8]
+   shift SS setup +838.9 ps  rst_core_n -> u_reset_sync_core_in_tx/stage2 (recovery)
+   shift SS hold  +21.9 ps   u_precomp/write_gray[7] -> u_sync_write_ptr/stage1[7]
+   shift FF setup +899.6 ps  rst_core_n -> u_reset_sync_core_in_tx/stage2 (recovery)
+   shift FF hold   +6.5 ps   g_lane[0].stream_option[8] -> g_lane[0].previous_option[8]
+
+Electrical failed on two pins over the 320 ps slew limit at SS
+(u_precomp/_5328_/A1 333.4 ps, scan_out_buffer_14/Y 320.3 ps), which the
+ECO's slew repair, judged on its own extraction with a 5% margin, left in.
+Bench, gatesim, coverage, mutants, power, ir and goals failed because the
+committed bench of that commit predates the frame-start change, so the
+workload's power, the static IR drop on the routed grid and the power
+before and after the clock gates by group were not measured in this run.
