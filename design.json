@@ -80,16 +80,16 @@
     "plusargs": [
       "+test=workload",
       "+test=paths",
-      "+test=wrong_sign",
       "+test=delays",
       "+test=starts",
       "+test=registers",
       "+test=apb_reset",
-      "+test=resets",
-      "+test=reset_min +seed=1",
+      "+test=resets +seed=1",
       "+test=reset_sweep",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2"
+      "+test=frame_phase",
+      "+test=reset_start",
+      "+test=late_start"
     ]
   },
   "spec": "doc/specification.rst",

@@ -42,19 +42,28 @@ The clocks are generated as listed below. The clk_core period is taken from
 Clock     Period      First rise       Notes
 ========  ==========  ===============  ==================================
 clk_core  1.000 ns    1.000 ns         from ``+period_ns``
-clk_tx    3.125 ns    0.450 ns         halves of 1.562 and 1.563 ns
+clk_tx    3.125 ns    0.450 ns         high for 1.562 ns, period and stops
+                                       set by the test
 pclk      10.0 ns     3.300 ns
 scan_clk  10.0 ns     12.700 ns        scan_en at 0, scan_mode at 0 but in
                                        test=registers
 ========  ==========  ===============  ==================================
 
+The clk_tx edges lie on a grid of the current period from the last
+change, so that test=frame_phase can offset clk_tx by a few ppm and step
+its phase in reset, and test=late_start can hold it low for 20 ns. Every
+change is taken at a rising edge.
+
 Outputs are read 50 ps after each rising edge of their clock and inputs
 change 100 ps after it. A transfer is counted at an edge when valid and
 ready were both high before it and every reset that reaches the port was
-high at it. Reset pins change only at 0.8 and 0.9 of a nanosecond, away
-from every edge and sampling point, so that no result depends on the order
-of simultaneous events. Minimum-length pulses are 40 ns for rst_core_n and
-presetn and 12.5 ns for rst_tx_n.
+high at it. On the transmit ports rst_tx_n may instead have fallen within
+the clk_core cycle before the edge, because the ready outputs fall only at
+that edge, and a start taken there is dropped at the frame control
+(specification, section 6.2). Reset pins change only at 0.8 and 0.9 of a
+nanosecond, away from every edge and sampling point, so that no result
+depends on the order of simultaneous events. Minimum-length pulses are
+40 ns for rst_core_n and presetn and 12.5 ns for rst_tx_n.
 
 1.2 Checks in every run
 -----------------------
@@ -77,10 +86,17 @@ transmit ports    no start while a frame is open, no beat with no open frame,
 DAC bus           dac_data 0 while dac_valid is low, dac_valid low in converter
                   reset and from the second clk_tx edge of a core reset, every
                   valid word equal to the next expected word
-frame start       the first word of a frame never leaves at or before R - 1 ns,
-                  leaves in (R - 1 ns, R + 4.125 ns] when the line was idle
-                  before it, and otherwise within three clk_tx cycles of the
-                  previous frame or inside that window
+frame start       an on-time frame's first word within 2.58 ns of R, its sample
+                  0 no earlier than 1.015 ns before its due time R + D x
+                  1.5625 ns, and no later than 1.015 ns after it when the
+                  frame is sure to be on time
+late frames       a frame whose first word, taken back by its shift, leaves
+                  more than 1.015 ns after R must not be sure to be on time,
+                  and follows the previous frame's last word taken from the
+                  line by two clk_tx cycles, or later only when its request
+                  or beats came later
+transmit counts   TX_ERRORS.LATE counts the late frames and TX_ERRORS.UNDERRUN
+                  the frames with a gap between two of their words
 APB               pready low in presetn, every access completes within 16 pclk
                   cycles, a core register access 3 to 9 cycles after its access
                   phase begins and the ID register within 2, pslverr exactly on
@@ -92,9 +108,16 @@ predictions       PRED registers after every start (0, 0, 0x100 and R after a
                   refusal), ERRORS.REFUSED counts every refusal
 ================  ==============================================================
 
-The window for the first word is 1 ns wider than the specification's on the
-late side, because the specification does not say which clk_core edge
-carries time R (see section 6).
+A frame is sure to be on time under the three conditions of the
+specification (section 4.3), and when clk_tx has not changed in the
+100 ns before R. The bench does not model the clk_tx reference. It reads
+the shift s of each frame from its words, since every word is compared
+with both stream alignments that D allows until only one fits, and it
+judges a frame on time or late from the time of its first word. A late
+frame starts at least one clk_tx cycle after the edge of its count, so its
+start error is at least 2.1 ns, and the two cases do not overlap. The one
+exception is a request that carries the late flag for a stopped clk_tx,
+which may leave early. test=late_start marks those frames.
 
 2 Runs
 ======
@@ -109,17 +132,12 @@ test=workload             workload              four back-to-back soundings with
                                                 high, frames of 2,560 samples fed at 640 Msample/s
                                                 and 301 samples, every snapshot and DAC word
                                                 exact, the three figures
-test=backpressure         workload              random gaps on the tone port with each last tone
-seed=1 and seed=2                               in its own cycle, gapped beats, stray beats with
-                                                no frame open, a start held off by an open frame,
-                                                APB idle cycles and traffic, sign words rewritten
-                                                during soundings, an abandoned sounding
-test=paths                paths, saturate       DR-1, paths 0, 1 and 1.5 samples into the window
-                                                at 25 kHz, snapshots exact, then a second
+test=paths                paths, saturate,      DR-1, paths 0, 1 and 1.5 samples into the window
+                          wrong_sign            at 25 kHz, snapshots exact, then a second
                                                 sounding whose prediction saturates Ppp, so
-                                                that Ppf and Ppt are cleared
-test=wrong_sign           wrong_sign            DR-2, the estimate with a wrong sign table must
-                                                differ in phase, frequency or timing
+                                                that Ppf and Ppt are cleared, then DR-2, the
+                                                estimate with a wrong sign table must differ in
+                                                phase, frequency or timing
 test=delays               delays                DR-3, back-to-back frames with D of 0, 1, 2, 127,
                                                 128, 129, 254 and 255 and even and odd lengths,
                                                 word by word, then three frames queued with
@@ -147,17 +165,43 @@ test=apb_reset                                  DR-6, rst_core_n, presetn and bo
                                                 the setup edge of a write and of a read, access
                                                 in the first cycle after each reset
 test=resets               workload              each reset alone in mid-traffic with its effects,
-                                                first-cycle transfers after it, DR-5 refusal
-                                                after core reset, old leader kept in the macro
-test=reset_min            workload              the seven combinations of the three resets at
-seed=1                                          minimum length, each twice after random
+seed=1                                          first-cycle transfers after it, DR-5 refusal
+                                                after core reset, old leader kept in the macro,
+                                                then the seven combinations of the three resets
+                                                at minimum length, each twice after random
                                                 traffic
 test=reset_sweep          workload              rst_tx_n (1 ns steps), rst_core_n and all three
                                                 (2 ns steps) from R - 40 ns to R + 8 ns across a
                                                 frame start crossing
+test=backpressure         workload              random gaps on the tone port with each last tone
+seed=1                                          in its own cycle, gapped beats, stray beats with
+                                                no frame open, a start held off by an open frame,
+                                                APB idle cycles and traffic, sign words rewritten
+                                                during soundings, an abandoned sounding, twice,
+                                                with seeds 1 and 2
+test=frame_phase          workload              R2-4, DC-2 and FS-5, 64 frames swept over the phase
+                                                of clk_tx at +3.5 to +5 and -3.5 to -5 ppm, odd and
+                                                even D, both values of r, sample 0 of each within
+                                                1.015 ns, every bin filled (section 8.1)
+test=reset_start          workload              DC-3, FS-6 and FS-7, each reset alone at minimum
+                                                length followed by a start checked against R,
+                                                resets in each clk_core cycle of a clk_tx
+                                                reference, rst_tx_n at points of a taken start,
+                                                rst_tx_n around a late first word (section 8.2)
+test=late_start           delays                DC-5, FS-1, FS-2 and FS-8, beats at and after
+                                                their deadline for D = 0, 1 and 2, requests near
+                                                and after their count, late-flag requests across
+                                                their wrapped count, an underrun across the next
+                                                start count, clk_tx stops, TX_ERRORS read
+                                                throughout (section 8.3)
 ========================  ====================  ==================================================
 
-The workload run prints the figures below, which the locked goals read.
+The twelve runs take 14.5 s together on the sign-off build, of which
+test=reset_start takes 3.7 s and test=reset_sweep 2.9 s. Building the
+bench takes most of the sign-off's bench time.
+
+The runs print the figures below. The locked goals read the first three
+from the workload run.
 
 =====================  ==========================================================
 Figure                 Definition
@@ -171,6 +215,8 @@ update_latency_cycles  the larger of LAST_LATENCY and the cycles from the
                        acceptance of symbol 1 tone 2047 to the end of the first
                        STATUS read that shows the update, the maximum over the
                        run, printed by every run that completes a sounding
+frame_start_error_ps   the largest error of sample 0 of an on-time frame with no
+                       gap before it, printed by every run that times a frame
 =====================  ==========================================================
 
 3 Design-review findings
@@ -184,17 +230,32 @@ are covered by the flow and sign-off.
 Finding   Bench coverage
 ========  ===========================================================================
 DR-1      test=paths, snapshots exact against the model for the three path delays
-DR-2      test=wrong_sign, and every case loads its own sign table
+DR-2      test=paths (case wrong_sign), and every case loads its own sign table
 DR-3      test=delays, all eight delays word by word, test=workload with D = 137
 DR-4      test=starts and every frame of every run, frame time against R, refusal
           when R is too close, a start 152 cycles after a last tone
 DR-5      test=starts (aged leader, no valid leader), test=resets (core reset, then a
           start is refused and the old leader reads valid 0 with its words kept)
-DR-6      test=apb_reset, test=resets, test=reset_min
+DR-6      test=apb_reset, test=resets
 R2-2      test=resets, a start derived from tx_time after the time base restarted
 R2-3      test=delays, test=backpressure (underruns inside a frame)
 R2-5      test=starts, test=resets (refused frames followed by taken ones)
 R2-6      PRED_TIME and the first-word time in every frame
+R2-4      test=frame_phase, and sample 0 of every on-time frame of every run
+DC-2      test=frame_phase (odd and even D, both r, both signs of the offset)
+DC-3      test=reset_start (each reset alone, then a start checked against R)
+DC-5      test=late_start (a frame due behind an underrun, counted late with its
+          shift kept)
+FS-1      test=late_start (frame 3 sent after its R, frame 2 of 55 to 84 words)
+FS-2      test=late_start (D = 0, 1 and 2, beats 40, 25, 12 and -20 cycles before R
+          and at the deadline, a gap in tx_valid past R), test=backpressure
+FS-5      test=frame_phase (both shifts, sample 0 found from the data)
+FS-6      test=reset_start (rst_tx_n from 10 ns before to 3 ns after a late first
+          word), test=late_start (TX_ERRORS read throughout late frames)
+FS-7      test=reset_start (rst_tx_n in the cycle in which a start is taken, in
+          the prediction, before the request, before K and in play)
+FS-8      test=late_start (clk_tx stopped 20 ns, frames due 60 and 150 cycles
+          after the stop)
 DR-7..10  not bench items
 ========  ===========================================================================
 
@@ -219,12 +280,26 @@ rst_core_n alone, 100 ns    test=resets         write in flight answered with ps
                                                 write in the first cycle, start refused,
                                                 sounding under reset values exact, sign
                                                 table kept
-each combination at         test=reset_min      random traffic before, registers, leader
+each combination at         test=resets         random traffic before, registers, leader
 minimum length                                  sounded again after a core reset, a frame
                                                 exact
 swept over an APB access    test=apb_reset      outcome rules of section 5
 swept over a frame start    test=reset_sweep    no stray DAC word, cut frame a prefix of
                                                 its words, next frame exact
+each alone at minimum       test=reset_start    a start offered from the first cycle after
+length, twice                                   the reset, taken within 51 cycles, checked
+                                                against R (after a core reset once the
+                                                leader is sounded again)
+each alone and all three,   test=reset_start    the same, with the reset in each clk_core
+0 to 24 ns after edge                           cycle of the tx_parity crossing and the
+8k + 1                                          stamps of one reference
+rst_tx_n at a taken start   test=reset_start    start dropped: PRED written, beats taken
+                                                and discarded, no word after the reset,
+                                                ERRORS and TX_ERRORS unchanged
+rst_tx_n around a late      test=reset_start    TX_ERRORS.LATE kept when the reset comes
+first word                                      more than 1 ns after the word, unchanged
+                                                when it comes more than two clk_tx cycles
+                                                before, either value between
 ==========================  ==================  ===========================================
 
 5 APB outcome rules
@@ -246,8 +321,6 @@ either the old or the new value.
 The specification leaves the points below open, and the bench checks them
 as loosely as the text allows.
 
-* Which clk_core edge carries time R for the first-word window. The bench
-  accepts either edge of cycle R.
 * Whether the four to eight pclk cycles of a core access count from the
   first or the second access-phase edge. The bench accepts 3 to 9.
 * How soon the transmit ports are ready after a reset ends, and from which
@@ -276,6 +349,20 @@ update of the leader are accepted with either order, as the specification
 allows, so the order itself is not tested. The transmit model in the bench
 is checked against the cases but shares their reading of the rotator and
 of the odd-delay shift.
+
+The frame-start runs have these limits. The RTL has no delays, so the
+stamped path is 0 ps and the bench sees only the grid, resolution and
+offset terms of the tolerance. Its worst error, 868 ps, lies near the
+877.5 ps that those terms allow with a path of 0 ps, and a design that
+used the whole 1.015 ns would pass as well. The spread of the path is left
+to the timing check and the SDF sweep (section 8.4). No case gives D = 3,
+so the beat deadline of an odd D with a zero word is not timed against
+its limit. test=late_start times D = 0, 1 and 2. The shift s and the
+count K are not predicted, and a frame near a whole-sample boundary may
+take either shift as long as sample 0 meets the tolerance. A late frame
+cut by rst_tx_n before the word that shows its shift is not counted by
+the bench, so test=reset_start takes TX_ERRORS.LATE from the register
+after each reset, once it has checked the value against the rule.
 
 7 Scan shift simulation
 =======================
@@ -385,3 +472,163 @@ mode, so a chain that crosses trees also passes.
 
 Only shifting is simulated. Capture with scan_en at 0, the scan ports'
 blocking with scan_mode at 0 and changes of scan_en are not exercised.
+
+8 Frame start
+=============
+
+The frame start (specification, sections 4.3, 5.1 and 6.2) is checked by
+three bench runs on the RTL and by a simulation of the routed netlist
+with SDF delays at SS and FF.
+
+8.1 Phase sweep
+---------------
+
+test=frame_phase sounds two leaders from the workload case, peer 10 with
+D = 134 and peer 11 with D = 137, and then times 64 frames of 1 to 48
+beats. clk_tx is moved by a random part of its period in reset, then runs
+at +3.5 to +5 ppm for the first 32 frames and at -3.5 to -5 ppm for the
+other 32, from the seed. Each half lasts until clk_tx has moved 0.45 ns
+against clk_core, so the 32 frames of a half are about 14 ps apart in the
+phase of the clk_tx edges. Frame i of each half is due in sixteenth
+i mod 16 of the clk_tx cycle, from the leader with D mod 2 = i / 16, and
+every frame is sure to be on time. The run counts the frames in the bins
+below and fails when one is empty or when any frame is not on time.
+
+===========================================  =====  ======================
+Bin                                          Bins   Frames in each (seed 1)
+===========================================  =====  ======================
+sixteenth of the clk_tx cycle that holds R   16     4
+D mod 2 and the whole sample r nearest R     4      16
+position of the clk_tx edges in the eighth   8      6 to 10
+of a clk_core cycle, in steps of 15.625 ps
+===========================================  =====  ======================
+
+With seed 1 all 64 frames are on time, and sample 0 lies from -674 to
++868 ps of its due time. The worst error in each sixteenth runs from
+120 ps to 868 ps, largest where R lies near a whole-sample boundary.
+
+8.2 Resets before a start
+-------------------------
+
+test=reset_start checks the cases below in that order, after sounding the
+workload leader (D = 137).
+
+========================================  ========  ==================================================
+Case                                      Episodes  Checked
+========================================  ========  ==================================================
+rst_tx_n, rst_core_n and presetn alone    6         start from the first cycle after the reset, taken
+at a random point                                   within 51 cycles, frame against R (DC-3)
+rst_tx_n, rst_core_n and all three,       75        the same, with the reset in each clk_core cycle of
+0 to 24 ns after edge 8k + 1                        the eight edges of one reference
+rst_tx_n in the cycle in which a start    22        start dropped, PRED as usual, beats taken and
+is taken, 1 to 200 cycles after it, and             discarded, no word after the reset, ERRORS and
+100 cycles before R to 4 cycles after               TX_ERRORS unchanged (FS-7)
+rst_tx_n from 10 ns before to 3 ns        14        TX_ERRORS.LATE by the rule of the interface
+after the first word of a late frame                specification (section 4), frame cut (FS-6)
+========================================  ========  ==================================================
+
+In the last case the count was kept for every reset from 2.55 ns before
+the late word on. Resets from 5.9 to 3.7 ns before the word lost it, which
+the interface specification allows within two clk_tx cycles of the word,
+and earlier resets came before the frame started.
+
+8.3 Late starts
+---------------
+
+test=late_start plays the first three soundings of the delays case, which
+give the leader D = 0, 1 and 2, and places frames while the next sounding
+runs, so that the leader does not change under them. The cases are
+listed below.
+
+==========================================  ======================================================
+Case                                        Result (seed 1)
+==========================================  ======================================================
+D = 0, 1 and 2, first two beats taken at    on time at the deadline and at 40 and 25 cycles, late
+the deadline and 40, 25, 12 and -20         at 12 and -20 cycles with D = 0 and 1, on time with an
+cycles before R (FS-2)                      underrun at 12 and -20 cycles with D = 2
+a gap in tx_valid after beat 2 that lasts   on time, counted in TX_ERRORS.UNDERRUN
+past R, D = 2
+frame F due 4 to 64 cycles after a one-     late up to 20 cycles, on time from 24 cycles, each late
+beat frame P                                frame two clk_tx cycles after P
+frames 1, 2 and 3 due 5 cycles apart,       frame 3 late by 194 to 285 ns in all 30, two clk_tx
+frame 2 of 55 to 84 words (FS-1)            cycles after frame 2, never held to its wrapped count
+frame due 345 cycles after a frame with a   late, two clk_tx cycles after the first frame, with
+500-cycle gap in tx_valid (DC-5)            the shift its R gives
+clk_tx held low for 20 ns, frames due 60    the first late by its request's flag and counted (it
+and 150 cycles after the stop, twice        left 14 to 15 ns before R), the second on time
+(FS-8)
+==========================================  ======================================================
+
+TX_ERRORS is read without a pause through the FS-1 and DC-5 cases, 557
+times with seed 1. Each value must lie between the counts made 1 ns (late)
+or 7 ns (underrun) after the words that left before the read began, and
+the counts of the words that left at most 5.25 ns after it ended.
+
+8.4 SDF sweep
+-------------
+
+``make frame-start-sdf`` simulates the frame start of the routed block at
+SS and FF. ``scripts/frame_start_sdf.sh`` writes the netlist and the SDF
+of ``6_final.odb`` with the flow's SPEF at each corner, regroups the flat
+netlist and folds the wire delays into the cell arcs for Icarus, and runs
+``tb/frame_start_tb.sv`` on it. The two corners run side by side, each on
+one thread. ``FRAME_DB`` selects another database, and ``FRAME_SPEF=none``
+times an unrouted one on placement estimates.
+
+The testbench sounds the workload leader (D = 137) and times 16 frames of
+four beats. Frame i is due in sixteenth i mod 16 of the clk_tx cycle, with
+the clk_tx edges moved to step 3 i mod 8 of the eighth of a clk_core cycle.
+Sample 0 is the first sample of chain 0 that is not zero, and must lie
+within 1.015 ns of its due time, with the first word within 2.58 ns of R.
+The run fails when the outputs show no SDF delay. The results are listed
+below.
+
+======  ==============  ================  ==================  ===========  ==========
+Corner  Frames          tx_time delay     dac_valid delay     Worst error  Simulation
+======  ==============  ================  ==================  ===========  ==========
+SS      16 of 16 pass   473 ps            316 ps              727 ps       26 min
+FF      16 of 16 pass   309 ps            173 ps              727 ps       26 min
+======  ==============  ================  ==================  ===========  ==========
+
+Both corners give the errors of the RTL frame by frame, because the
+stamped path falls inside its window at both corners and every frame
+takes the edge and shift that the RTL takes. The sweep does not move the
+path towards the edges of its window, so its margin rests on the timing
+check of section 6.3 of the specification. The asynchronous set and reset
+arcs of the reset synchronisers' flops (DFFASRHQNx1) are not annotated,
+because Icarus does not take an ifnone path on an edge.
+
+Run on the RTL of commit 8170660 instead, the same testbench fails 9 of
+the 16 frames, with sample 0 up to 2,602 ps late:
+
+.. code-block:: text
+
+   frame due at 14771: first word 2.602 ns from R
+   frame R 14771 sixteenth 2 step 6 D 137: first word 14875.602 ns, sample 137 of it, error 2602 ps FAIL
+   frame R 20126 sixteenth 10 step 6 D 137: first word 20229.102 ns, sample 136 of it, error 1102 ps FAIL
+   frames 16, worst first-sample error 2602 ps against 1015 ps
+   FRAME START FAIL
+
+8.5 The RTL before the change
+-----------------------------
+
+test=frame_phase fails on the RTL of commit 8170660, the RTL freeze,
+which sends the read side a start toggle a fixed lead ahead of R, so that
+the first word leaves anywhere in one clk_tx cycle around R.
+Its top has the same ports, and the bench builds with its file list
+(without sync_3ff). With the failure limit raised (``+max_errors=200``)
+the run reports 34 of the 64 frames late by 1,049 to 2,595 ps although
+each was sure to be on time, eight empty sixteenths, and TX_ERRORS
+answered with pslverr, since that register did not yet exist. Some lines
+of its output are listed below.
+
+.. code-block:: text
+
+   BENCH FAIL frame 1002: first word 2586 ps late (D 134, first word 30048.586 ns, R 30046.000 ns) (tx_time 30155, 30258.012 ns)
+   BENCH FAIL frame 1010: first word 1073 ps late (D 134, first word 57108.073 ns, R 57107.000 ns) (tx_time 57215, 57317.499 ns)
+   BENCH FAIL frame 1018: first word 2561 ps late (D 137, first word 84192.561 ns, R 84190.000 ns) (tx_time 84303, 84405.112 ns)
+   [248324.100 ns] frames by sixteenth of the clk_tx cycle at R: 4 4 0 0 0 0 0 0 0 0 2 4 4 4 4 4
+   BENCH FAIL no frame with R in sixteenth 2 of the clk_tx cycle (tx_time 248222, 248324.100 ns)
+   BENCH FAIL 30 of the 64 phase frames were timed on time (tx_time 248222, 248324.100 ns)
+   BENCH FAIL APB  read 0x03c: pslverr 1 (tx_time 248301, 248403.400 ns)
+   BENCH FAIL 45 failures in test frame_phase

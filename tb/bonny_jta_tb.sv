@@ -90,6 +90,7 @@ module bonny_jta_tb;
   // ======================================================================
 
   string   test_name;
+  int      run_seed;
   int      error_count;
   int      error_limit;
   longint  cycle_now;
@@ -143,18 +144,43 @@ module bonny_jta_tb;
     end
   end
 
-  // 3.125 ns exactly, with halves of 1.562 and 1.563 ns at 1 ps resolution
+  // Rising edges fall on tx_origin + n * tx_period, rounded to 1 ps, with a
+  // high phase of 1.562 ns. A new period, or a delay that holds the clock
+  // low (a stop), is taken at the next rising edge, which becomes the new
+  // origin, so that a test can offset clk_tx by a few ppm without a glitch.
+  // By default the period is 3.125 ns exactly and the first edge is at
+  // 0.45 ns. tx_clock_changes keeps the time of each change.
+  real     tx_period;
+  real     tx_period_next;
+  real     tx_step_next;
+  realtime tx_origin;
+  realtime tx_clock_changes [$];
+  longint  tx_edges;
+
   initial begin
-    clk_tx = 0;
-    #0.45;
+    clk_tx          = 0;
+    tx_period       = 3.125;
+    tx_period_next  = 3.125;
+    tx_step_next    = 0.0;
+    tx_origin       = 0.45;
+    tx_edges        = 0;
     forever begin
+      delay_until(tx_origin + real'(tx_edges) * tx_period);
+      if (tx_period_next != tx_period || tx_step_next != 0.0) begin
+        tx_origin       = tx_origin + real'(tx_edges) * tx_period + tx_step_next;
+        tx_edges        = 0;
+        tx_period       = tx_period_next;
+        tx_step_next    = 0.0;
+        delay_until(tx_origin);
+        tx_clock_changes.push_back($realtime);
+      end
       clk_tx        = 1;
       dac_edge_time = $realtime;
       #0.05;
       -> dac_mon;
       #1.512;
       clk_tx = 0;
-      #1.563;
+      tx_edges++;
     end
   end
 
@@ -462,6 +488,10 @@ module bonny_jta_tb;
       peer_table[p].valid = 0;
     updates_expected = 0;
     refused_expected = 0;
+    late_expected     = 0;
+    underrun_expected = 0;
+    late_log.delete();
+    underrun_log.delete();
   endfunction
 
   function automatic logic [3:0] leader_peer();
@@ -480,6 +510,8 @@ module bonny_jta_tb;
   logic        tone_taken;
   logic        beat_taken;
   logic        start_taken;
+  logic        start_in_reset;
+  logic        seen_rst_tx_n;
   logic        beat_was_last;
   longint      taken_cycle;
   bit          frame_open;
@@ -507,8 +539,10 @@ module bonny_jta_tb;
     forever begin
       @(core_mon);
       tone_taken    = monitors_on && rst_core_n && tone_valid && seen_tone_ready;
-      beat_taken    = monitors_on && rst_core_n && rst_tx_n && tx_valid && seen_tx_ready;
-      start_taken   = monitors_on && rst_core_n && rst_tx_n && tx_start_valid && seen_tx_start_ready;
+      beat_taken    = monitors_on && rst_core_n && (rst_tx_n || seen_rst_tx_n) && tx_valid && seen_tx_ready;
+      start_taken   = monitors_on && rst_core_n && (rst_tx_n || seen_rst_tx_n) && tx_start_valid
+                      && seen_tx_start_ready;
+      start_in_reset = start_taken && !rst_tx_n;
       beat_was_last = tx_last;
       taken_cycle   = longint'(seen_tx_time);
       if (monitors_on)
@@ -516,6 +550,7 @@ module bonny_jta_tb;
       seen_tone_ready     = tone_ready;
       seen_tx_ready       = tx_ready;
       seen_tx_start_ready = tx_start_ready;
+      seen_rst_tx_n       = rst_tx_n;
       seen_tx_time        = tx_time;
       cycle_now           = longint'(tx_time);
       cycle_time          = core_edge_time;
@@ -798,14 +833,21 @@ module bonny_jta_tb;
     logic   resolved;
     logic   refused;
     logic   measure;
+    logic   timed;
+    logic   flagged;
     int     base;
     int     count;
+    int     delay;
+    int     shifts;
     int     consumed;
     longint output_ps;
     longint cut_ps;
     longint cut_grace_ps;
     longint first_ps;
     longint last_ps;
+    longint previous_first_ps;
+    longint previous_taken_ps;
+    longint beats_cycle;
     int     gaps;
   } frame_record_t;
 
@@ -858,14 +900,21 @@ module bonny_jta_tb;
     record.resolved     = 0;
     record.refused      = 0;
     record.measure      = 0;
+    record.timed        = 0;
+    record.flagged      = 0;
     record.base         = pool_used;
     record.count        = 0;
+    record.delay        = 0;
+    record.shifts       = 3'b111;
     record.consumed     = 0;
     record.output_ps    = -1;
     record.cut_ps       = -1;
     record.cut_grace_ps = 0;
     record.first_ps     = -1;
     record.last_ps      = -1;
+    record.previous_first_ps = -1000000;
+    record.previous_taken_ps = -1000000;
+    record.beats_cycle  = -1;
     record.gaps         = 0;
     frames.push_back(record);
     return frames.size() - 1;
@@ -879,13 +928,229 @@ module bonny_jta_tb;
     return -1;
   endfunction
 
+  // ----------------------------------------------------------------------
+  // Frame start
+  // ----------------------------------------------------------------------
+
+  // expected_pool holds each frame as a stream with D zero samples ahead of
+  // its samples. The read side puts 2 floor(D / 2) + s zero samples ahead,
+  // with the shift s chosen at the start, so a frame is compared with both
+  // alignments that its D allows until its words leave only one.
+  localparam real    SAMPLE_PS          = 1562.5;
+  localparam longint FRAME_TOLERANCE_PS = 1015;
+  localparam longint FIRST_WORD_PS      = 2580;
+
+  longint  frame_error_worst_ps;
+  longint  frame_error_low_ps;
+  longint  frame_error_high_ps;
+  int      frames_timed;
+  int      late_expected;
+  int      late_seen;
+  int      late_shift;
+  int      underrun_expected;
+  longint  late_log [$];
+  longint  underrun_log [$];
+  longint  head_word_times [$];
+  longint  played_first_ps;
+  longint  played_taken_ps;
+
+  // Bins of the frame-phase sweep: the position of R in the clk_tx cycle
+  // in sixteenths, D mod 2 with the whole sample r nearest R, and the
+  // position of the clk_tx edges in the eighth of a clk_core cycle that
+  // the stamps resolve, in eight steps of 15.625 ps
+  bit      phase_bins_on;
+  int      phase_bins [0:15];
+  longint  phase_worst_ps [0:15];
+  int      whole_bins [0:3];
+  int      fine_bins [0:7];
+
+  function automatic logic [95:0] expected_sample(frame_record_t frame, int index);
+    logic [191:0] word;
+    logic [95:0]  sample;
+    sample = '0;
+    if (index < 0 || index >= 2 * frame.count)
+      return sample;
+    word = expected_pool[frame.base + index / 2];
+    for (int chain = 0; chain < 4; chain++)
+      sample[24 * chain +: 24] = word[48 * chain + 24 * (index % 2) +: 24];
+    return sample;
+  endfunction
+
+  function automatic logic [191:0] expected_word(frame_record_t frame, int offset, int index);
+    logic [95:0]  low;
+    logic [95:0]  high;
+    logic [191:0] word;
+    low  = expected_sample(frame, 2 * index - offset);
+    high = expected_sample(frame, 2 * index + 1 - offset);
+    for (int chain = 0; chain < 4; chain++) begin
+      word[48 * chain +: 24]      = low[24 * chain +: 24];
+      word[48 * chain + 24 +: 24] = high[24 * chain +: 24];
+    end
+    return word;
+  endfunction
+
+  // Offset e = s - (D mod 2) of the stream, coded as bit e + 1 of shifts
+  function automatic int first_offset(int shifts);
+    for (int offset = -1; offset <= 1; offset++) begin
+      if (shifts[offset + 1])
+        return offset;
+    end
+    return 0;
+  endfunction
+
+  function automatic int allowed_shifts(int delay);
+    return delay % 2 == 1 ? 3'b011 : 3'b110;
+  endfunction
+
+  function automatic logic [31:0] tx_errors_expected();
+    return {16'(underrun_expected), 16'(late_expected)};
+  endfunction
+
+  function automatic int frame_words(frame_record_t frame);
+    return frame.count + first_offset(frame.shifts);
+  endfunction
+
+  function automatic int frame_shift(frame_record_t frame);
+    return first_offset(frame.shifts) + frame.delay % 2;
+  endfunction
+
+  // Time of the clk_tx edge at or before a time, from the clock generator
+  function automatic real tx_edge_before(real time_ns);
+    return tx_origin + $floor((time_ns - tx_origin) / tx_period) * tx_period;
+  endfunction
+
+  // The conditions under which the specification says a frame is sure to
+  // be on time, with clk_tx steady for the 100 cycles before R
+  function automatic bit sure_on_time(frame_record_t frame);
+    longint beats_due_ps;
+    beats_due_ps = frame.output_ps - 1000 * longint'(40 - 3 * (frame.delay / 2));
+    foreach (tx_clock_changes[i]) begin
+      if (tx_clock_changes[i] * 1000.0 > real'(frame.output_ps - 100000) && tx_clock_changes[i] * 1000.0 <= real'(frame.first_ps))
+        return 0;
+    end
+    return frame.previous_first_ps <= frame.output_ps - 48000
+           && frame.previous_taken_ps <= frame.output_ps - 9000
+           && frame.beats_cycle >= 0 && cycle_start(frame.beats_cycle + 1) * 1000.0 <= real'(beats_due_ps);
+  endfunction
+
+  function automatic void count_late(frame_record_t frame);
+    late_expected++;
+    late_seen++;
+    late_shift = frame_shift(frame);
+    late_log.push_back(frame.first_ps);
+  endfunction
+
+  // The start error of a frame is its first word's time less R, plus e
+  // samples for its stream offset e. Sample 0's error is taken from the
+  // word that carries it, so a gap ahead of sample 0 adds to it. A frame
+  // whose start error exceeds the tolerance is late. A frame that is sure
+  // to be on time must have sample 0 within the tolerance.
+  function automatic void frame_start_check(int slot);
+    frame_record_t frame;
+    longint        start_error_ps;
+    longint        sample_error_ps;
+    longint        due_ps;
+    int            position;
+
+    frame = frames[slot];
+    frames[slot].timed = 1;
+    if (frame.output_ps < 0)
+      return;
+    start_error_ps = frame.first_ps - frame.output_ps + longint'(real'(first_offset(frame.shifts)) * SAMPLE_PS);
+    position       = frame.delay + first_offset(frame.shifts);
+    if (position / 2 < head_word_times.size())
+      sample_error_ps = head_word_times[position / 2] + longint'(real'(position % 2) * SAMPLE_PS)
+                        - frame.output_ps - longint'(real'(frame.delay) * SAMPLE_PS);
+    else
+      sample_error_ps = start_error_ps;
+
+    // A request with the late flag never waits for its count
+    if (frame.flagged) begin
+      note($sformatf("frame %0d: late by its request's flag, first word %0.3f ns from R", frame.id,
+                     start_error_ps / 1000.0));
+      count_late(frame);
+      if (frame.first_ps < frame.output_ps - 32000)
+        fail($sformatf("frame %0d: late-flag frame left at %0.3f ns, before its request could be sent (R %0.3f ns)",
+                       frame.id, frame.first_ps / 1000.0, frame.output_ps / 1000.0));
+      return;
+    end
+
+    if (start_error_ps < -FRAME_TOLERANCE_PS) begin
+      fail($sformatf("frame %0d: first word %0d ps early (D %0d, first word %0.3f ns, R %0.3f ns)", frame.id,
+                     -start_error_ps, frame.delay, frame.first_ps / 1000.0, frame.output_ps / 1000.0));
+      return;
+    end
+    if (start_error_ps > FRAME_TOLERANCE_PS && sure_on_time(frame)) begin
+      fail($sformatf("frame %0d: first word %0d ps late (D %0d, first word %0.3f ns, R %0.3f ns)", frame.id,
+                     start_error_ps, frame.delay, frame.first_ps / 1000.0, frame.output_ps / 1000.0));
+      return;
+    end
+
+    // Late, two clk_tx cycles after the previous frame's last word taken
+    // from the line, or later only when the request or the beats came later
+    if (start_error_ps > FRAME_TOLERANCE_PS) begin
+      note($sformatf("frame %0d: late, first word %0.3f ns after R and %0.3f ns after the previous frame's last word",
+                     frame.id, start_error_ps / 1000.0, (frame.first_ps - frame.previous_taken_ps) / 1000.0));
+      count_late(frame);
+      due_ps = frame.previous_taken_ps + 2 * 3125;
+      if (frame.first_ps < due_ps - 10)
+        fail($sformatf("late frame %0d: first word at %0.3f ns, %0d ps after the previous frame's last word",
+                       frame.id, frame.first_ps / 1000.0, frame.first_ps - frame.previous_taken_ps));
+      else if (frame.first_ps > due_ps + 10 && frame.previous_taken_ps - frame.previous_first_ps >= 40000
+               && frame.output_ps - 32000 <= frame.previous_taken_ps - 20000
+               && frame.beats_cycle >= 0 && cycle_start(frame.beats_cycle) * 1000.0 <= real'(frame.previous_taken_ps - 40000))
+        fail($sformatf("late frame %0d: first word at %0.3f ns, %0d ps after the previous frame's last word",
+                       frame.id, frame.first_ps / 1000.0, frame.first_ps - frame.previous_taken_ps));
+      return;
+    end
+
+    // On time
+    if (sample_error_ps - start_error_ps > 10)
+      note($sformatf("frame %0d: on time, s %0d, sample 0 %0d ps from its due time after a gap", frame.id,
+                     frame_shift(frame), sample_error_ps));
+    else
+      note($sformatf("frame %0d: on time, s %0d, sample 0 %0d ps from its due time", frame.id, frame_shift(frame),
+                     sample_error_ps));
+    if (frame.first_ps - frame.output_ps > FIRST_WORD_PS || frame.output_ps - frame.first_ps > FIRST_WORD_PS)
+      fail($sformatf("frame %0d: first word of an on-time frame %0d ps from R", frame.id,
+                     frame.first_ps - frame.output_ps));
+    if (sample_error_ps < -FRAME_TOLERANCE_PS || (sure_on_time(frame) && sample_error_ps > FRAME_TOLERANCE_PS))
+      fail($sformatf("frame %0d: sample 0 %0d ps from its due time (D %0d, s %0d, R %0.3f ns)", frame.id,
+                     sample_error_ps, frame.delay, frame_shift(frame), frame.output_ps / 1000.0));
+    if (sample_error_ps - start_error_ps > 10 || start_error_ps - sample_error_ps > 10)
+      return;
+    if (sample_error_ps > frame_error_high_ps || frames_timed == 0)
+      frame_error_high_ps = sample_error_ps;
+    if (sample_error_ps < frame_error_low_ps || frames_timed == 0)
+      frame_error_low_ps = sample_error_ps;
+    if (sample_error_ps > frame_error_worst_ps)
+      frame_error_worst_ps = sample_error_ps;
+    if (-sample_error_ps > frame_error_worst_ps)
+      frame_error_worst_ps = -sample_error_ps;
+    frames_timed++;
+
+    if (phase_bins_on) begin
+      real due_ns;
+      real fraction;
+      real lead;
+      int  sixteenth;
+      due_ns    = real'(frame.output_ps) / 1000.0;
+      fraction  = due_ns - tx_edge_before(due_ns);
+      sixteenth = int'($floor(fraction / tx_period * 16.0)) % 16;
+      lead      = fraction - 0.125 * $floor(fraction / 0.125);
+      phase_bins[sixteenth]++;
+      if (sample_error_ps > phase_worst_ps[sixteenth] || -sample_error_ps > phase_worst_ps[sixteenth])
+        phase_worst_ps[sixteenth] = sample_error_ps < 0 ? -sample_error_ps : sample_error_ps;
+      whole_bins[2 * (frame.delay % 2) + int'($floor(fraction * 1000.0 / SAMPLE_PS + 0.5)) % 2]++;
+      fine_bins[int'($floor((0.125 - lead) / 0.015625)) % 8]++;
+    end
+  endfunction
+
   function automatic void dac_check();
     while (dac_queue.size() > 0 && frames.size() > 0) begin
       dac_word_t     word;
       frame_record_t head;
-      logic [191:0]  expected;
-      longint        low_ps;
-      longint        high_ps;
+      int            alive;
 
       word = dac_queue[0];
       head = frames[0];
@@ -895,46 +1160,61 @@ module bonny_jta_tb;
       end
       if (!head.resolved)
         break;
-      if (head.refused || head.consumed >= head.count) begin
+      if (head.refused || head.consumed >= frame_words(head)) begin
         void'(frames.pop_front());
         continue;
       end
 
-      // First word against the frame time. A frame that waited behind the
-      // previous one may leave late, but never early.
-      if (head.consumed == 0 && head.output_ps >= 0) begin
-        low_ps  = head.output_ps - 1000;
-        high_ps = head.output_ps + 3125 + 1000;
-        if (word.time_ps <= low_ps) begin
-          fail($sformatf("frame %0d: first word left at %0.3f ns, before R at %0.3f ns",
-                         head.id, word.time_ps / 1000.0, head.output_ps / 1000.0));
-        end else if (last_dac_ps < head.output_ps - 40000) begin
-          if (word.time_ps > high_ps)
-            fail($sformatf("frame %0d: first word left at %0.3f ns, R is at %0.3f ns",
-                           head.id, word.time_ps / 1000.0, head.output_ps / 1000.0));
-        end else if (word.time_ps > high_ps && word.time_ps > last_dac_ps + 3 * 3125) begin
-          fail($sformatf("frame %0d: first word at %0.3f ns, %0.3f ns after the previous frame and past R",
-                         head.id, word.time_ps / 1000.0, (word.time_ps - last_dac_ps) / 1000.0));
-        end
+      // Word against each alignment still open
+      if (head.consumed == 0) begin
+        frames[0].first_ps          = word.time_ps;
+        frames[0].previous_first_ps = played_first_ps;
+        frames[0].previous_taken_ps = played_taken_ps;
+        frames[0].shifts            = head.shifts & allowed_shifts(head.delay);
+        head                        = frames[0];
+        played_first_ps             = word.time_ps;
+        head_word_times.delete();
       end
-
-      expected = expected_pool[head.base + head.consumed];
-      if (word.data !== expected)
+      head_word_times.push_back(word.time_ps);
+      alive = 0;
+      for (int offset = -1; offset <= 1; offset++) begin
+        if (head.shifts[offset + 1] && word.data === expected_word(head, offset, head.consumed))
+          alive = alive | (1 << (offset + 1));
+      end
+      if (alive == 0) begin
         fail($sformatf("frame %0d word %0d of %0d at %0.3f ns: expected %048h got %048h",
-                       head.id, head.consumed, head.count, word.time_ps / 1000.0, expected, word.data));
-      if (head.consumed == 0)
-        frames[0].first_ps = word.time_ps;
-      else if (word.time_ps != frames[0].last_ps + 3125)
+                       head.id, head.consumed, frame_words(head), word.time_ps / 1000.0,
+                       expected_word(head, first_offset(head.shifts), head.consumed), word.data));
+        alive = head.shifts;
+      end
+      frames[0].shifts = alive;
+
+      // The first gap of a frame counts as its underrun
+      if (head.consumed != 0 && word.time_ps > frames[0].last_ps + 4000) begin
+        if (frames[0].gaps == 0) begin
+          underrun_expected++;
+          underrun_log.push_back(frames[0].last_ps + 3125);
+        end
         frames[0].gaps = frames[0].gaps + 1;
+      end
       frames[0].last_ps  = word.time_ps;
       frames[0].consumed = head.consumed + 1;
       last_dac_ps = word.time_ps;
       void'(dac_queue.pop_front());
+      if (!frames[0].timed && $countones(alive) == 1)
+        frame_start_check(0);
 
-      if (frames[0].consumed == frames[0].count) begin
+      // With s = 1 the last word pairs a held sample with a zero and is
+      // not taken from the line
+      if (!(frames[0].consumed == frame_words(frames[0]) && frame_shift(frames[0]) == 1))
+        played_taken_ps = word.time_ps;
+
+      if (frames[0].consumed == frame_words(frames[0])) begin
+        if (!frames[0].timed)
+          frame_start_check(0);
         frames_checked++;
         if (frames[0].measure) begin
-          dac_msps = 2.0 * frames[0].count * 1.0e6 / real'(frames[0].last_ps - frames[0].first_ps + 3125);
+          dac_msps = 2.0 * frames[0].consumed * 1.0e6 / real'(frames[0].last_ps - frames[0].first_ps + 3125);
           dac_msps_seen = 1;
           if (frames[0].gaps != 0)
             note($sformatf("frame %0d had %0d underrun gaps", frames[0].id, frames[0].gaps));
@@ -951,7 +1231,7 @@ module bonny_jta_tb;
 
   function automatic bit frames_pending();
     for (int i = 0; i < frames.size(); i++) begin
-      if (frames[i].cut_ps < 0 && !(frames[i].resolved && (frames[i].refused || frames[i].consumed >= frames[i].count)))
+      if (frames[i].cut_ps < 0 && !(frames[i].resolved && (frames[i].refused || frames[i].consumed >= frame_words(frames[i]))))
         return 1;
     end
     return 0;
@@ -974,9 +1254,9 @@ module bonny_jta_tb;
     dac_check();
     for (int i = 0; i < frames.size(); i++) begin
       if (frames[i].cut_ps < 0 && frames[i].resolved && !frames[i].refused
-          && frames[i].consumed < frames[i].count)
+          && frames[i].consumed < frame_words(frames[i]))
         fail($sformatf("frame %0d: %0d of %0d words left the DAC", frames[i].id,
-                       frames[i].consumed, frames[i].count));
+                       frames[i].consumed, frame_words(frames[i])));
       if (!frames[i].resolved && frames[i].cut_ps < 0)
         fail($sformatf("frame %0d was never resolved", frames[i].id));
     end
@@ -1267,9 +1547,20 @@ module bonny_jta_tb;
   // Transmit driver
   // ======================================================================
 
-  localparam int FEED_FULL = 0;
-  localparam int FEED_640  = 1;
-  localparam int FEED_GAPS = 2;
+  localparam int FEED_FULL  = 0;
+  localparam int FEED_640   = 1;
+  localparam int FEED_GAPS  = 2;
+  localparam int FEED_PAUSE = 3;
+
+  // FEED_PAUSE holds tx_valid low at beat pause_beat for pause_cycles
+  // cycles, and until cycle pause_until
+  int          pause_beat;
+  int          pause_cycles;
+  longint      pause_until;
+  longint      start_accepted_cycle;
+  bit          start_cut;
+  bit          flag_next_frame;
+  int          last_frame_id;
 
   logic [96:0] model_beats [0:8191];
   bit          prediction_done;
@@ -1312,6 +1603,8 @@ module bonny_jta_tb;
     end
     if (accepted < 0 && core_reset_epoch == epoch)
       fail("transmit start not taken within 20000 cycles");
+    start_accepted_cycle = accepted;
+    start_cut            = accepted >= 0 && start_in_reset;
     tx_start_valid = 0;
     tx_start_time  = random_word();
     tx_idle_inputs();
@@ -1328,6 +1621,7 @@ module bonny_jta_tb;
     int   epoch;
     int   tx_epoch;
     int   tokens;
+    int   paused;
     bit   offered;
     bit   discard;
     bit   discard_armed;
@@ -1338,14 +1632,29 @@ module bonny_jta_tb;
     epoch           = core_reset_epoch;
     tx_epoch        = tx_reset_epoch;
     tokens          = 50;
+    paused          = 0;
     offered         = 0;
     discard         = refused;
     discard_armed   = 0;
     prediction_done = 0;
 
+    // A start taken in the first cycle of rst_tx_n opens a frame that is cut
+    begin
+      int slot;
+      slot = frame_slot(frame_id);
+      if (slot >= 0 && frames[slot].cut_ps >= 0)
+        discard = 1;
+    end
+
     forever begin
       if (offered && beat_taken) begin
         index++;
+        if (index == 2 || beats == 1) begin
+          int slot;
+          slot = frame_slot(frame_id);
+          if (slot >= 0 && frames[slot].beats_cycle < 0)
+            frames[slot].beats_cycle = taken_cycle;
+        end
         if (feed == FEED_640)
           tokens -= 25;
         if (index == beats) begin
@@ -1393,6 +1702,9 @@ module bonny_jta_tb;
         offered = tokens >= 25;
       end else if (feed == FEED_GAPS) begin
         offered = !random_chance(gap_percent);
+      end else if (feed == FEED_PAUSE && index == pause_beat && (paused < pause_cycles || cycle_now < pause_until)) begin
+        offered = 0;
+        paused++;
       end else begin
         offered = 1;
       end
@@ -1417,6 +1729,7 @@ module bonny_jta_tb;
     count = delay / 2 + (beats + 1) / 2 + delay % 2;
     frames[slot].base  = pool_used;
     frames[slot].count = count;
+    frames[slot].delay = delay;
     for (int word = 0; word < count; word++) begin
       logic [191:0] value;
       value = '0;
@@ -1437,9 +1750,10 @@ module bonny_jta_tb;
     end
   endfunction
 
-  function automatic void case_words(int first_line, int count, int slot);
+  function automatic void case_words(int first_line, int count, int delay, int slot);
     frames[slot].base  = pool_used;
     frames[slot].count = count;
+    frames[slot].delay = delay;
     for (int word = 0; word < count; word++) begin
       expected_pool[pool_used] = dac_lines[first_line + word];
       pool_used++;
@@ -1568,14 +1882,21 @@ module bonny_jta_tb;
     options.push_back(prediction);
     note($sformatf("%s: frame %0d of %0d beats taken in cycle %0d, R %0d, D %0d, refused %0b", what, id, beats,
                    accepted, prediction.output_time, prediction.delay, prediction.refused));
-    slot = new_frame(id);
+    slot          = new_frame(id);
+    last_frame_id = id;
     if (!prediction.refused) begin
       model_words(0, 0, beats, prediction, slot);
-      if (check_window && feed != FEED_GAPS)
+      if (check_window)
         frames[slot].output_ps = longint'(cycle_start(longint'(prediction.output_time)) * 1000.0);
     end
     frames[slot].refused  = prediction.refused;
     frames[slot].resolved = 1;
+    frames[slot].flagged  = flag_next_frame;
+    flag_next_frame       = 0;
+    if (start_cut) begin
+      frames[slot].cut_ps = longint'($realtime * 1000.0);
+      note($sformatf("%s: frame %0d taken in the first cycle of rst_tx_n", what, id));
+    end
 
     fork
       feed_frame(0, 0, beats, feed, gap_percent, prediction.refused, id,
@@ -1731,9 +2052,8 @@ module bonny_jta_tb;
     if (!ambiguous && !refusal_allowed) begin
       frames[slot].refused = prediction.refused;
       if (!prediction.refused)
-        case_words(dac_line, dac_count, slot);
-      if (feed != FEED_GAPS || prediction.delay >= 2)
-        frames[slot].output_ps = longint'(cycle_start(longint'(prediction.output_time)) * 1000.0);
+        case_words(dac_line, dac_count, int'(prediction.delay), slot);
+      frames[slot].output_ps = longint'(cycle_start(longint'(prediction.output_time)) * 1000.0);
       frames[slot].resolved = 1;
     end
 
@@ -1757,11 +2077,10 @@ module bonny_jta_tb;
             frames[slot].refused = refused;
             if (!refused) begin
               if (choice == 0)
-                case_words(dac_line, dac_count, slot);
+                case_words(dac_line, dac_count, int'(prediction.delay), slot);
               else
                 model_words(1, first_line, beats, options[choice], slot);
-              if (feed != FEED_GAPS || options[choice].delay >= 2)
-                frames[slot].output_ps = longint'(cycle_start(longint'(options[choice].output_time)) * 1000.0);
+              frames[slot].output_ps = longint'(cycle_start(longint'(options[choice].output_time)) * 1000.0);
             end
             frames[slot].resolved = 1;
             if (choice != 0)
@@ -1973,6 +2292,7 @@ module bonny_jta_tb;
       fail($sformatf("ERRORS.SEQUENCE is %0d, expected %0d to %0d", errors[15:0], sequence_min, sequence_max));
     if (errors[31:16] != 16'(refused_expected))
       fail($sformatf("ERRORS.REFUSED is %0d, expected %0d", errors[31:16], refused_expected));
+    apb_expect(REG_TX_ERRORS, tx_errors_expected(), "TX_ERRORS, late and underrun frames seen");
   endtask
 
   // Reads and writes that any traffic may carry. Writes go only to the
@@ -2087,7 +2407,7 @@ module bonny_jta_tb;
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] original;
-    logic [11:0] read_only [0:7];
+    logic [11:0] read_only [0:8];
     logic [11:0] unlisted [0:7];
 
     initial_reset();
@@ -2098,6 +2418,7 @@ module bonny_jta_tb;
     apb_expect(REG_ERRORS, 0, "ERRORS after reset");
     check_config("reset values");
     apb_expect(REG_LAST_LATENCY, 0, "LAST_LATENCY after reset");
+    apb_expect(REG_TX_ERRORS, 0, "TX_ERRORS after reset");
     for (logic [11:0] address = REG_SNAP_PHASE; address <= REG_SNAP_PFT; address += 4)
       apb_expect(address, 0, "snapshot after reset");
     for (logic [11:0] address = REG_PRED_STEP; address <= REG_PRED_TIME; address += 4)
@@ -2124,16 +2445,16 @@ module bonny_jta_tb;
     check_config("after field tests");
 
     // Read-only registers ignore writes without an error
-    read_only = '{REG_ID, REG_STATUS, REG_ERRORS, REG_LAST_LATENCY, REG_SNAP_PHASE, REG_SNAP_STAMP_HI,
-                  REG_PRED_STEP, REG_PRED_TIME};
-    for (int i = 0; i < 8; i++) begin
+    read_only = '{REG_ID, REG_STATUS, REG_ERRORS, REG_LAST_LATENCY, REG_TX_ERRORS, REG_SNAP_PHASE,
+                  REG_SNAP_STAMP_HI, REG_PRED_STEP, REG_PRED_TIME};
+    for (int i = 0; i < 9; i++) begin
       apb_read(read_only[i], original);
       apb_write(read_only[i], ~original);
       apb_expect(read_only[i], original, "read-only after write");
     end
 
     // Addresses outside the map
-    unlisted = '{12'h03C, 12'h06C, 12'h080, 12'h0FC, 12'h3FC, 12'h500, 12'h7F0, 12'hFFC};
+    unlisted = '{12'h06C, 12'h0A0, 12'h080, 12'h0FC, 12'h3FC, 12'h500, 12'h7F0, 12'hFFC};
     for (int i = 0; i < 8; i++) begin
       apb_read(unlisted[i], data);
       apb_write(unlisted[i], random_word());
@@ -2237,6 +2558,7 @@ module bonny_jta_tb;
   task automatic test_paths();
     test_case("paths");
     test_case("saturate");
+    test_case("wrong_sign");
   endtask
 
   task automatic test_starts();
@@ -2332,14 +2654,15 @@ module bonny_jta_tb;
   endtask
 
   // Three frames queued behind one another. The second and third are due
-  // while the first plays, so each must start as soon as the one ahead of
-  // it ends. The first word of the first frame is placed ten cycles after
-  // a 2^16 boundary of the time base, so that the second start is timed
-  // across that boundary.
+  // while the first plays, so both are late and each must follow the one
+  // ahead of it by two clk_tx cycles. The first word of the first frame is
+  // placed ten cycles after a 2^16 boundary of the time base, so that the
+  // second start is timed across that boundary.
   task automatic queued_late_starts();
     logic [3:0] peer;
     longint     boundary;
     longint     first_word;
+    int         late_before;
     bit         completed;
     bit         taken;
 
@@ -2354,6 +2677,7 @@ module bonny_jta_tb;
     first_word = boundary + 10;
     while (cycle_now < first_word - 1600)
       @(core_tick);
+    late_before = late_seen;
     model_frame_at("first queued frame", 64, -1, first_word, taken);
     if (!taken)
       fail("first queued frame was not taken");
@@ -2364,6 +2688,9 @@ module bonny_jta_tb;
     if (!taken)
       fail("third queued frame was not taken");
     drain_dac(200);
+    if (late_seen - late_before != 2)
+      fail($sformatf("%0d of the two frames queued behind the first were late", late_seen - late_before));
+    apb_expect(REG_TX_ERRORS, tx_errors_expected(), "TX_ERRORS after the queued frames");
   endtask
 
   // ----------------------------------------------------------------------
@@ -2891,6 +3218,749 @@ module bonny_jta_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Frame start against the phase and frequency of clk_tx
+  // ----------------------------------------------------------------------
+
+  // Applies a frequency offset to clk_tx from its next rising edge
+  task automatic set_tx_offset(real ppm);
+    tx_period_next = 3.125 * (1.0 + ppm * 1.0e-6);
+    repeat (2)
+      @(posedge clk_tx);
+    note($sformatf("clk_tx period %0.7f ns (%0.2f ppm)", tx_period, ppm));
+  endtask
+
+  // Position of a clk_core cycle's edge after the clk_tx edge before it, in ns
+  function automatic real cycle_phase(longint cycle);
+    real when;
+    when = cycle_start(cycle);
+    return when - tx_edge_before(when);
+  endfunction
+
+  // The first cycle from base on whose edge falls in the given sixteenth of
+  // the clk_tx cycle. Consecutive edges move 1 ns against clk_tx, so 25 of
+  // them fall 0.125 ns apart and every sixteenth holds at least one.
+  function automatic longint cycle_in_sixteenth(longint base, int sixteenth);
+    for (longint cycle = base; cycle < base + 25; cycle++) begin
+      if (int'($floor(cycle_phase(cycle) / tx_period * 16.0)) % 16 == sixteenth)
+        return cycle;
+    end
+    fail($sformatf("no cycle after %0d in sixteenth %0d of clk_tx", base, sixteenth));
+    return base;
+  endfunction
+
+  // The cycle from base on whose edge lies nearest a sample position of
+  // clk_tx, so that the whole sample r of a frame due then is not in doubt
+  function automatic longint cycle_on_sample(longint base);
+    longint best;
+    real    best_distance;
+    best          = base;
+    best_distance = 10.0;
+    for (longint cycle = base; cycle < base + 25; cycle++) begin
+      real phase;
+      real distance;
+      phase    = cycle_phase(cycle) * 1000.0 / SAMPLE_PS;
+      distance = phase - $floor(phase + 0.5);
+      if (distance < 0.0)
+        distance = -distance;
+      if (distance < best_distance) begin
+        best          = cycle;
+        best_distance = distance;
+      end
+    end
+    return best;
+  endfunction
+
+  // Two leaders from the case's initialising soundings, one with an even D
+  // and one with an odd D, sounded as peers 10 and 11
+  task automatic sound_phase_leaders(output logic [3:0] leaders [0:1]);
+    int found [0:1];
+    bit completed;
+
+    found = '{-1, -1};
+    for (int k = 0; k < init_events.size(); k++) begin
+      prediction_t prediction;
+      prediction = predict(state_from_words(16 * int'(event_word(init_events[k], 5))), 48'd0, 32'd0, 16'd0);
+      if (found[prediction.delay[0]] < 0)
+        found[prediction.delay[0]] = k;
+    end
+    for (int parity = 0; parity < 2; parity++) begin
+      leaders[parity] = 4'(10 + parity);
+      if (found[parity] < 0) begin
+        fail($sformatf("case %s has no initialising sounding with D mod 2 = %0d", case_name, parity));
+        continue;
+      end
+      replay_sounding(found[parity], leaders[parity], 0, 4096, completed);
+      if (!completed)
+        fail($sformatf("sounding of leader %0d did not complete", leaders[parity]));
+    end
+  endtask
+
+  // Frame i of each half is due in sixteenth i mod 16 of the clk_tx cycle
+  // with the leader whose D mod 2 is i / 16. The offset moves clk_tx by
+  // 0.45 ns against clk_core in each half, in steps of about 14 ps from one
+  // frame to the next, so that the clk_tx edges pass 3.6 times through
+  // each eighth of a clk_core cycle. Every frame is sure to be on time.
+  task automatic test_frame_phase();
+    logic [3:0] leaders [0:1];
+    real        phase_step;
+    bit         taken;
+
+    // clk_tx phase from the seed, set while every domain is in reset
+    phase_step = 3.125 * real'(random_range(0, 3124)) / 3125.0;
+    fork
+      begin
+        #30.0;
+        tx_step_next = phase_step;
+      end
+    join_none
+    start_case("workload", 1);
+    note($sformatf("clk_tx moved %0.3f ns in reset", phase_step));
+    find_init_soundings();
+    sound_phase_leaders(leaders);
+
+    phase_bins_on = 1;
+    for (int half = 0; half < 2; half++) begin
+      real     ppm;
+      realtime spacing;
+
+      ppm = (3.5 + 1.5 * real'(random_range(0, 1000)) / 1000.0) * (half == 0 ? 1.0 : -1.0);
+      set_tx_offset(ppm);
+      spacing = 0.45e6 / (ppm > 0.0 ? ppm : -ppm) / 32.0;
+      for (int i = 0; i < 32; i++) begin
+        realtime next;
+        longint  output_cycle;
+        next = $realtime + spacing;
+        apb_write(REG_LEADER, {28'b0, leaders[i / 16]});
+        @(core_tick);
+        output_cycle = cycle_in_sixteenth(cycle_now + 1100, i % 16);
+        model_frame_at($sformatf("phase frame %0d", 32 * half + i), random_range(1, 48), -1, output_cycle, taken);
+        if (!taken)
+          fail($sformatf("phase frame %0d was not taken", 32 * half + i));
+        while (frames_pending())
+          @(core_tick);
+        delay_until(next);
+      end
+    end
+    phase_bins_on = 0;
+    drain_dac(60);
+
+    // Coverage of the sweep
+    begin
+      string counts;
+      string worst;
+      counts = "frames by sixteenth of the clk_tx cycle at R:";
+      worst  = "worst sample 0 error (ps) by sixteenth:";
+      for (int i = 0; i < 16; i++) begin
+        counts = {counts, $sformatf(" %0d", phase_bins[i])};
+        worst  = {worst, $sformatf(" %0d", phase_worst_ps[i])};
+      end
+      note(counts);
+      note(worst);
+      counts = "frames by position of the clk_tx edges in the eighth of a clk_core cycle:";
+      for (int i = 0; i < 8; i++)
+        counts = {counts, $sformatf(" %0d", fine_bins[i])};
+      note(counts);
+      for (int i = 0; i < 4; i++)
+        note($sformatf("frames with D mod 2 = %0d and r = %0d: %0d", i / 2, i % 2, whole_bins[i]));
+      for (int i = 0; i < 16; i++) begin
+        if (phase_bins[i] == 0)
+          fail($sformatf("no frame with R in sixteenth %0d of the clk_tx cycle", i));
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (fine_bins[i] == 0)
+          fail($sformatf("no frame with the clk_tx edges in step %0d of the eighth of a clk_core cycle", i));
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (whole_bins[i] == 0)
+          fail($sformatf("no frame with D mod 2 = %0d and r = %0d", i / 2, i % 2));
+      end
+      if (frames_timed != 64)
+        fail($sformatf("%0d of the 64 phase frames were timed on time", frames_timed));
+    end
+    final_case_checks(0, 0);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Resets before a start
+  // ----------------------------------------------------------------------
+
+  localparam int RESET_TX    = 0;
+  localparam int RESET_CORE  = 1;
+  localparam int RESET_ALL   = 2;
+  localparam int RESET_APB   = 3;
+
+  function automatic string reset_name(int kind);
+    case (kind)
+      RESET_TX:   return "rst_tx_n";
+      RESET_CORE: return "rst_core_n";
+      RESET_ALL:  return "all three resets";
+      default:    return "presetn";
+    endcase
+  endfunction
+
+  // tx_count as the specification places it. Either reset holds it at 0,
+  // and it first advances at the third clk_tx edge after the later one ends.
+  int tx_count_model;
+  int tx_edges_released;
+
+  initial begin
+    tx_count_model    = 0;
+    tx_edges_released = 0;
+    forever begin
+      @(posedge clk_tx);
+      if (!rst_tx_n || !rst_core_n) begin
+        tx_count_model    = 0;
+        tx_edges_released = 0;
+      end else begin
+        tx_edges_released++;
+        if (tx_edges_released >= 3)
+          tx_count_model = (tx_count_model + 1) % 256;
+      end
+    end
+  end
+
+  // Resets at their minimum length, placed 0 to 24 ns after the clk_tx
+  // edge at which tx_count becomes 8k + 1, so that over the sweep they meet
+  // every clk_core cycle of the eight edges of one reference: the crossing
+  // of tx_parity, its stamps and the sum. A start follows from the first
+  // cycle after the reset.
+  task automatic reference_sweep();
+    int episodes;
+
+    episodes = 0;
+    for (int kind = RESET_TX; kind <= RESET_ALL; kind++) begin
+      for (int offset = 0; offset < 25; offset++) begin
+        realtime opening;
+
+        if (!peer_table[leader_peer()].valid) begin
+          write_case_registers(0);
+          sound_leader();
+        end
+        repeat (random_range(20, 400))
+          @(core_tick);
+        do
+          @(posedge clk_tx);
+        while (tx_count_model % 8 != 1);
+        opening = $realtime;
+        delay_until(opening + real'(offset) - 0.5);
+        reset_then_start(kind, $sformatf("reference sweep, %s %0d ns after edge 8k + 1", reset_name(kind), offset));
+        episodes++;
+      end
+    end
+    note($sformatf("%0d reset episodes across a clk_tx reference", episodes));
+  endtask
+
+  // One reset kind at its minimum length from the next reset point, then a
+  // start offered from the first cycle after it. The start must be taken
+  // within 51 clk_core edges of the reset's end, since tx_start_ready rises
+  // within 50 cycles. A start after a core reset is refused for want of a
+  // valid leader, so the registers and the leader are restored and a
+  // second frame is checked against R.
+  task automatic reset_then_start(int kind, string what);
+    realtime rise;
+    real     edges;
+    bit      core;
+    bit      taken;
+
+    core = kind == RESET_CORE || kind == RESET_ALL;
+    pulse_resets(core, kind == RESET_TX || kind == RESET_ALL, kind == RESET_ALL || kind == RESET_APB, 40.0, 12.5,
+                 40.0);
+    case (kind)
+      RESET_TX:   rise = tx_reset_rise;
+      RESET_APB:  rise = apb_reset_rise;
+      default:    rise = core_reset_rise > tx_reset_rise ? core_reset_rise : tx_reset_rise;
+    endcase
+    start_accepted_cycle = -1;
+    model_frame({what, ", start after the reset"}, random_range(1, 40), FEED_FULL, 0, 1100, core, 1, taken);
+    if (start_accepted_cycle < 0) begin
+      fail($sformatf("%s: start after the reset was not taken", what));
+      return;
+    end
+    edges = $ceil(cycle_start(start_accepted_cycle + 1) - rise - 0.001);
+    if (edges > 51.0)
+      fail($sformatf("%s: start taken %0.0f clk_core edges after the reset ended", what, edges));
+    if (taken == core)
+      fail($sformatf("%s: start after the reset %s", what, core ? "taken with no valid leader" : "refused"));
+    if (core) begin
+      write_case_registers(0);
+      sound_leader();
+      model_frame({what, ", frame after the leader is sounded again"}, random_range(1, 40), FEED_FULL, 0, 1100, 0, 1,
+                  taken);
+      if (!taken)
+        fail($sformatf("%s: frame after the leader was sounded again was not taken", what));
+    end
+    drain_dac(60);
+  endtask
+
+  // rst_tx_n at its minimum length at points of a taken start: in the cycle
+  // in which the start is taken, in the prediction, before the request is
+  // sent (R - 32), before the start count and in play. The start is dropped
+  // wherever it stands: the PRED registers are written, its beats are taken
+  // and discarded, none of its words that follow the reset reaches the DAC,
+  // and nothing is counted in ERRORS or TX_ERRORS.
+  task automatic start_cut_episodes();
+    int after_start [$];
+    int before_output [$];
+
+    after_start   = '{0, 1, 2, 3, 5, 8, 13, 21, 34, 55, 89, 144, 200};
+    before_output = '{100, 60, 34, 30, 20, 12, 8, 4, -4};
+    for (int i = 0; i < after_start.size() + before_output.size(); i++) begin
+      bit    from_start;
+      int    point;
+      string what;
+      bit    taken;
+
+      from_start = i < after_start.size();
+      point      = from_start ? after_start[i] : before_output[i - after_start.size()];
+      what       = from_start ? $sformatf("rst_tx_n %0d cycles after a start", point)
+                              : $sformatf("rst_tx_n %0d cycles before R", point);
+      if (from_start && point == 0)
+        what = "rst_tx_n in the cycle in which a start is taken";
+      while (!seen_tx_start_ready)
+        @(core_tick);
+      repeat (random_range(2, 20))
+        @(core_tick);
+      while (!seen_tx_start_ready)
+        @(core_tick);
+      start_accepted_cycle = -1;
+      model_output_cycle   = -1;
+      fork
+        begin
+          make_model_beats(64);
+          model_frame_run(what, 64, FEED_FULL, 0, -1, cycle_now + 400, 0, 1, taken);
+          if (!taken)
+            fail($sformatf("%s: start refused or not taken", what));
+        end
+        begin
+          if (from_start && point == 0) begin
+            pulse_resets(0, 1, 0, 0.0, 12.5, 0.0);
+          end else if (from_start) begin
+            while (start_accepted_cycle < 0)
+              @(core_tick);
+            while (cycle_now < start_accepted_cycle + point)
+              @(core_tick);
+            pulse_resets(0, 1, 0, 0.0, 12.5, 0.0);
+          end else begin
+            while (model_output_cycle < 0)
+              @(core_tick);
+            while (cycle_now < model_output_cycle - point)
+              @(core_tick);
+            pulse_resets(0, 1, 0, 0.0, 12.5, 0.0);
+          end
+        end
+      join
+      if (from_start && point == 0 && !start_cut)
+        fail($sformatf("%s: the start was not taken in the first cycle of the reset", what));
+      drain_dac(60);
+      final_case_checks(0, 0);
+    end
+  endtask
+
+  // A late frame B follows a frame A by two clk_tx cycles, and rst_tx_n is
+  // placed from 10 ns before to 3 ns after B's first word. The count in
+  // TX_ERRORS.LATE is made when the reset comes more than 1 ns after that
+  // word, may be lost from two clk_tx cycles before it, and is not made
+  // when the reset comes earlier, because B never starts.
+  task automatic late_count_episodes();
+    for (int offset = -10; offset <= 3; offset++) begin
+      logic [31:0] errors;
+      realtime     first_word;
+      realtime     b_word;
+      int          late_before;
+      int          delay;
+      int          beats;
+      bit          taken;
+      string       what;
+
+      what  = $sformatf("rst_tx_n %0d ns from a late first word", offset);
+      beats = random_range(10, 30);
+      delay = int'(predict(peer_table[leader_peer()], 48'd0, 32'd0, 16'd0).delay);
+      late_before = late_expected;
+      @(core_tick);
+      fork
+        begin
+          longint output_cycle;
+          output_cycle = cycle_now + 1600;
+          model_frame_at({what, ", frame A"}, beats, -1, output_cycle, taken);
+          model_frame_at({what, ", frame B"}, 40, -1, output_cycle + 5, taken);
+        end
+        begin
+          do
+            @(dac_mon);
+          while (!dac_valid);
+          first_word = dac_edge_time;
+          b_word     = first_word + real'(delay / 2 + (beats + 1) / 2 + 1) * tx_period;
+          delay_until(b_word + real'(offset) - 1.0);
+          pulse_resets(0, 1, 0, 0.0, 12.5, 0.0);
+        end
+      join
+      drain_dac(60);
+      apb_read(REG_TX_ERRORS, errors);
+      if (tx_reset_fall < b_word - 2.0 * tx_period - 0.05) begin
+        if (errors[15:0] != 16'(late_before))
+          fail($sformatf("%s: TX_ERRORS.LATE %0d, expected %0d for a frame cut before it started", what,
+                         errors[15:0], late_before));
+      end else if (tx_reset_fall > b_word + 1.0) begin
+        if (errors[15:0] != 16'(late_before + 1))
+          fail($sformatf("%s: TX_ERRORS.LATE %0d, expected %0d once the late frame was counted", what,
+                         errors[15:0], late_before + 1));
+      end else if (errors[15:0] != 16'(late_before) && errors[15:0] != 16'(late_before + 1)) begin
+        fail($sformatf("%s: TX_ERRORS.LATE %0d, expected %0d or %0d", what, errors[15:0], late_before,
+                       late_before + 1));
+      end
+      if (errors[31:16] != 16'(underrun_expected))
+        fail($sformatf("%s: TX_ERRORS.UNDERRUN %0d, expected %0d", what, errors[31:16], underrun_expected));
+      note($sformatf("%s: reset %0.3f ns from B's first word, TX_ERRORS.LATE %0d to %0d", what,
+                     tx_reset_fall - b_word, late_before, errors[15:0]));
+      late_expected = int'(errors[15:0]);
+    end
+  endtask
+
+  task automatic test_reset_start();
+    bit taken;
+
+    start_case("workload", 1);
+    find_init_soundings();
+    sound_leader();
+
+    // Each reset alone at a random point of the clk_tx count
+    for (int round = 0; round < 6; round++) begin
+      int kind;
+      kind = round % 3 == 0 ? RESET_TX : (round % 3 == 1 ? RESET_CORE : RESET_APB);
+      repeat (random_range(200, 3000))
+        @(core_tick);
+      reset_then_start(kind, $sformatf("%s alone", reset_name(kind)));
+    end
+
+    reference_sweep();
+    start_cut_episodes();
+    late_count_episodes();
+
+    model_frame("frame after the reset episodes", 300, FEED_FULL, 0, 1100, 0, 1, taken);
+    if (!taken)
+      fail("frame after the reset episodes was not taken");
+    drain_dac(200);
+    final_case_checks(0, 0);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Late starts, underruns and clk_tx stops
+  // ----------------------------------------------------------------------
+
+  // A frame whose first two beats are taken in cycle R - beats_before - 1,
+  // so that the second is taken beats_before cycles before R
+  task automatic deadline_frame(string what, int beats, int beats_before);
+    longint output_cycle;
+    int     late_before;
+    int     underrun_before;
+    int     delay;
+    bit     taken;
+    late_before     = late_seen;
+    underrun_before = underrun_expected;
+    delay           = int'(predict(peer_table[leader_peer()], 48'd0, 32'd0, 16'd0).delay);
+    @(core_tick);
+    output_cycle = cycle_now + 420;
+    make_model_beats(beats);
+    pause_beat   = 0;
+    pause_cycles = 0;
+    pause_until  = output_cycle - beats_before - 2;
+    model_frame_run($sformatf("%s, beats %0d cycles before R", what, beats_before), beats, FEED_PAUSE, 0, -1,
+                    output_cycle, 0, 1, taken);
+    pause_until = -1;
+    if (!taken)
+      fail($sformatf("%s: frame with beats %0d cycles before R was not taken", what, beats_before));
+    while (frames_pending())
+      @(core_tick);
+
+    // Aim of the frame
+    if (beats_before >= 40 - 3 * (delay / 2) && (late_seen != late_before || underrun_expected != underrun_before))
+      fail($sformatf("%s: frame with its beats by the deadline was late or ran empty", what));
+    if (beats_before < 0 && delay < 2 && late_seen != late_before + 1)
+      fail($sformatf("%s: frame with its beats after R and no zero word was not late", what));
+    if (beats_before < 0 && delay >= 2 && (late_seen != late_before || underrun_expected != underrun_before + 1))
+      fail($sformatf("%s: frame with its beats after R behind a zero word was not an on-time start with an underrun",
+                     what));
+  endtask
+
+  // Beats at the deadline of 40 - 3 floor(D / 2) cycles before R, which
+  // make the frame sure to be on time, and later ones. With no zero word a
+  // late first word makes the frame late. With a zero word the frame starts
+  // on time and a late data word 0 is an underrun.
+  task automatic deadline_frames(string what);
+    int delay;
+    int deadline;
+    delay    = int'(predict(peer_table[leader_peer()], 48'd0, 32'd0, 16'd0).delay);
+    deadline = 40 - 3 * (delay / 2);
+    note($sformatf("%s: D %0d, beat deadline %0d cycles before R", what, delay, deadline));
+    deadline_frame(what, random_range(2, 20), deadline);
+    deadline_frame(what, random_range(2, 20), 25);
+    deadline_frame(what, random_range(2, 20), 40);
+    deadline_frame(what, random_range(2, 20), 12);
+    deadline_frame(what, random_range(2, 20), -20);
+  endtask
+
+  // Frame F due delta cycles after a one-beat frame P. F's request is sent
+  // once P has begun to play, which for a small delta is at or after R and
+  // for a larger one after F's count has passed. Such a frame is late,
+  // follows P by two clk_tx cycles and is counted.
+  task automatic near_deadline_frames();
+    int deltas [$];
+    deltas = '{4, 8, 12, 16, 20, 24, 28, 32, 36, 40, 44, 48, 56, 64};
+    foreach (deltas[i]) begin
+      longint output_cycle;
+      bit     taken;
+      @(core_tick);
+      output_cycle = cycle_now + 1200;
+      model_frame_at($sformatf("frame P, F due %0d cycles later", deltas[i]), 1, -1, output_cycle, taken);
+      model_frame_at($sformatf("frame F due %0d cycles after P", deltas[i]), random_range(2, 16), -1,
+                     output_cycle + deltas[i], taken);
+      while (frames_pending())
+        @(core_tick);
+      drain_dac(20);
+    end
+  endtask
+
+  // Frames 1, 2 and 3 due 5 cycles apart. Frame 3's request is sent once
+  // frame 2 plays, after its R, so it carries the late flag, and its count
+  // from the wrapped difference lies about 256 ns ahead. Frame 2's length
+  // is swept so that frame 2 ends from 200 to 290 ns after frame 3's R,
+  // across that count. Frame 3 must never wait for it.
+  task automatic late_flag_frames();
+    int delay;
+    delay = int'(predict(peer_table[leader_peer()], 48'd0, 32'd0, 16'd0).delay);
+    for (int words = 55; words <= 84; words++) begin
+      longint output_cycle;
+      int     late_before;
+      bit     taken;
+      @(core_tick);
+      late_before  = late_seen;
+      output_cycle = cycle_now + 1600;
+      model_frame_at($sformatf("frame 1 of 3, frame 2 of %0d words", words), 16, -1, output_cycle, taken);
+      model_frame_at("frame 2 of 3", 2 * (words - delay / 2) - random_range(0, 1), -1, output_cycle + 5, taken);
+      model_frame_at("frame 3 of 3", 8, -1, output_cycle + 10, taken);
+      while (frames_pending())
+        @(core_tick);
+      drain_dac(20);
+      if (late_seen - late_before != 2)
+        fail($sformatf("%0d of frames 2 and 3 were late, with frame 2 of %0d words", late_seen - late_before, words));
+    end
+  endtask
+
+  // The first frame runs the line empty for 500 cycles after beat 400, and
+  // then fills it up to its last beat. The second frame is offered at once
+  // and due 345 cycles later, the least lead at which it cannot be refused,
+  // so that its start count passes while the first still plays. It must
+  // follow two clk_tx cycles after the first frame's last word, with the
+  // shift that its R gives, and count in TX_ERRORS.LATE.
+  task automatic late_after_underrun();
+    int     late_before;
+    int     expected_shift;
+    longint output_cycle;
+    real    phase;
+    bit     taken;
+
+    drain_dac(20);
+    pause_beat   = 400;
+    pause_cycles = 500;
+    make_model_beats(1300);
+    @(core_tick);
+    model_frame_run("frame with an underrun", 1300, FEED_PAUSE, 0, -1, cycle_now + 1100, 0, 1, taken);
+    pause_cycles = 0;
+    if (!taken)
+      fail("frame with an underrun was not taken");
+
+    late_before = late_seen;
+    late_shift  = -1;
+    @(core_tick);
+    output_cycle   = cycle_on_sample(cycle_now + 345);
+    phase          = cycle_phase(output_cycle) * 1000.0 / SAMPLE_PS;
+    expected_shift = (int'(predict(peer_table[leader_peer()], 48'd0, 32'd0, 16'd0).delay) + int'($floor(phase + 0.5))) % 2;
+    model_frame_at("frame due behind the underrun", 64, -1, output_cycle, taken);
+    if (!taken)
+      fail("frame due behind the underrun was not taken");
+    drain_dac(100);
+    if (late_seen != late_before + 1)
+      fail("the frame due behind the underrun was not late, so the case missed its aim");
+    else if (late_shift != expected_shift)
+      fail($sformatf("late frame read with shift %0d, its R gives %0d", late_shift, expected_shift));
+    apb_expect(REG_TX_ERRORS, tx_errors_expected(), "TX_ERRORS after a late frame");
+
+    model_frame("frame after the late frame", 40, FEED_FULL, 0, 1100, 0, 1, taken);
+    if (!taken)
+      fail("frame after the late frame was not taken");
+    drain_dac(100);
+  endtask
+
+  // clk_tx stops for 20 ns between two queued frames. The first is due 60
+  // cycles after the stop begins, so its request is computed from an
+  // invalid reference and carries the late flag. The second is due 150
+  // cycles after, from a new reference, and is on time.
+  task automatic clock_stop_frames(int round);
+    longint stop_cycle;
+    int     late_before;
+    bit     taken;
+
+    @(core_tick);
+    late_before = late_seen;
+    stop_cycle  = cycle_now + 1600 + random_range(0, 24);
+    flag_next_frame = 1;
+    model_frame_at($sformatf("frame due 60 cycles after clk_tx stop %0d", round), 8, -1, stop_cycle + 60, taken);
+    model_frame_at($sformatf("frame due 150 cycles after clk_tx stop %0d", round), 8, -1, stop_cycle + 150, taken);
+    while (cycle_now < stop_cycle)
+      @(core_tick);
+    tx_step_next = 20.0;
+    note("clk_tx held low for 20 ns");
+    while (frames_pending())
+      @(core_tick);
+    drain_dac(20);
+    if (late_seen != late_before + 1)
+      fail($sformatf("clk_tx stop %0d: %0d late frames, expected 1", round, late_seen - late_before));
+  endtask
+
+  // TX_ERRORS read without a pause while late frames are counted. Each
+  // value must lie between the counts made 1 ns after the first words that
+  // left before the read began and those of the first words that left at
+  // most 5.25 ns after it ended (a late frame is decided two clk_tx cycles
+  // before its first word and counted through a two-flop synchroniser).
+  typedef struct {
+    longint begin_ps;
+    longint end_ps;
+    int     late;
+    int     underrun;
+  } count_read_t;
+
+  count_read_t count_reads [$];
+  bit          count_reads_stop;
+
+  task automatic poll_tx_errors();
+    while (!count_reads_stop) begin
+      count_read_t entry;
+      logic [31:0] data;
+      entry.begin_ps = longint'($realtime * 1000.0);
+      apb_read(REG_TX_ERRORS, data);
+      entry.end_ps   = longint'($realtime * 1000.0);
+      entry.late     = int'(data[15:0]);
+      entry.underrun = int'(data[31:16]);
+      count_reads.push_back(entry);
+      repeat (2)
+        @(pclk_tick);
+    end
+  endtask
+
+  function automatic void check_count_reads(int late_base, int underrun_base);
+    foreach (count_reads[i]) begin
+      int late_low;
+      int late_high;
+      int underrun_low;
+      int underrun_high;
+      late_low      = late_base;
+      late_high     = late_base;
+      underrun_low  = underrun_base;
+      underrun_high = underrun_base;
+      foreach (late_log[k]) begin
+        if (late_log[k] + 1000 < count_reads[i].begin_ps)
+          late_low++;
+        if (late_log[k] - 5250 < count_reads[i].end_ps)
+          late_high++;
+      end
+      foreach (underrun_log[k]) begin
+        if (underrun_log[k] + 7000 < count_reads[i].begin_ps)
+          underrun_low++;
+        if (underrun_log[k] - 5250 < count_reads[i].end_ps)
+          underrun_high++;
+      end
+      if (count_reads[i].late < late_low || count_reads[i].late > late_high
+          || count_reads[i].underrun < underrun_low || count_reads[i].underrun > underrun_high)
+        fail($sformatf("TX_ERRORS read from %0.3f to %0.3f ns: LATE %0d (%0d to %0d), UNDERRUN %0d (%0d to %0d)",
+                       count_reads[i].begin_ps / 1000.0, count_reads[i].end_ps / 1000.0, count_reads[i].late,
+                       late_low, late_high, count_reads[i].underrun, underrun_low, underrun_high));
+    end
+  endfunction
+
+  // The delays case sounds one leader eight times, and its D follows each
+  // sounding: 0, 1 and 2 after the first three. Frames are placed while the
+  // next sounding runs, so that the leader does not change under them.
+  task automatic test_late_start();
+    int sounding_events [$];
+    int late_base;
+    int underrun_base;
+    bit taken;
+
+    start_case("delays", 1);
+    for (int i = 0; i < event_count; i++) begin
+      if (event_word(i, 0) == 1)
+        sounding_events.push_back(i);
+    end
+    if (sounding_events.size() < 3) begin
+      fail("case delays holds fewer than three soundings");
+      return;
+    end
+    fork
+      begin
+        for (int n = 0; n < 3; n++)
+          case_sounding(sounding_events[n], 0, 0, 1);
+      end
+      begin
+        for (int n = 1; n < 3; n++) begin
+          while (cycle_now < longint'(event_word(sounding_events[n], 3)) + case_shift || updates_running > 0)
+            @(core_tick);
+          deadline_frames($sformatf("leader after sounding %0d", n - 1));
+          if (cycle_now > longint'(event_word(sounding_events[n], 4)) + case_shift - 300)
+            fail($sformatf("frames after sounding %0d ran into the next update", n - 1));
+        end
+      end
+    join
+    @(core_tick);
+    wait_updates();
+    deadline_frames("leader after sounding 2");
+
+    // A gap in tx_valid after data word 0 that lasts past R
+    begin
+      longint output_cycle;
+      int     underrun_before;
+      underrun_before = underrun_expected;
+      @(core_tick);
+      output_cycle = cycle_now + 420;
+      make_model_beats(12);
+      pause_beat  = 2;
+      pause_until = output_cycle + 10;
+      model_frame_run("frame with a gap in tx_valid after beat 2", 12, FEED_PAUSE, 0, -1, output_cycle, 0, 1, taken);
+      pause_until = -1;
+      if (!taken)
+        fail("frame with a gap in tx_valid was not taken");
+      while (frames_pending())
+        @(core_tick);
+      if (underrun_expected != underrun_before + 1)
+        fail("frame with a gap in tx_valid past R did not run the line empty");
+    end
+
+    near_deadline_frames();
+
+    // Late-flag requests with TX_ERRORS read throughout
+    late_base        = late_expected;
+    underrun_base    = underrun_expected;
+    late_log.delete();
+    underrun_log.delete();
+    count_reads.delete();
+    count_reads_stop = 0;
+    fork
+      poll_tx_errors();
+      begin
+        late_flag_frames();
+        late_after_underrun();
+        count_reads_stop = 1;
+      end
+    join
+    check_count_reads(late_base, underrun_base);
+    note($sformatf("%0d TX_ERRORS reads during late frames and underruns", count_reads.size()));
+
+    for (int round = 0; round < 2; round++)
+      clock_stop_frames(round);
+    drain_dac(100);
+    final_case_checks(0, 0);
+  endtask
+
+  // ----------------------------------------------------------------------
   // Backpressure and gaps on every port
   // ----------------------------------------------------------------------
 
@@ -3002,19 +4072,24 @@ module bonny_jta_tb;
     final_case_checks(1, 4095);
   endtask
 
+  // Runs that hold more than one part reseed before each, so that every
+  // part draws as it would alone
   task automatic run_test(string name);
     case (name)
       "workload":     watchdog_us = 200.0;
-      "paths":        watchdog_us = 180.0;
+      "paths":        watchdog_us = 300.0;
       "wrong_sign":   watchdog_us = 60.0;
       "delays":       watchdog_us = 450.0;
       "starts":       watchdog_us = 450.0;
       "registers":    watchdog_us = 150.0;
       "apb_reset":    watchdog_us = 1200.0;
-      "resets":       watchdog_us = 250.0;
+      "resets":       watchdog_us = 1200.0;
       "reset_min":    watchdog_us = 900.0;
       "reset_sweep":  watchdog_us = 1500.0;
-      "backpressure": watchdog_us = 400.0;
+      "frame_phase":  watchdog_us = 800.0;
+      "reset_start":  watchdog_us = 3000.0;
+      "late_start":   watchdog_us = 800.0;
+      "backpressure": watchdog_us = 800.0;
       default:        watchdog_us = 3000.0;
     endcase
     case (name)
@@ -3025,10 +4100,21 @@ module bonny_jta_tb;
       "starts":       test_starts();
       "registers":    test_registers();
       "apb_reset":    test_apb_reset();
-      "resets":       test_resets();
+      "resets": begin
+        test_resets();
+        random_seed(run_seed);
+        test_reset_min();
+      end
       "reset_min":    test_reset_min();
       "reset_sweep":  test_reset_sweep();
-      "backpressure": test_backpressure();
+      "frame_phase":  test_frame_phase();
+      "reset_start":  test_reset_start();
+      "late_start":   test_late_start();
+      "backpressure": begin
+        test_backpressure();
+        random_seed(run_seed + 1);
+        test_backpressure();
+      end
       default:        fail($sformatf("unknown test %s", name));
     endcase
     wait_updates();
@@ -3040,8 +4126,6 @@ module bonny_jta_tb;
   // ======================================================================
 
   initial begin
-    int seed;
-
     error_count     = 0;
     error_limit     = 1;
     frame_counter   = 0;
@@ -3064,17 +4148,39 @@ module bonny_jta_tb;
     update_latency_max  = 0;
     update_latency_seen = 0;
     dac_msps_seen       = 0;
+    frames_timed         = 0;
+    frame_error_worst_ps = 0;
+    frame_error_low_ps   = 0;
+    frame_error_high_ps  = 0;
+    late_seen            = 0;
+    played_first_ps      = -1000000;
+    played_taken_ps      = -1000000;
+    phase_bins_on        = 0;
+    for (int i = 0; i < 16; i++) begin
+      phase_bins[i]     = 0;
+      phase_worst_ps[i] = 0;
+    end
+    for (int i = 0; i < 4; i++)
+      whole_bins[i] = 0;
+    for (int i = 0; i < 8; i++)
+      fine_bins[i] = 0;
+    pause_beat          = 0;
+    pause_cycles        = 0;
+    pause_until         = -1;
+    start_cut           = 0;
+    flag_next_frame     = 0;
+    seen_rst_tx_n       = 0;
     tone_interval_sum   = 0;
     tone_interval_count = 0;
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
+    run_seed = 1;
+    void'($value$plusargs("seed=%d", run_seed));
     void'($value$plusargs("max_errors=%d", error_limit));
-    random_seed(seed);
+    random_seed(run_seed);
     rotator_init();
     clear_core_state();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    note($sformatf("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period));
+    note($sformatf("test %s, seed %0d, clk_core period %0.3f ns", test_name, run_seed, core_period));
 
     run_test(test_name);
     finish_run();
@@ -3098,6 +4204,11 @@ module bonny_jta_tb;
                    updates_expected));
     if (update_latency_seen)
       $display("FIGURE update_latency_cycles %0d", update_latency_max);
+    if (frames_timed > 0) begin
+      note($sformatf("%0d frame starts on time, errors from %0d to %0d ps, %0d late", frames_timed,
+                     frame_error_low_ps, frame_error_high_ps, late_seen));
+      $display("FIGURE frame_start_error_ps %0d", frame_error_worst_ps);
+    end
     if (error_count > 0) begin
       $display("BENCH FAIL %0d failures in test %s", error_count, test_name);
       $fatal(1, "testbench failed");

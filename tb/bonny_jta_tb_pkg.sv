@@ -26,6 +26,7 @@ package bonny_jta_tb_pkg;
   localparam logic [11:0] REG_Q_FREQ        = 12'h030;
   localparam logic [11:0] REG_Q_TIMING      = 12'h034;
   localparam logic [11:0] REG_LAST_LATENCY  = 12'h038;
+  localparam logic [11:0] REG_TX_ERRORS     = 12'h03C;
   localparam logic [11:0] REG_SNAP_PHASE    = 12'h040;
   localparam logic [11:0] REG_SNAP_STAMP_HI = 12'h050;
   localparam logic [11:0] REG_SNAP_PFT      = 12'h068;
@@ -67,7 +68,7 @@ package bonny_jta_tb_pkg;
   function automatic bit listed_address(logic [11:0] address);
     if (address[1:0] != 2'b00)
       return 0;
-    if (address <= REG_LAST_LATENCY)
+    if (address <= REG_TX_ERRORS)
       return 1;
     if (address >= REG_SNAP_PHASE && address <= REG_SNAP_PFT)
       return 1;
