@@ -623,8 +623,8 @@ on a database without a tree.
 
 Runs are listed in ``runs/runs.csv``, and each run that decided something
 has a record under ``runs/``. Run ``first-gds`` was the first to reach GDS,
-and run ``input-hold`` is the latest full sign-off run, which gives the figures of
-sections 7 and 9 and the README. The figures below come from the placed
+run ``input-hold`` the first full sign-off run, and run ``closure-4`` is the
+latest, which gives the figures of section 11 and the README. The figures below come from the placed
 runs before the clock tree. Timing is read at SS with 5% derates, ideal
 clocks and placement parasitics. The SRAM views are typical only, so every
 figure with an SRAM path in it is an estimate.

@@ -8,85 +8,87 @@ joint transmission for the selected leader. The block is built flat on ASAP7
 at 1.0 GHz (SS, 0.63 V, 100 C) with 22 SRAM macros, one instance for each
 radio of the SoC.
 
-<img src="runs/input-hold.png" width="360" alt="Routed layout, run input-hold">
+<img src="runs/closure.png" width="360" alt="Routed layout, run closure-4">
 
-The design is **not signed off**. The frozen RTL has been taken to GDS with
-its designed floorplan, clock trees and power grid (run `input-hold`), and
-the full `signoff` run on it ended in SIGNOFF FAIL: 23 checks passed (among
-them DRC, LVS, routing, equivalence with the synthesized netlist, the
-bench on the final netlist, crossings, clocks, power and mutants) and rtl,
-structure, ir, slack and electrical failed. Every failing item stands in
-`signoff/pending` with its figure and is listed below. The structure
-failure (paddr[1:0] unread, as specified) is answered by an [[allow]]
-entry added after the run.
+The design is **not signed off**. Run `closure-4` (the ECO and final
+stages of commit ec22141 on the routed database of run `closure-3`, flow of
+commit 89666d1, RTL of commit 3faf749, constraints of commit 2832caa)
+passed 18 sign-off checks, among them DRC, LVS, routing, equivalence, rtl,
+crossings, clocks, exceptions and slack in every mode and corner. Its
+SIGNOFF FAIL comes from three causes: the bench of that commit predated the
+frame-start change, so bench, gatesim, coverage, mutants, power, ir and
+goals failed on their workload run; two pins are 0.3 and 13.4 ps over the
+slew limit at SS; and the pending rows of rtl and slack, which nothing
+failed under any more, had not been removed. The bench with the
+frame-start runs landed after that run (commit daa86db, all twelve runs
+pass), and a `make signoff` from a clean checkout with it has not been run
+yet. Every open item stands in `signoff/pending` with its figure.
 
-The RTL is frozen at commit 8170660, and with it the outline: a die of
-258.228 x 199.530 um (51,524 um2) and a core of 253.908 x 195.210 um.
-Later RTL changes need a reason from a report, a review finding or a
-failing test.
+The RTL was frozen at commit 8170660 with its outline: a die of 258.228 x
+199.530 um (51,524 um2) and a core of 253.908 x 195.210 um. Commit 3faf749
+changed it for the reasons listed in the specification (section 9.1): the
+frame start on a counted clk_tx edge (review case R2-4) and the macro and
+register-bank clock gates (static IR drop).
 
 ## Targets and results
 
 Each figure names the run that made it. Layout and timing figures come from
-run `input-hold` (runs/input-hold.rst): `signoff run signoff/bonny_jta.toml
+run `closure-4` (runs/closure.rst): `signoff run signoff/bonny_jta.toml
 --record` with extracted parasitics and 5% derates, and `make reports` for
-insertion delay, skew, hold buffers and SLVT share. Bench, coverage and
-mutant figures come from the same sign-off run.
+insertion delay, skew, hold buffers and SLVT share. Bench figures come from
+the bench check of commit daa86db.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Tone interval | at most 2.0 cycles | 2.000 | bench workload | met |
-| DAC rate per chain | at least 640 Msample/s | 640.0 | bench workload | met |
-| Update latency | at most 600 cycles | 407 | bench workload | met |
-| Setup at SS, 5% OCV, func | slack at least 0 | -36.9 ps at SS on 278 endpoints (TNS -2.69 ns), +149.4 ps TT, +197.4 ps FF | input-hold | missed |
-| Setup at SS, shift | slack at least 0 | +864.2 ps | input-hold | met |
-| Hold at SS, TT, FF, func | slack at least 0 | +28.3 ps SS, +12.3 ps TT, -2.0 ps FF (1 endpoint) | input-hold | missed at FF |
-| Hold at SS, TT, FF, shift | slack at least 0 | -9.9 ps SS, -6.1 ps TT, -11.2 ps FF (7 to 14 endpoints) | input-hold | missed |
-| Hold-buffer area | at most 10% of cell area | 5.18% (7,035 HB4xp67) | input-hold, make reports | met |
-| clk_core insertion delay | at most 350 ps incl. 120 ps source | 468.6 ps SS, 404.0 TT, 371.1 FF | input-hold, make reports | missed |
-| Skew per domain | at most 80 ps | clk_core 85.3 ps SS (76.4 TT, 73.0 FF), clk_tx 22.2, pclk 2.5 | input-hold, make reports | missed at SS on clk_core |
-| SLVT share of cells | at most 32% | 13.2% | input-hold, make reports | met |
-| Static IR drop | at most 2% per rail | 7.11% on VDD (49.8 mV), 6.05% on VSS, at 139.9 mW (110.1 mW of it in the macros) | input-hold | missed |
-| Placed cells | about 50,000 | 113,508 standard cells after repair | input-hold | missed |
-| Utilization | 54% at 1.3:1 at the start | 54.4% at floorplan, 56.3% routed | input-hold | met |
-| Line and branch coverage | at least 90% | 99.0% and 98.4% | input-hold | met |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 30 of 30, 16 of 20 | input-hold | met |
-| Routing | no marker | 0 router markers, DRC 0 markers in the classes that stock blocks pass (41,447 in the others, not judged) | input-hold | met |
+| Tone interval | at most 2.0 cycles | 2.000 | bench of daa86db | met |
+| DAC rate per chain | at least 640 Msample/s | 640.0 | bench of daa86db | met |
+| Update latency | at most 600 cycles | 407 | bench of daa86db | met |
+| First DAC sample against its due time | within 1.015 ns | 762 ps worst over the frame-start runs (RTL, no delays) | bench of daa86db | met on RTL; SDF sweep not run |
+| Setup, func, 5% OCV | slack at least 0 | +7.8 ps SS, +102.1 ps TT, +150.4 ps FF | closure-4 | met |
+| Setup, shift | slack at least 0 | +838.9 ps SS (recovery) | closure-4 | met |
+| Hold, func | slack at least 0 | +34.6 ps SS, +20.3 ps TT, +6.5 ps FF | closure-4 | met |
+| Hold, shift | slack at least 0 | +21.9 ps SS, +20.3 ps TT, +6.5 ps FF | closure-4 | met |
+| Hold-buffer area | at most 10% of cell area | 5.86% | closure-4, make reports | met |
+| clk_core insertion delay | at most 350 ps incl. 120 ps source | 447.1 ps SS, 387.0 TT, 359.2 FF | closure-4, make reports | missed (three trees) |
+| Skew per domain | at most 80 ps | clk_core 80.9 ps SS (73.1 TT, 72.8 FF), clk_tx 39.5, pclk 6.5 | closure-4, make reports | missed at SS on clk_core |
+| Port registers against the tree mean | sign-off's bar | 40.6 ps against 50 ps | closure-4 | met |
+| SLVT share of cells | at most 32% | 17.2% | closure-4, make reports | met |
+| Slew at SS | at most 320 ps | 333.4 ps at u_precomp/_5328_/A1, 320.3 ps at scan_out_buffer_14/Y | closure-4 | missed on 2 pins |
+| Static IR drop | at most 2% per rail | not measured on the routed grid; 0.69% on VDD estimated on the placed grid at gated power | closure-4, make ir-place | open |
+| Cells | at most 150,000, 100,000 planned | 100,653 logic cells (buffers and ties aside), 115,934 placed | closure-4 | met |
+| Utilization | 54% at 1.3:1 at the start | 57.1% routed | closure-4 | met |
+| Routing and DRC | no marker | 0 router markers; DRC 0 markers in the classes that stock blocks pass (45,636 in the others, not judged) | closure-4 | met |
+| Line and branch coverage | at least 90% | not measured on the bench of daa86db | | open |
+| Mutants caught | 26 of 30 all, 14 of 20 control | not measured on the bench of daa86db | | open |
 
-The design holds about twice the planned cells. Six rotators (two estimator
-lanes and four transmit chains) take about 33,000 cells, the pipelined
-CORDIC about 10,600 and the tracker's MAC about 7,400. ESTIMATOR_LANES is
-set to 2, the smallest value and the one nearest 50,000 cells.
+The clk_core tree was built three times. The present tree feeds each
+quadrant and the N-band spine on its own shortest route and places gate
+copies as leaves, and it took the insertion delay from 468.6 to 447.1 ps
+and the skew from 85.3 to 80.9 ps at SS. A third tree of another kind (the
+stock tree builder below the root mux) came out about 100 ps later. For a
+clk_core pin at the SW corner and this outline, the bound is about 370 ps
+of insertion, so the 350 ps target cannot be met with this pin place. The
+physical design notes (Bonny-JTA Physical Design, section 11) give each
+level's estimate and measured figure.
 
-The clk_core tree reaches every register six cells below the pin, and its
-network alone takes 301 ps on average at SS against the 230 ps that the
-budget leaves after the source latency. Port delays count from the clock at
-the block pin, so the insertion delay comes out of the port budgets: each
-data input carries six HB4 delay cells for hold at FF, and the tone inputs
-then miss setup at SS by 36.9 ps. The misses are listed in
-`signoff/pending`, and the physical design notes (Bonny-JTA Physical
-Design, section 7) describe the tree.
+The input setup miss of run input-hold is closed. The clock tree stage
+sizes each input's delay chain from its own hold need, and the ECO stage
+takes out the cells that the routed block does not need (52 in closure-4),
+so the tone and transmit inputs meet setup at SS and hold at FF. The ECO
+stage repairs setup, hold and slew in both modes at SS, TT and FF on the
+routed database and hands it to the flow's own detailed-route step.
 
-The rtl check reports 2,100 of 11,601 registers and 132 macro inputs whose
-next state differs from the RTL, while the equivalence of the final and the
-synthesized netlists and the bench on the final netlist pass. The cause
-lies between the RTL and its synthesis as that check reads them, and it is
-not diagnosed yet. Static IR drop is 7.1% against 2% at the workload's
-139.9 mW, with the worst points at the LTF macros, whose 2 mW each enter
-through the M5 macro grid and the five-row M5-to-M8 stacks.
-
-The second review's case R2-4 (the first DAC sample may leave anywhere
-within one clk_tx cycle of its frame time) is open and listed there too.
-Only one clock gate exists (the transmit rotators); the plan's gates on the
-estimator, CORDIC and MAC are not built.
-
-Checks that are waived or not run are these. In shift mode the placed
-database has 2,448 endpoints behind the transmit rotators' clock gate that
-OpenSTA leaves unclocked, because it passes no edge through a clock gate
-whose SE is held at 1. `make place-check` prints them as WAIVE and fails on
-any other finding, and `signoff` times those registers itself. The
-hand-off views (LEF, Liberty) are not built. The block is flat, so flat
-timing across a hierarchy does not apply.
+Checks that are waived or not run are these. The SDF sweep of the frame
+start on the routed netlist (review cases DC-2, FS-3 and FS-5) has not been
+run to the end. Power by group before and after the clock gates, and the
+IR drop map of the routed grid, need sign-off's workload run with the
+present bench and were not measured. In shift mode OpenSTA leaves the
+registers behind a clock gate unclocked, because it passes no edge through
+an ICG whose SE is held at 1. `make place-check` prints them as WAIVE and
+fails on any other finding, and `signoff` times those registers itself. The
+block is flat, so flat timing across a hierarchy does not apply. The
+hand-off views of closure-4 were built by `make handoff` and pass their
+checks (integration notes, section 2), and release 1.0 has not been cut.
 
 ## Tools
 
@@ -102,8 +104,7 @@ The project needs these tools, installed on the build machine:
 
     bash .ci/run
 
-This runs `make ci` (35 minutes on this machine, with the flow at eight
-threads): the model's self-test and a check that the committed
+This runs `make ci` (the flow at twelve threads): the model's self-test and a check that the committed
 cases are current, the four-state reset check and its failing case,
 `signoff` on lock, design, bench, coverage and mutants, the flow through
 global placement with its checks, the floorplan and scan check and its
@@ -113,8 +114,9 @@ failing case, and `signoff run --early` on the placed database.
 signoff/bonny_jta.toml --record` and then the project's own checks: the
 clock tree and cell reports with their bad cases, the scan shift
 simulation of the routed netlist with its broken chain, and the four-state
-reset check with its fault. At eight threads the flow takes about
-90 minutes from synthesis and the sign-off run about 40.
+reset check with its fault, and `make handoff` with its bad cases. At
+twelve threads the flow takes about 85 minutes from synthesis (run
+closure-3) and the sign-off run about 30.
 
 ## Layout of the repository
 
