@@ -390,7 +390,8 @@ The flow's repair sees one SDC with the test controls free, at SS and FF.
 ``flow/eco.tcl`` runs as its own stage (``make eco``) on the routed
 database. It extracts the routed parasitics with the platform's rules and
 via resistances and times six scenes at once: func and shift, each at SS,
-TT and FF. ``repair_design`` repairs slew with a margin of 5 ps,
+TT and FF. ``repair_design`` repairs slew with a margin of 15% of the
+limit (5% left two pins over in run ``closure-4``),
 ``repair_timing -setup`` repairs setup with a margin of 10 ps, and
 ``repair_timing -hold`` repairs hold with a margin of 5 ps and no loss of
 setup. Ahead of the repair, the last cell of an input's delay chain is

@@ -126,7 +126,9 @@ export SKIP_REPORT_METRICS    = 1
 # ----------------------------------------------------------------------
 
 # flow/eco.tcl repairs setup and hold in func and shift at SS, TT and FF
-# on the routed database, and slew at SS, with these margins in ps
+# on the routed database with these margins in ps, and slew with a margin
+# in percent of the limit. With 5% two pins came out 0.1% and 4.2% over in
+# sign-off (run closure-4), whose extraction follows the new routing.
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN  = 5
-export ECO_SLEW_MARGIN  = 5
+export ECO_SLEW_MARGIN  = 15
