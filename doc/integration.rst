@@ -443,9 +443,6 @@ clk_core skew                   80.9 ps at SS against 80 ps       none outside t
 slew                            2 pins at 320.3 and 333.4 ps at   none at the ports; scan_out[14] leaves
                                 SS against 320 ps                 its port buffer 0.3 ps over the limit
 static IR drop                  not measured on the routed grid   the 2% share is an estimate until then
-frame start alignment           the SDF sweep of the routed       the first sample's tolerance of 1.015 ns
-                                netlist has not been run to the   rests on sign-off's timing of the
-                                end                               stamped path
 ==============================  ================================  ==========================================
 
 10 Software sequence

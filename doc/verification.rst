@@ -568,7 +568,8 @@ the counts of the words that left at most 5.25 ns after it ended.
 -------------
 
 ``make frame-start-sdf`` simulates the frame start of the routed block at
-SS and FF. ``scripts/frame_start_sdf.sh`` writes the netlist and the SDF
+SS and FF. The figures below come from the final database of run
+``closure-3``, whose netlist is that of run ``closure-4``. ``scripts/frame_start_sdf.sh`` writes the netlist and the SDF
 of ``6_final.odb`` with the flow's SPEF at each corner, regroups the flat
 netlist and folds the wire delays into the cell arcs for Icarus, and runs
 ``tb/frame_start_tb.sv`` on it. The two corners run side by side, each on

@@ -1,0 +1,23 @@
+# ----------------------------------------------------------------------
+# frame_sdf.mk
+# Frame start of the routed netlist with SDF at SS and FF
+# ----------------------------------------------------------------------
+
+FRAME_RESULTS = $(FLOW_WORK)/results/asap7/bonny_jta/base
+FRAME_DB     ?= $(FRAME_RESULTS)/6_final.odb
+
+.PHONY: frame-start-sdf
+
+# Each corner is one Icarus process on one thread, so both run side by
+# side. The target fails if either does.
+frame-start-sdf:
+	@mkdir -p build/frame_sdf; \
+	pids=""; \
+	for corner in SS FF; do \
+	  scripts/frame_start_sdf.sh $$corner $(FRAME_DB) build/frame_sdf/$$corner > build/frame_sdf/$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in SS FF; do echo "$$corner:"; cat build/frame_sdf/$$corner.log; done; \
+	exit $$status
