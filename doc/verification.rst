@@ -633,3 +633,42 @@ of its output are listed below.
    BENCH FAIL 30 of the 64 phase frames were timed on time (tx_time 248222, 248324.100 ns)
    BENCH FAIL APB  read 0x03c: pslverr 1 (tx_time 248301, 248403.400 ns)
    BENCH FAIL 45 failures in test frame_phase
+
+9 Coverage, mutants and known gaps
+==================================
+
+The figures below come from the bench of commit daa86db. Its coverage
+check (``signoff run --only design,bench,coverage``) reached 1,779 of 1,794 lines (99.2%) and 744 of 754 branches (98.7%). The
+lines not reached are the MAC's saturation arms, two waits of the tracker,
+the default arm of a precomp case and one arm of a tone_ingest select.
+
+The mutants come from ``make function`` in a run of ``.ci/run`` on a clean
+checkout of that commit, which passed lock, design, bench, coverage and
+mutants. Of the 30 mutants drawn over all modules, 29 were caught and one survived,
+with one more replaced as equivalent. Of the 20 control mutants, 15 were
+caught, against the bars of 26 and 14. The survivors are listed below.
+
+======  ==============================================================
+Number  Mutant
+======  ==============================================================
+21      scan_en stuck at 1 at the SE pin of a delay line's write clock
+        gate
+90      the reset of pred_valid lost
+91      setup_step[2] inverted in the time_high step
+95      the Ppp clamp taken on every MAC result
+101     sign_wr_ready stuck at 1
+103     fetch1_covariance stuck at 1
+======  ==============================================================
+
+Why each survives was not analysed, and each still needs a better test.
+
+Other gaps of the bench are these. No case gives D = 3, so the beat
+deadline of an odd D with a leading zero word is timed at D = 1 only. RTL
+simulation has no path delay, so the worst first-sample error it can reach
+is about 877.5 ps, and a design that drifted towards the 1.015 ns tolerance
+would still pass there. The bench does not predict the shift or the count
+of a frame; it reads the shift from the data and judges a frame on time or
+late from its timing. TX_ERRORS.LATE is checked against the rule and then
+taken as read for the frames cut by a reset. The bench's Verilator build
+takes about 15 minutes and its C++ about 30 on this machine, because the
+tests' tasks are inlined into one coroutine of about 557,000 lines.

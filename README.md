@@ -58,8 +58,8 @@ the bench check of commit daa86db.
 | Cells | at most 150,000, 100,000 planned | 100,653 logic cells (buffers and ties aside), 115,934 placed | closure-4 | met |
 | Utilization | 54% at 1.3:1 at the start | 57.1% routed | closure-4 | met |
 | Routing and DRC | no marker | 0 router markers; DRC 0 markers in the classes that stock blocks pass (45,636 in the others, not judged) | closure-4 | met |
-| Line and branch coverage | at least 90% | not measured on the bench of daa86db | | open |
-| Mutants caught | 26 of 30 all, 14 of 20 control | not measured on the bench of daa86db | | open |
+| Line and branch coverage | at least 90% | 99.2% and 98.7% | coverage check on the bench of daa86db | met |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 29 of 30, 15 of 20 (6 survivors listed in the verification plan, section 9) | .ci/run on a clean checkout of daa86db | met |
 
 The clk_core tree was built three times. The present tree feeds each
 quadrant and the N-band spine on its own shortest route and places gate
@@ -102,11 +102,15 @@ The project needs these tools, installed on the build machine:
 
     bash .ci/run
 
-This runs `make ci` (the flow at twelve threads): the model's self-test and a check that the committed
+This runs `make ci`: the model's self-test and a check that the committed
 cases are current, the four-state reset check and its failing case,
 `signoff` on lock, design, bench, coverage and mutants, the flow through
 global placement with its checks, the floorplan and scan check and its
-failing case, and `signoff run --early` on the placed database.
+failing case, and `signoff run --early` on the placed database. From a
+clean checkout of commit daa86db it took 86 minutes on this machine, with
+the flow at twelve threads. Most of that is the Verilator build of the
+bench, whose test tasks are inlined into one routine of about 557,000
+lines, so CI misses the requirements' aim of 20 minutes.
 
 `make signoff` (outside CI) rebuilds the layout to GDS, runs `signoff run
 signoff/bonny_jta.toml --record` and then the project's own checks: the
