@@ -7,6 +7,8 @@
 
 module bonny_jta_tb;
 
+  /*verilator lint_off IMPURE*/
+
   import bonny_jta_tb_pkg::*;
 
   // ======================================================================
@@ -48,42 +50,96 @@ module bonny_jta_tb;
   logic         pready;
   logic         pslverr;
 
+  // Input pins
+  logic         rst_core_n_pin;
+  logic         rst_tx_n_pin;
+  logic         presetn_pin;
+  logic         scan_mode_pin;
+  logic         scan_en_pin;
+  logic [15:0]  scan_in_pin;
+  logic         tone_valid_pin;
+  logic [127:0] tone_data_pin;
+  logic [11:0]  tone_index_pin;
+  logic [3:0]   tone_peer_pin;
+  logic         tx_valid_pin;
+  logic         tx_last_pin;
+  logic [95:0]  tx_data_pin;
+  logic         tx_start_valid_pin;
+  logic [31:0]  tx_start_time_pin;
+  logic         psel_pin;
+  logic         penable_pin;
+  logic         pwrite_pin;
+  logic [11:0]  paddr_pin;
+  logic [31:0]  pwdata_pin;
+
   bonny_jta dut (
     .clk_core       (clk_core),
-    .rst_core_n     (rst_core_n),
+    .rst_core_n     (rst_core_n_pin),
     .clk_tx         (clk_tx),
-    .rst_tx_n       (rst_tx_n),
+    .rst_tx_n       (rst_tx_n_pin),
     .pclk           (pclk),
-    .presetn        (presetn),
+    .presetn        (presetn_pin),
     .scan_clk       (scan_clk),
-    .scan_mode      (scan_mode),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
+    .scan_mode      (scan_mode_pin),
+    .scan_en        (scan_en_pin),
+    .scan_in        (scan_in_pin),
     .scan_out       (scan_out),
-    .tone_valid     (tone_valid),
+    .tone_valid     (tone_valid_pin),
     .tone_ready     (tone_ready),
-    .tone_data      (tone_data),
-    .tone_index     (tone_index),
-    .tone_peer      (tone_peer),
-    .tx_valid       (tx_valid),
+    .tone_data      (tone_data_pin),
+    .tone_index     (tone_index_pin),
+    .tone_peer      (tone_peer_pin),
+    .tx_valid       (tx_valid_pin),
     .tx_ready       (tx_ready),
-    .tx_last        (tx_last),
-    .tx_data        (tx_data),
-    .tx_start_valid (tx_start_valid),
+    .tx_last        (tx_last_pin),
+    .tx_data        (tx_data_pin),
+    .tx_start_valid (tx_start_valid_pin),
     .tx_start_ready (tx_start_ready),
-    .tx_start_time  (tx_start_time),
+    .tx_start_time  (tx_start_time_pin),
     .tx_time        (tx_time),
     .dac_valid      (dac_valid),
     .dac_data       (dac_data),
-    .psel           (psel),
-    .penable        (penable),
-    .pwrite         (pwrite),
-    .paddr          (paddr),
-    .pwdata         (pwdata),
+    .psel           (psel_pin),
+    .penable        (penable_pin),
+    .pwrite         (pwrite_pin),
+    .paddr          (paddr_pin),
+    .pwdata         (pwdata_pin),
     .prdata         (prdata),
     .pready         (pready),
     .pslverr        (pslverr)
   );
+
+  // The tasks are not inlined, to keep the build short, and writes made
+  // inside them are not seen when the design's combinational logic is
+  // ordered. Every input except the clocks therefore reaches dut through
+  // this process, one delta after a task drives it.
+  initial begin
+    forever begin
+      rst_core_n_pin     = rst_core_n;
+      rst_tx_n_pin       = rst_tx_n;
+      presetn_pin        = presetn;
+      scan_mode_pin      = scan_mode;
+      scan_en_pin        = scan_en;
+      scan_in_pin        = scan_in;
+      tone_valid_pin     = tone_valid;
+      tone_data_pin      = tone_data;
+      tone_index_pin     = tone_index;
+      tone_peer_pin      = tone_peer;
+      tx_valid_pin       = tx_valid;
+      tx_last_pin        = tx_last;
+      tx_data_pin        = tx_data;
+      tx_start_valid_pin = tx_start_valid;
+      tx_start_time_pin  = tx_start_time;
+      psel_pin           = psel;
+      penable_pin        = penable;
+      pwrite_pin         = pwrite;
+      paddr_pin          = paddr;
+      pwdata_pin         = pwdata;
+      @(rst_core_n or rst_tx_n or presetn or scan_mode or scan_en or scan_in or tone_valid or tone_data
+        or tone_index or tone_peer or tx_valid or tx_last or tx_data or tx_start_valid or tx_start_time
+        or psel or penable or pwrite or paddr or pwdata);
+    end
+  end
 
   // ======================================================================
   // Run control
@@ -222,7 +278,7 @@ module bonny_jta_tb;
   realtime apb_reset_rise;
   realtime reset_activity;
 
-  task automatic wait_fraction(real fraction);
+  task automatic wait_fraction(real fraction); /*verilator no_inline_task*/
     real now_ns;
     real delay;
     now_ns = $realtime;
@@ -233,7 +289,7 @@ module bonny_jta_tb;
       #(delay);
   endtask
 
-  task automatic delay_until(realtime when);
+  task automatic delay_until(realtime when); /*verilator no_inline_task*/
     if (when > $realtime)
       #(when - $realtime);
   endtask
@@ -262,7 +318,7 @@ module bonny_jta_tb;
   // Asserts the chosen resets together for the given lengths in ns. The
   // core and APB resets fall at fraction 0.8, the converter reset 0.1 ns
   // later, so that a 12.5 ns pulse ends away from every clock edge.
-  task automatic pulse_resets(bit core, bit tx, bit apb, real core_ns, real tx_ns, real apb_ns);
+  task automatic pulse_resets(bit core, bit tx, bit apb, real core_ns, real tx_ns, real apb_ns); /*verilator no_inline_task*/
     realtime start;
     realtime core_end;
     realtime tx_end;
@@ -363,7 +419,7 @@ module bonny_jta_tb;
 
   // Loads and checks one case. A missing or short file leaves a sentinel
   // behind, which the checks below turn into a failure.
-  task automatic load_case(string name);
+  task automatic load_case(string name); /*verilator no_inline_task*/
     string path;
     int    sounding;
     int    frame;
@@ -637,7 +693,7 @@ module bonny_jta_tb;
     end
   end
 
-  task automatic apb_idle_inputs();
+  task automatic apb_idle_inputs(); /*verilator no_inline_task*/
     psel    = 0;
     penable = 0;
     pwrite  = random_word() % 2;
@@ -656,7 +712,7 @@ module bonny_jta_tb;
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             input int mode, output logic [31:0] rdata, output bit error,
                             output bit abandoned, output realtime setup_edge, output realtime done_edge,
-                            output int edges);
+                            output int edges); /*verilator no_inline_task*/
     while (apb_busy)
       @(pclk_tick);
     apb_busy = 1;
@@ -726,7 +782,7 @@ module bonny_jta_tb;
   // Otherwise pslverr must match the address map, and a core register
   // must answer 3 to 9 pclk cycles after its access phase begins.
   task automatic apb_checked(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                             output logic [31:0] rdata);
+                             output logic [31:0] rdata); /*verilator no_inline_task*/
     bit      error;
     bit      abandoned;
     realtime setup_edge;
@@ -769,23 +825,23 @@ module bonny_jta_tb;
     end
   endtask
 
-  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data); /*verilator no_inline_task*/
     logic [31:0] unused;
     apb_checked(1, address, data, unused);
   endtask
 
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data); /*verilator no_inline_task*/
     apb_checked(0, address, 0, data);
   endtask
 
-  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string what); /*verilator no_inline_task*/
     logic [31:0] data;
     apb_read(address, data);
     if (data !== expected && !(apb_near_core_reset && address != REG_ID))
       fail($sformatf("%s: read 0x%03h expected 0x%08h got 0x%08h", what, address, expected, data));
   endtask
 
-  task automatic write_case_registers(bit with_sign);
+  task automatic write_case_registers(bit with_sign); /*verilator no_inline_task*/
     for (int i = 0; i < reg_count; i++) begin
       logic [11:0] address;
       address = regs_words[2 * i][11:0];
@@ -805,7 +861,7 @@ module bonny_jta_tb;
   endfunction
 
   // A write that a reset may have cut leaves two values acceptable
-  task automatic check_config(string what);
+  task automatic check_config(string what); /*verilator no_inline_task*/
     for (int i = 0; i < CONFIG_WORDS; i++) begin
       logic [31:0] data;
       apb_read(REG_LEADER + 12'(4 * i), data);
@@ -1238,7 +1294,7 @@ module bonny_jta_tb;
   endfunction
 
   // Waits until every expected word has left and the line is quiet
-  task automatic drain_dac(int quiet_cycles);
+  task automatic drain_dac(int quiet_cycles); /*verilator no_inline_task*/
     int quiet;
     int waited;
     quiet  = 0;
@@ -1270,7 +1326,7 @@ module bonny_jta_tb;
   int tone_interval_sum;
   int tone_interval_count;
 
-  task automatic tone_idle_inputs();
+  task automatic tone_idle_inputs(); /*verilator no_inline_task*/
     tone_valid = 0;
     tone_data  = {random_word(), random_word(), random_word(), random_word()};
     tone_index = 12'(random_word());
@@ -1285,7 +1341,7 @@ module bonny_jta_tb;
   task automatic drive_sounding(input int sounding, input logic [3:0] peer, input int first,
                                 input int count, input longint first_cycle, input longint last_cycle,
                                 input int gap_percent, input bit chained, input int skip_tone,
-                                output bit completed, output longint final_cycle);
+                                output bit completed, output longint final_cycle); /*verilator no_inline_task*/
     int     index;
     int     epoch;
     bit     offered;
@@ -1403,7 +1459,7 @@ module bonny_jta_tb;
 
   int snapshot_lock;
 
-  task automatic read_snapshot(input logic [3:0] peer, output logic [31:0] words [0:10]);
+  task automatic read_snapshot(input logic [3:0] peer, output logic [31:0] words [0:10]); /*verilator no_inline_task*/
     while (snapshot_lock != 0)
       @(pclk_tick);
     snapshot_lock = 1;
@@ -1449,7 +1505,7 @@ module bonny_jta_tb;
   // compares the snapshot. With expect_differ set, at least one of phase,
   // freq and timing must differ and the rest must match.
   task automatic check_update(input string what, input logic [3:0] peer, input peer_state_t expected,
-                              input longint last_cycle, input bit expect_differ);
+                              input longint last_cycle, input bit expect_differ); /*verilator no_inline_task*/
     logic [31:0] status;
     logic [31:0] last_latency;
     logic [31:0] words [0:10];
@@ -1567,7 +1623,7 @@ module bonny_jta_tb;
   int          frame_counter;
   longint      model_output_cycle;
 
-  task automatic tx_idle_inputs();
+  task automatic tx_idle_inputs(); /*verilator no_inline_task*/
     tx_valid = 0;
     tx_last  = random_word() % 2;
     tx_data  = {random_word(), random_word(), random_word()};
@@ -1576,7 +1632,7 @@ module bonny_jta_tb;
   // Offers a start until it is taken. Returns the cycle of acceptance, or
   // -1 when a core reset intervened.
   task automatic offer_start(input logic [31:0] start_time, input longint offer_cycle,
-                             input bit stray_beats, output longint accepted);
+                             input bit stray_beats, output longint accepted); /*verilator no_inline_task*/
     int epoch;
     epoch    = core_reset_epoch;
     accepted = -1;
@@ -1616,7 +1672,7 @@ module bonny_jta_tb;
   // cycle. Returns early after a core reset.
   task automatic feed_frame(input bit from_case, input int first_line, input int beats, input int feed,
                             input int gap_percent, input bit refused, input int frame_id, input int line_delay,
-                            output bit completed);
+                            output bit completed); /*verilator no_inline_task*/
     int   index;
     int   epoch;
     int   tx_epoch;
@@ -1764,7 +1820,7 @@ module bonny_jta_tb;
   // Returns the index of the matching alternative, or -1 when a later
   // start overwrote the registers first.
   task automatic read_prediction(input string what, input prediction_t options [$], input bit refusal_allowed,
-                                 output int choice, output bit refused);
+                                 output int choice, output bit refused); /*verilator no_inline_task*/
     logic [31:0] delay;
     logic [31:0] step;
     logic [31:0] phase;
@@ -1835,7 +1891,7 @@ module bonny_jta_tb;
   // frame was taken.
   task automatic model_frame(input string what, input int beats, input int feed, input int gap_percent,
                              input int lead_cycles, input bit expect_refused, input bit check_window,
-                             output bit taken);
+                             output bit taken); /*verilator no_inline_task*/
     make_model_beats(beats);
     @(core_tick);
     model_frame_run(what, beats, feed, gap_percent, -1, cycle_now + 1 + longint'(lead_cycles), expect_refused,
@@ -1845,14 +1901,14 @@ module bonny_jta_tb;
   // The same, offered in a given cycle with its first word due in a given
   // cycle (R)
   task automatic model_frame_at(input string what, input int beats, input longint offer_cycle,
-                                input longint output_cycle, output bit taken);
+                                input longint output_cycle, output bit taken); /*verilator no_inline_task*/
     make_model_beats(beats);
     model_frame_run(what, beats, FEED_FULL, 0, offer_cycle, output_cycle, 0, 1, taken);
   endtask
 
   task automatic model_frame_run(input string what, input int beats, input int feed, input int gap_percent,
                                  input longint offer_cycle, input longint output_cycle, input bit expect_refused,
-                                 input bit check_window, output bit taken);
+                                 input bit check_window, output bit taken); /*verilator no_inline_task*/
     prediction_t options [$];
     prediction_t prediction;
     peer_state_t leader;
@@ -1932,7 +1988,7 @@ module bonny_jta_tb;
   endfunction
 
   task automatic case_sounding(input int event_index, input int gap_percent, input bit chained,
-                               input bit check_updates);
+                               input bit check_updates); /*verilator no_inline_task*/
     int          sounding;
     logic [3:0]  peer;
     longint      first_cycle;
@@ -1975,7 +2031,7 @@ module bonny_jta_tb;
   // update of the leader may meet the start, the bench model before and
   // after that update
   task automatic case_frame(input int event_index, input int feed, input int gap_percent,
-                            input longint offer_cycle, input bit stray_beats);
+                            input longint offer_cycle, input bit stray_beats); /*verilator no_inline_task*/
     prediction_t options [$];
     prediction_t prediction;
     int          frame;
@@ -2096,7 +2152,7 @@ module bonny_jta_tb;
 
   // Plays every event of the loaded case as written, with the tones held
   // valid through back-to-back soundings
-  task automatic play_case(input int feed);
+  task automatic play_case(input int feed); /*verilator no_inline_task*/
     fork
       begin
         longint previous_last;
@@ -2125,7 +2181,7 @@ module bonny_jta_tb;
     wait_updates();
   endtask
 
-  task automatic wait_updates();
+  task automatic wait_updates(); /*verilator no_inline_task*/
     while (updates_running > 0)
       @(core_tick);
   endtask
@@ -2134,7 +2190,7 @@ module bonny_jta_tb;
   // Start-up
   // ======================================================================
 
-  task automatic initial_reset();
+  task automatic initial_reset(); /*verilator no_inline_task*/
     rst_core_n     = 0;
     rst_tx_n       = 0;
     presetn        = 0;
@@ -2171,7 +2227,7 @@ module bonny_jta_tb;
 
   // Resets, loads the case, writes its registers and moves the case in
   // time when the writes end after its first tone is due
-  task automatic start_case(string name, bit allow_shift);
+  task automatic start_case(string name, bit allow_shift); /*verilator no_inline_task*/
     longint first_cycle;
     initial_reset();
     load_case(name);
@@ -2245,7 +2301,7 @@ module bonny_jta_tb;
 
   // Replays an initialising sounding as a new peer and checks its update
   task automatic replay_sounding(input int init_index, input logic [3:0] peer, input int gap_percent,
-                                 input int stop_after, output bit completed);
+                                 input int stop_after, output bit completed); /*verilator no_inline_task*/
     int          event_index;
     longint      final_cycle;
     peer_state_t expected;
@@ -2271,7 +2327,7 @@ module bonny_jta_tb;
   endfunction
 
   // Sounds the leader from the first initialising sounding
-  task automatic sound_leader();
+  task automatic sound_leader(); /*verilator no_inline_task*/
     bit completed;
     replay_sounding(0, leader_peer(), 0, 4096, completed);
     if (!completed)
@@ -2285,7 +2341,7 @@ module bonny_jta_tb;
   bit traffic_stop;
   bit sign_stop;
 
-  task automatic final_case_checks(int sequence_min, int sequence_max);
+  task automatic final_case_checks(int sequence_min, int sequence_max); /*verilator no_inline_task*/
     logic [31:0] errors;
     apb_read(REG_ERRORS, errors);
     if (int'(errors[15:0]) < sequence_min || int'(errors[15:0]) > sequence_max)
@@ -2297,7 +2353,7 @@ module bonny_jta_tb;
 
   // Reads and writes that any traffic may carry. Writes go only to the
   // process noise registers, which no initialising update uses.
-  task automatic random_register_access(bit allow_writes);
+  task automatic random_register_access(bit allow_writes); /*verilator no_inline_task*/
     int          kind;
     int          index;
     logic [31:0] data;
@@ -2321,7 +2377,7 @@ module bonny_jta_tb;
       @(pclk_tick);
   endtask
 
-  task automatic apb_traffic(bit allow_writes);
+  task automatic apb_traffic(bit allow_writes); /*verilator no_inline_task*/
     while (!traffic_stop) begin
       if (poll_active > 0) begin
         @(pclk_tick);
@@ -2333,7 +2389,7 @@ module bonny_jta_tb;
 
   // Rewrites sign words with their own values while soundings run: the
   // word in use, the next one, and a far one that must not stall the port
-  task automatic sign_rewrites();
+  task automatic sign_rewrites(); /*verilator no_inline_task*/
     while (!sign_stop) begin
       int word;
       repeat (random_range(600, 1800))
@@ -2350,7 +2406,7 @@ module bonny_jta_tb;
     end
   endtask
 
-  task automatic check_invalid_snapshot(logic [3:0] peer, string what);
+  task automatic check_invalid_snapshot(logic [3:0] peer, string what); /*verilator no_inline_task*/
     logic [31:0] words [0:10];
     read_snapshot(peer, words);
     if (words[4][16] !== 1'b0 || words[4][23:20] !== peer || words[4][31:24] !== 0 || words[4][19:17] !== 0)
@@ -2368,7 +2424,7 @@ module bonny_jta_tb;
 
   // Waits for the last pclk drive point before the given time, so that a
   // setup phase driven there is sampled at the first edge after it
-  task automatic wait_last_pclk_tick_before(realtime when);
+  task automatic wait_last_pclk_tick_before(realtime when); /*verilator no_inline_task*/
     @(pclk_tick);
     while (pclk_tick_time + 9.9 < when)
       @(pclk_tick);
@@ -2378,7 +2434,7 @@ module bonny_jta_tb;
   // Tests
   // ======================================================================
 
-  task automatic test_workload();
+  task automatic test_workload(); /*verilator no_inline_task*/
     start_case("workload", 1);
     play_case(FEED_640);
     drain_dac(400);
@@ -2393,7 +2449,7 @@ module bonny_jta_tb;
       $display("FIGURE dac_msps %0.3f", dac_msps);
   endtask
 
-  task automatic test_case(string name);
+  task automatic test_case(string name); /*verilator no_inline_task*/
     start_case(name, 1);
     play_case(FEED_FULL);
     drain_dac(400);
@@ -2404,7 +2460,7 @@ module bonny_jta_tb;
   // Register map
   // ----------------------------------------------------------------------
 
-  task automatic test_registers();
+  task automatic test_registers(); /*verilator no_inline_task*/
     logic [31:0] data;
     logic [31:0] original;
     logic [11:0] read_only [0:8];
@@ -2494,7 +2550,7 @@ module bonny_jta_tb;
 
   // Starts with no valid leader, one after another, enough to carry
   // ERRORS.REFUSED past eight bits. The last one reads back its results.
-  task automatic refused_starts(int count);
+  task automatic refused_starts(int count); /*verilator no_inline_task*/
     longint accepted;
     bit     completed;
     bit     taken;
@@ -2519,7 +2575,7 @@ module bonny_jta_tb;
   // scan_mode changes while scan_clk, clk_core and pclk are all low, and
   // all three resets follow because the state left by scan mode is not
   // defined.
-  task automatic scan_clock_check();
+  task automatic scan_clock_check(); /*verilator no_inline_task*/
     logic [31:0] previous;
 
     monitors_on = 0;
@@ -2555,20 +2611,20 @@ module bonny_jta_tb;
   // Cases with added corners
   // ----------------------------------------------------------------------
 
-  task automatic test_paths();
+  task automatic test_paths(); /*verilator no_inline_task*/
     test_case("paths");
     test_case("saturate");
     test_case("wrong_sign");
   endtask
 
-  task automatic test_starts();
+  task automatic test_starts(); /*verilator no_inline_task*/
     test_case("starts");
     find_init_soundings();
     starts_at_sign_fetches();
     frames_across_boundary();
   endtask
 
-  task automatic test_delays();
+  task automatic test_delays(); /*verilator no_inline_task*/
     test_case("delays");
     find_init_soundings();
     queued_late_starts();
@@ -2584,7 +2640,7 @@ module bonny_jta_tb;
   // so that tone k of symbol s is taken in cycle first + 2 (2048 s + k).
   // Only boundaries below tone 1024 are used, since their sign words sit
   // in the state macro that the prediction reads.
-  task automatic starts_at_sign_fetches();
+  task automatic starts_at_sign_fetches(); /*verilator no_inline_task*/
     int offset;
 
     offset = FETCH_OFFSET_LOW;
@@ -2634,7 +2690,7 @@ module bonny_jta_tb;
   // Two frames whose first words fall either side of a 2^16 boundary of
   // the time base, the second taken while the first still waits for its
   // start. A converter reset first empties the start queue.
-  task automatic frames_across_boundary();
+  task automatic frames_across_boundary(); /*verilator no_inline_task*/
     longint boundary;
     bit     taken;
 
@@ -2658,7 +2714,7 @@ module bonny_jta_tb;
   // ahead of it by two clk_tx cycles. The first word of the first frame is
   // placed ten cycles after a 2^16 boundary of the time base, so that the
   // second start is timed across that boundary.
-  task automatic queued_late_starts();
+  task automatic queued_late_starts(); /*verilator no_inline_task*/
     logic [3:0] peer;
     longint     boundary;
     longint     first_word;
@@ -2706,7 +2762,7 @@ module bonny_jta_tb;
   //   setup after the core reset ends: either pslverr 1 without effect, or
   //   pslverr 0 with effect
   //   presetn alone: the access is abandoned or normal, core registers kept
-  task automatic apb_reset_episode(bit core, bit apb, bit write, int offset_ns);
+  task automatic apb_reset_episode(bit core, bit apb, bit write, int offset_ns); /*verilator no_inline_task*/
     localparam int INDEX = 5;
     logic [31:0] old_value;
     logic [31:0] new_value;
@@ -2823,7 +2879,7 @@ module bonny_jta_tb;
     apb_episodes++;
   endtask
 
-  task automatic test_apb_reset();
+  task automatic test_apb_reset(); /*verilator no_inline_task*/
     logic [31:0] data;
     realtime     fall;
 
@@ -2871,7 +2927,7 @@ module bonny_jta_tb;
   // Each reset alone in mid-traffic
   // ----------------------------------------------------------------------
 
-  task automatic test_resets();
+  task automatic test_resets(); /*verilator no_inline_task*/
     bit          completed;
     bit          taken;
     logic [3:0]  leader;
@@ -3031,7 +3087,7 @@ module bonny_jta_tb;
 
   // First-cycle traffic after a core reset: a sounding under the reset
   // configuration, a start with no valid leader, and a register write
-  task automatic after_core_reset(realtime rise, logic [3:0] old_leader, peer_state_t old_state);
+  task automatic after_core_reset(realtime rise, logic [3:0] old_leader, peer_state_t old_state); /*verilator no_inline_task*/
     bit          completed;
     bit          taken;
     logic [31:0] value;
@@ -3090,7 +3146,7 @@ module bonny_jta_tb;
   // Resets at their minimum length from a random state
   // ----------------------------------------------------------------------
 
-  task automatic test_reset_min();
+  task automatic test_reset_min(); /*verilator no_inline_task*/
     int combos [0:13];
 
     start_case("workload", 1);
@@ -3170,7 +3226,7 @@ module bonny_jta_tb;
   // Resets swept across a frame start crossing
   // ----------------------------------------------------------------------
 
-  task automatic test_reset_sweep();
+  task automatic test_reset_sweep(); /*verilator no_inline_task*/
     int  episodes;
     bit  taken;
 
@@ -3222,7 +3278,7 @@ module bonny_jta_tb;
   // ----------------------------------------------------------------------
 
   // Applies a frequency offset to clk_tx from its next rising edge
-  task automatic set_tx_offset(real ppm);
+  task automatic set_tx_offset(real ppm); /*verilator no_inline_task*/
     tx_period_next = 3.125 * (1.0 + ppm * 1.0e-6);
     repeat (2)
       @(posedge clk_tx);
@@ -3272,7 +3328,7 @@ module bonny_jta_tb;
 
   // Two leaders from the case's initialising soundings, one with an even D
   // and one with an odd D, sounded as peers 10 and 11
-  task automatic sound_phase_leaders(output logic [3:0] leaders [0:1]);
+  task automatic sound_phase_leaders(output logic [3:0] leaders [0:1]); /*verilator no_inline_task*/
     int found [0:1];
     bit completed;
 
@@ -3300,7 +3356,7 @@ module bonny_jta_tb;
   // 0.45 ns against clk_core in each half, in steps of about 14 ps from one
   // frame to the next, so that the clk_tx edges pass 3.6 times through
   // each eighth of a clk_core cycle. Every frame is sure to be on time.
-  task automatic test_frame_phase();
+  task automatic test_frame_phase(); /*verilator no_inline_task*/
     logic [3:0] leaders [0:1];
     real        phase_step;
     bit         taken;
@@ -3424,7 +3480,7 @@ module bonny_jta_tb;
   // every clk_core cycle of the eight edges of one reference: the crossing
   // of tx_parity, its stamps and the sum. A start follows from the first
   // cycle after the reset.
-  task automatic reference_sweep();
+  task automatic reference_sweep(); /*verilator no_inline_task*/
     int episodes;
 
     episodes = 0;
@@ -3456,7 +3512,7 @@ module bonny_jta_tb;
   // within 50 cycles. A start after a core reset is refused for want of a
   // valid leader, so the registers and the leader are restored and a
   // second frame is checked against R.
-  task automatic reset_then_start(int kind, string what);
+  task automatic reset_then_start(int kind, string what); /*verilator no_inline_task*/
     realtime rise;
     real     edges;
     bit      core;
@@ -3498,7 +3554,7 @@ module bonny_jta_tb;
   // wherever it stands: the PRED registers are written, its beats are taken
   // and discarded, none of its words that follow the reset reaches the DAC,
   // and nothing is counted in ERRORS or TX_ERRORS.
-  task automatic start_cut_episodes();
+  task automatic start_cut_episodes(); /*verilator no_inline_task*/
     int after_start [$];
     int before_output [$];
 
@@ -3561,7 +3617,7 @@ module bonny_jta_tb;
   // TX_ERRORS.LATE is made when the reset comes more than 1 ns after that
   // word, may be lost from two clk_tx cycles before it, and is not made
   // when the reset comes earlier, because B never starts.
-  task automatic late_count_episodes();
+  task automatic late_count_episodes(); /*verilator no_inline_task*/
     for (int offset = -10; offset <= 3; offset++) begin
       logic [31:0] errors;
       realtime     first_word;
@@ -3616,7 +3672,7 @@ module bonny_jta_tb;
     end
   endtask
 
-  task automatic test_reset_start();
+  task automatic test_reset_start(); /*verilator no_inline_task*/
     bit taken;
 
     start_case("workload", 1);
@@ -3649,7 +3705,7 @@ module bonny_jta_tb;
 
   // A frame whose first two beats are taken in cycle R - beats_before - 1,
   // so that the second is taken beats_before cycles before R
-  task automatic deadline_frame(string what, int beats, int beats_before);
+  task automatic deadline_frame(string what, int beats, int beats_before); /*verilator no_inline_task*/
     longint output_cycle;
     int     late_before;
     int     underrun_before;
@@ -3686,7 +3742,7 @@ module bonny_jta_tb;
   // make the frame sure to be on time, and later ones. With no zero word a
   // late first word makes the frame late. With a zero word the frame starts
   // on time and a late data word 0 is an underrun.
-  task automatic deadline_frames(string what);
+  task automatic deadline_frames(string what); /*verilator no_inline_task*/
     int delay;
     int deadline;
     delay    = int'(predict(peer_table[leader_peer()], 48'd0, 32'd0, 16'd0).delay);
@@ -3703,7 +3759,7 @@ module bonny_jta_tb;
   // once P has begun to play, which for a small delta is at or after R and
   // for a larger one after F's count has passed. Such a frame is late,
   // follows P by two clk_tx cycles and is counted.
-  task automatic near_deadline_frames();
+  task automatic near_deadline_frames(); /*verilator no_inline_task*/
     int deltas [$];
     deltas = '{4, 8, 12, 16, 20, 24, 28, 32, 36, 40, 44, 48, 56, 64};
     foreach (deltas[i]) begin
@@ -3725,7 +3781,7 @@ module bonny_jta_tb;
   // from the wrapped difference lies about 256 ns ahead. Frame 2's length
   // is swept so that frame 2 ends from 200 to 290 ns after frame 3's R,
   // across that count. Frame 3 must never wait for it.
-  task automatic late_flag_frames();
+  task automatic late_flag_frames(); /*verilator no_inline_task*/
     int delay;
     delay = int'(predict(peer_table[leader_peer()], 48'd0, 32'd0, 16'd0).delay);
     for (int words = 55; words <= 84; words++) begin
@@ -3752,7 +3808,7 @@ module bonny_jta_tb;
   // so that its start count passes while the first still plays. It must
   // follow two clk_tx cycles after the first frame's last word, with the
   // shift that its R gives, and count in TX_ERRORS.LATE.
-  task automatic late_after_underrun();
+  task automatic late_after_underrun(); /*verilator no_inline_task*/
     int     late_before;
     int     expected_shift;
     longint output_cycle;
@@ -3795,7 +3851,7 @@ module bonny_jta_tb;
   // cycles after the stop begins, so its request is computed from an
   // invalid reference and carries the late flag. The second is due 150
   // cycles after, from a new reference, and is on time.
-  task automatic clock_stop_frames(int round);
+  task automatic clock_stop_frames(int round); /*verilator no_inline_task*/
     longint stop_cycle;
     int     late_before;
     bit     taken;
@@ -3832,7 +3888,7 @@ module bonny_jta_tb;
   count_read_t count_reads [$];
   bit          count_reads_stop;
 
-  task automatic poll_tx_errors();
+  task automatic poll_tx_errors(); /*verilator no_inline_task*/
     while (!count_reads_stop) begin
       count_read_t entry;
       logic [31:0] data;
@@ -3880,7 +3936,7 @@ module bonny_jta_tb;
   // The delays case sounds one leader eight times, and its D follows each
   // sounding: 0, 1 and 2 after the first three. Frames are placed while the
   // next sounding runs, so that the leader does not change under them.
-  task automatic test_late_start();
+  task automatic test_late_start(); /*verilator no_inline_task*/
     int sounding_events [$];
     int late_base;
     int underrun_base;
@@ -3964,7 +4020,7 @@ module bonny_jta_tb;
   // Backpressure and gaps on every port
   // ----------------------------------------------------------------------
 
-  task automatic test_backpressure();
+  task automatic test_backpressure(); /*verilator no_inline_task*/
     int          leader_first;
     int          leader_second;
     int          frame_a;
@@ -4074,7 +4130,7 @@ module bonny_jta_tb;
 
   // Runs that hold more than one part reseed before each, so that every
   // part draws as it would alone
-  task automatic run_test(string name);
+  task automatic run_test(string name); /*verilator no_inline_task*/
     case (name)
       "workload":     watchdog_us = 200.0;
       "paths":        watchdog_us = 300.0;
@@ -4199,7 +4255,7 @@ module bonny_jta_tb;
     end
   end
 
-  task automatic finish_run();
+  task automatic finish_run(); /*verilator no_inline_task*/
     note($sformatf("%0d frames and %0d DAC words checked, %0d peer updates", frames_checked, dac_words_total,
                    updates_expected));
     if (update_latency_seen)
