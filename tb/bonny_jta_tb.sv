@@ -2628,6 +2628,7 @@ module bonny_jta_tb;
     test_case("delays");
     find_init_soundings();
     queued_late_starts();
+    queued_starts_at_carry();
   endtask
 
   // Offsets from a 64-tone boundary at which starts are offered, so that
@@ -2747,6 +2748,42 @@ module bonny_jta_tb;
     if (late_seen - late_before != 2)
       fail($sformatf("%0d of the two frames queued behind the first were late", late_seen - late_before));
     apb_expect(REG_TX_ERRORS, tx_errors_expected(), "TX_ERRORS after the queued frames");
+  endtask
+
+  // Two frames, the second queued behind the first and due while it plays.
+  // The second frame's request is worked out in the cycles after the first
+  // frame's request in cycle R - 32, so R is placed 27 to 31 cycles after a
+  // 2^16 boundary of the time base, one boundary for each placement, and
+  // the carry into the upper half falls in each of those cycles. The second
+  // frame must still start, late, behind the first.
+  localparam int CARRY_OFFSET_LOW  = 27;
+  localparam int CARRY_OFFSET_HIGH = 31;
+
+  task automatic queued_starts_at_carry(); /*verilator no_inline_task*/
+    for (int offset = CARRY_OFFSET_LOW; offset <= CARRY_OFFSET_HIGH; offset++) begin
+      longint boundary;
+      longint first_word;
+      int     late_before;
+      bit     taken;
+
+      boundary   = (((cycle_now + 1700) >> 16) + 1) << 16;
+      first_word = boundary + offset;
+      while (cycle_now < first_word - 1600)
+        @(core_tick);
+      late_before = late_seen;
+      model_frame_at($sformatf("frame %0d cycles after a 2^16 boundary", offset), 8, -1, first_word, taken);
+      if (!taken)
+        fail($sformatf("frame %0d cycles after a 2^16 boundary was not taken", offset));
+      model_frame_at($sformatf("frame queued behind it, boundary %0d cycles before R", offset), 8, -1,
+                     first_word + 5, taken);
+      if (!taken)
+        fail($sformatf("frame queued with a 2^16 boundary %0d cycles before R was not taken", offset));
+      drain_dac(200);
+      if (late_seen - late_before != 1)
+        fail($sformatf("%0d frames late with a 2^16 boundary %0d cycles before R, expected 1",
+                       late_seen - late_before, offset));
+    end
+    apb_expect(REG_TX_ERRORS, tx_errors_expected(), "TX_ERRORS after the frames at a 2^16 boundary");
   endtask
 
   // ----------------------------------------------------------------------
@@ -4135,7 +4172,7 @@ module bonny_jta_tb;
       "workload":     watchdog_us = 200.0;
       "paths":        watchdog_us = 300.0;
       "wrong_sign":   watchdog_us = 60.0;
-      "delays":       watchdog_us = 450.0;
+      "delays":       watchdog_us = 1500.0;
       "starts":       watchdog_us = 450.0;
       "registers":    watchdog_us = 150.0;
       "apb_reset":    watchdog_us = 1200.0;
