@@ -65,6 +65,12 @@ nanosecond, away from every edge and sampling point, so that no result
 depends on the order of simultaneous events. Minimum-length pulses are
 40 ns for rst_core_n and presetn and 12.5 ns for rst_tx_n.
 
+The tasks of the bench are not inlined (``no_inline_task``), which keeps
+the Verilator build to about a minute. Verilator does not order the
+design's combinational logic after writes made inside such tasks, so
+every input except the clocks is copied to ``dut`` by one process, in the
+same time step as the task drives it.
+
 1.2 Checks in every run
 -----------------------
 
@@ -143,7 +149,9 @@ test=delays               delays                DR-3, back-to-back frames with D
                                                 word by word, then three frames queued with
                                                 D = 0, the second and third due while the first
                                                 plays, the first due ten cycles after a 2^16
-                                                boundary of the time base
+                                                boundary of the time base, then five pairs of
+                                                queued frames whose first is due 27 to 31
+                                                cycles after a 2^16 boundary, the second late
 test=starts               starts                DR-4 and DR-5, no valid leader, frame time too
                                                 close, aged leader, each refused with its beats
                                                 discarded, a start during an update, first word
@@ -196,9 +204,10 @@ test=late_start           delays                DC-5, FS-1, FS-2 and FS-8, beats
                                                 throughout (section 8.3)
 ========================  ====================  ==================================================
 
-The twelve runs take 14.5 s together on the sign-off build, of which
-test=reset_start takes 3.7 s and test=reset_sweep 2.9 s. Building the
-bench takes most of the sign-off's bench time.
+The twelve runs take 33.6 s together on the sign-off build of commit
+612a287 (``rtl_simulation_s``, against the limit of 40 s), of which
+test=reset_start takes 7.4 s, test=reset_sweep 5.6 s and test=delays 4.9 s.
+Building the bench takes about a minute of the sign-off's bench time.
 
 The runs print the figures below. The locked goals read the first three
 from the workload run.
@@ -637,30 +646,84 @@ of its output are listed below.
 9 Coverage, mutants and known gaps
 ==================================
 
-The figures below come from the bench of commit daa86db. Its coverage
-check (``signoff run --only design,bench,coverage``) reached 1,779 of 1,794 lines (99.2%) and 744 of 754 branches (98.7%). The
-lines not reached are the MAC's saturation arms, two waits of the tracker,
-the default arm of a precomp case and one arm of a tone_ingest select.
+The figures below come from the bench of commit 612a287, in one run of
+``signoff run --only lock,design,bench,coverage,mutants``. Lock, design,
+bench, coverage and mutants passed. The coverage check reached 1,779 of
+1,794 lines (99.2%) and 744 of 754 branches (98.7%), as on the bench of
+commit daa86db. The lines not reached are the MAC's saturation arms, two
+waits of the tracker, the default arm of a precomp case and one arm of a
+tone_ingest select.
 
-The mutants come from ``make function`` in a run of ``.ci/run`` on a clean
-checkout of that commit, which passed lock, design, bench, coverage and
-mutants. Of the 30 mutants drawn over all modules, 29 were caught and one survived,
-with one more replaced as equivalent. Of the 20 control mutants, 15 were
-caught, against the bars of 26 and 14. The survivors are listed below.
+The mutant results are listed below against their bars.
 
-======  ==============================================================
-Number  Mutant
-======  ==============================================================
-21      scan_en stuck at 1 at the SE pin of a delay line's write clock
-        gate
-90      the reset of pred_valid lost
-91      setup_step[2] inverted in the time_high step
-95      the Ppp clamp taken on every MAC result
-101     sign_wr_ready stuck at 1
-103     fetch1_covariance stuck at 1
-======  ==============================================================
+============================  ========  =====  ===============================
+Draw                          Caught    Bar    Other
+============================  ========  =====  ===============================
+All modules                   29 of 30  26     1 proved equivalent, 1 survived
+Control logic                 16 of 20  14     4 survived
+============================  ========  =====  ===============================
 
-Why each survives was not analysed, and each still needs a better test.
+The bench of commit daa86db left six survivors. Mutant 91 is now caught
+by test=delays, whose pairs of queued frames place the 2^16 carry of the
+time base in each cycle in which the second frame's request is worked out.
+With the mutant the upper half of that gap is one too large, the request
+waits for a time base value that has already passed, and the second frame
+never starts. The other five survive the present bench too. For each, the
+reason that no test was added is given below.
+
+======  ==============================  ==========================================
+Number  Mutant                          Reason
+======  ==============================  ==========================================
+21      scan_en stuck at 1 at the SE    Equivalent. The macro writes only with
+        pin of a delay line's write     wen_in high, and wen_in is the gate's own
+        clock gate                      enable, held by a flop through the low
+                                        phase. A free-running write clock writes
+                                        the same words.
+90      reset of pred_valid lost        Equivalent. pred_valid can differ only
+                                        in the cycle after the first clk_core
+                                        edge of a core reset, while pred_ready
+                                        is held low by the same reset. From the
+                                        next edge the state is IDLE and
+                                        start_taken is low, so pred_valid is 0
+                                        as the reset would make it.
+95      Ppp clamp flag taken on every   Equivalent. Only the decouple step reads
+        MAC result                      the flag, and it waits for Ppp's own
+                                        result, the last MAC result before it.
+                                        Results leave the MAC in order, so the
+                                        flag holds Ppp's clamp whenever it is
+                                        read.
+101     sign_wr_ready stuck at 1        Unreachable at the specified clocks.
+                                        sign_wr_ready is low only in core reset,
+                                        which also clears the APB request, or
+                                        for at most four cycles while the
+                                        tracker's three write-back words hold an
+                                        accepted sign word. The next sign write
+                                        reaches clk_core only after a full APB
+                                        handshake through both synchronizers,
+                                        at least seven cycles later even with
+                                        pclk at the clk_core rate.
+103     fetch1_covariance stuck at 1    Equivalent. The prediction's state-only
+                                        fetch then also loads the six covariance
+                                        registers with the macro's held output.
+                                        The prediction reads no covariance term,
+                                        and the update and the snapshot both
+                                        begin with a full fetch that reloads
+                                        them.
+======  ==============================  ==========================================
+
+The reasons come from reading the RTL and the tracker's program. No proof
+was run for them, and the sign-off's own proof left each undecided.
+
+The bench's tasks are not inlined (section 1.1). The Verilator build went
+from about 36 minutes of Verilator and more than an hour of C++ on this
+machine, with the flow running beside it, to about 5 s and 45 s. The
+simulation time of the twelve runs about doubled, from 14.5 s on the bench
+of commit daa86db to 30.3 s on commit fecdefb, which has the same runs. Its
+figures are unchanged (update latency 407 cycles, worst first-sample error
+762 ps).
+
+Not run on this bench are the gate-level simulation of the runs, ``.ci/run``
+and ``make signoff``, so the CI time is not measured again.
 
 Other gaps of the bench are these. No case gives D = 3, so the beat
 deadline of an odd D with a leading zero word is timed at D = 1 only. RTL
@@ -669,6 +732,6 @@ is about 877.5 ps, and a design that drifted towards the 1.015 ns tolerance
 would still pass there. The bench does not predict the shift or the count
 of a frame; it reads the shift from the data and judges a frame on time or
 late from its timing. TX_ERRORS.LATE is checked against the rule and then
-taken as read for the frames cut by a reset. The bench's Verilator build
-takes about 15 minutes and its C++ about 30 on this machine, because the
-tests' tasks are inlined into one coroutine of about 557,000 lines.
+taken as read for the frames cut by a reset. An input added to the design
+must also be added to the bench's copy process, or the design's
+combinational logic will not follow it.
