@@ -3512,15 +3512,20 @@ module bonny_jta_tb;
     end
   end
 
+  // Counted in reset_then_start and read as a difference. With the tasks
+  // not inlined, the life pass of the Verilator build folds a counter set
+  // to a constant ahead of a loop of task calls to that constant.
+  int reset_start_episodes = 0;
+
   // Resets at their minimum length, placed 0 to 24 ns after the clk_tx
   // edge at which tx_count becomes 8k + 1, so that over the sweep they meet
   // every clk_core cycle of the eight edges of one reference: the crossing
   // of tx_parity, its stamps and the sum. A start follows from the first
   // cycle after the reset.
   task automatic reference_sweep(); /*verilator no_inline_task*/
-    int episodes;
+    int first_episode;
 
-    episodes = 0;
+    first_episode = reset_start_episodes;
     for (int kind = RESET_TX; kind <= RESET_ALL; kind++) begin
       for (int offset = 0; offset < 25; offset++) begin
         realtime opening;
@@ -3537,10 +3542,9 @@ module bonny_jta_tb;
         opening = $realtime;
         delay_until(opening + real'(offset) - 0.5);
         reset_then_start(kind, $sformatf("reference sweep, %s %0d ns after edge 8k + 1", reset_name(kind), offset));
-        episodes++;
       end
     end
-    note($sformatf("%0d reset episodes across a clk_tx reference", episodes));
+    note($sformatf("%0d reset episodes across a clk_tx reference", reset_start_episodes - first_episode));
   endtask
 
   // One reset kind at its minimum length from the next reset point, then a
@@ -3583,6 +3587,7 @@ module bonny_jta_tb;
         fail($sformatf("%s: frame after the leader was sounded again was not taken", what));
     end
     drain_dac(60);
+    reset_start_episodes++;
   endtask
 
   // rst_tx_n at its minimum length at points of a taken start: in the cycle
