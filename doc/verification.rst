@@ -204,9 +204,10 @@ test=late_start           delays                DC-5, FS-1, FS-2 and FS-8, beats
                                                 throughout (section 8.3)
 ========================  ====================  ==================================================
 
-The twelve runs take 33.6 s together on the sign-off build of commit
-612a287 (``rtl_simulation_s``, against the limit of 40 s), of which
-test=reset_start takes 7.4 s, test=reset_sweep 5.6 s and test=delays 4.9 s.
+The twelve runs take 33.7 s together on the sign-off build of commit
+3561998 (``rtl_simulation_s``, against the limit of 40 s), of which
+test=reset_start takes 7.6 s, test=reset_sweep 6.8 s and test=delays 4.3 s.
+The total depends on the load of the machine (section 9).
 Building the bench takes about a minute of the sign-off's bench time.
 
 The runs print the figures below. The locked goals read the first three
@@ -646,7 +647,7 @@ of its output are listed below.
 9 Coverage, mutants and known gaps
 ==================================
 
-The figures below come from the bench of commit 612a287, in one run of
+The figures below come from the bench of commit 3561998, in one run of
 ``signoff run --only lock,design,bench,coverage,mutants``. Lock, design,
 bench, coverage and mutants passed. The coverage check reached 1,779 of
 1,794 lines (99.2%) and 744 of 754 branches (98.7%), as on the bench of
@@ -714,13 +715,36 @@ Number  Mutant                          Reason
 The reasons come from reading the RTL and the tracker's program. No proof
 was run for them, and the sign-off's own proof left each undecided.
 
-The bench's tasks are not inlined (section 1.1). The Verilator build went
-from about 36 minutes of Verilator and more than an hour of C++ on this
-machine, with the flow running beside it, to about 5 s and 45 s. The
-simulation time of the twelve runs about doubled, from 14.5 s on the bench
-of commit daa86db to 30.3 s on commit fecdefb, which has the same runs. Its
-figures are unchanged (update latency 407 cycles, worst first-sample error
-762 ps).
+The bench's tasks are not inlined (section 1.1). The build times are
+listed below, measured with ``signoff run --only lock,design,bench`` at
+three threads for the inlined bench and two for the other, while a flow
+run held twelve threads of the machine.
+
+========================  ===============  ===============  =================
+Bench                     Verilator        C++              Bench check
+========================  ===============  ===============  =================
+b82f282, tasks inlined    36 min           75 min           6,670 s
+fecdefb, not inlined      about 5 s        about 45 s       64 s
+========================  ===============  ===============  =================
+
+The runs of both benches print the same lines and figures (update latency
+407 cycles, worst first-sample error 762 ps), apart from the count noted
+below. Run back to back under the same load, the twelve runs took 35.5 s
+on the inlined bench and 36.0 s on commit 612a287, which adds the carry
+sweep of test=delays. Their total depends on the load of the machine and
+ranged from 27 to 44 s in the runs made here, for either bench, so the
+limit of 40 s can be missed on a loaded machine.
+
+With the tasks not inlined, the life pass of the Verilator build folds a
+variable that is set to a constant ahead of a loop of task calls to that
+constant. test=reset_start reported 0 reset episodes across a clk_tx
+reference instead of 75, and now counts them in the task that it calls.
+Every fail and note string of the build occurs as often as in a build
+without the life pass (``-fno-life``), and on commit 612a287 the twelve
+runs printed the same lines with and without it, apart from that count. A
+check whose condition mixed such a variable with others could still be
+weakened without changing its string, which this comparison does not
+exclude.
 
 Not run on this bench are the gate-level simulation of the runs, ``.ci/run``
 and ``make signoff``, so the CI time is not measured again.
