@@ -132,3 +132,8 @@ export SKIP_REPORT_METRICS    = 1
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN  = 5
 export ECO_SLEW_MARGIN  = 15
+
+# The clk_core skew limit of the specification in ps, and the guard kept
+# below it for the change that routing the resized clock cells again brings
+export ECO_SKEW_LIMIT = 80
+export ECO_SKEW_GUARD = 4

@@ -165,6 +165,153 @@ dict for {chain indices} $trim_chains {
   }
 }
 utl::info FLW 964 "$trimmed input delay cells taken out"
+
+# ----------------------------------------------------------------------
+# clk_core skew
+# ----------------------------------------------------------------------
+
+# The macro clock gates (ICGx3 with one or two 25 fF macro clock pins)
+# take about 57 ps at SS, so the macro pins arrived last and held the
+# skew at 80.9 ps against 80 (run closure-4). Clock cells at the ends of
+# the arrival range are resized here, each to the first master that
+# brings its sinks inside the limit less a guard, judged on the routed
+# parasitics. Hold and setup repair follow, since the sinks move by a few
+# ps.
+
+# The sinks of the clk_core tree, each with the clock cells above it
+set skew_root [get_cells u_clock_mux_core/u_mux]
+set skew_registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set skew_registers [get_full_name $cell] 1
+}
+set skew_queue {}
+foreach pin [get_pins -of_objects $skew_root -filter "direction == output"] {
+  lappend skew_queue [list $pin {}]
+}
+set skew_seen  [dict create]
+set skew_sinks {}
+set skew_below [dict create]
+while { [llength $skew_queue] > 0 } {
+  set skew_queue [lassign $skew_queue entry]
+  lassign $entry driver above
+  set net [get_nets -quiet -of_objects $driver]
+  if { $net eq "" || [dict exists $skew_seen [get_full_name $net]] } {
+    continue
+  }
+  dict set skew_seen [get_full_name $net] 1
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set name [get_full_name $cell]
+    set macro [[[sta::sta_to_db_inst $cell] getMaster] isBlock]
+    set clock_pin 0
+    if { $macro } {
+      set port [get_lib_pins -quiet */[get_property $cell ref_name]/[get_property $load lib_pin_name]]
+      set clock_pin [expr {$port ne "" && [get_property [lindex $port 0] is_clock]}]
+    }
+    if { [get_property $load is_register_clock] || $clock_pin } {
+      lappend skew_sinks $load
+      foreach upper $above {
+        dict lappend skew_below $upper $load
+      }
+    } elseif { ![dict exists $skew_registers $name] && !$macro } {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend skew_queue [list $output [concat $above [list $name]]]
+      }
+    }
+  }
+}
+
+proc skew_span { sinks } {
+  set low  1e9
+  set high -1e9
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    set low  [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  return [list $low $high]
+}
+
+# Tries each master on the cell and keeps the first whose sinks end within
+# low and high, else the one that comes closest, else the cell's own
+proc skew_cell { name masters low high } {
+  set cell   [get_cells $name]
+  set sinks  [dict get $::skew_below $name]
+  set own    [get_property $cell ref_name]
+  lassign [skew_span $sinks] best_low best_high
+  set best_miss [expr {max(0, $low - $best_low) + max(0, $best_high - $high)}]
+  set best $own
+  foreach master $masters {
+    replace_cell $cell $master
+    lassign [skew_span $sinks] early late
+    set miss [expr {max(0, $low - $early) + max(0, $late - $high)}]
+    if { $miss < $best_miss - 0.05 } {
+      set best $master
+      set best_miss $miss
+    }
+    if { $miss == 0 } {
+      break
+    }
+  }
+  replace_cell $cell $best
+  if { $best ne $own } {
+    lassign [skew_span $sinks] early late
+    utl::info FLW 965 [format "%s %s -> %s, sinks %.1f to %.1f ps" $name $own $best $early $late]
+    incr ::skew_changes
+  }
+}
+
+set skew_limit [expr {$::env(ECO_SKEW_LIMIT) - $::env(ECO_SKEW_GUARD)}]
+set skew_faster {
+  ICGx3_ASAP7_75t_SL   {ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+  ICGx5_ASAP7_75t_SL   {ICGx5p33DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+  BUFx8_ASAP7_75t_SL   {BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+  BUFx12f_ASAP7_75t_SL {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+}
+set skew_slower {
+  BUFx24_ASAP7_75t_SL {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL}
+  ICGx5_ASAP7_75t_SL  {ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL}
+  BUFx8_ASAP7_75t_SL  {BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+}
+set skew_changes 0
+lassign [skew_span $skew_sinks] skew_early skew_late
+utl::info FLW 966 [format "clk_core sinks %d, %.1f to %.1f ps, skew %.1f ps" \
+                     [llength $skew_sinks] $skew_early $skew_late [expr {$skew_late - $skew_early}]]
+
+# The cells that drive sinks, latest first, are made faster down to the
+# earliest sink plus the limit, then the cells over the earliest sinks,
+# taps before leaves, slower up to the latest less the limit
+set skew_leaves {}
+foreach pin $skew_sinks {
+  set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+  if { $driver ni $skew_leaves } {
+    lappend skew_leaves $driver
+  }
+}
+if { $skew_late - $skew_early > $skew_limit } {
+  set high [expr {$skew_early + $skew_limit}]
+  foreach name $skew_leaves {
+    set own [get_property [get_cells $name] ref_name]
+    lassign [skew_span [dict get $skew_below $name]] early late
+    if { $late > $high && [dict exists $skew_faster $own] } {
+      skew_cell $name [dict get $skew_faster $own] $skew_early $high
+    }
+  }
+  lassign [skew_span $skew_sinks] skew_early skew_late
+  set low [expr {$skew_late - $skew_limit}]
+  set skew_taps [lsearch -all -inline -regexp [dict keys $skew_below] {^clock_tap_[0-9]+_[0-9]+$}]
+  foreach name [concat $skew_taps $skew_leaves] {
+    set own [get_property [get_cells $name] ref_name]
+    lassign [skew_span [dict get $skew_below $name]] early late
+    if { $early < $low && [dict exists $skew_slower $own] } {
+      skew_cell $name [dict get $skew_slower $own] $low $skew_late
+    }
+  }
+}
+lassign [skew_span $skew_sinks] skew_early skew_late
+utl::info FLW 967 [format "%d clock cells resized, clk_core sinks %.1f to %.1f ps, skew %.1f ps" \
+                     $skew_changes $skew_early $skew_late [expr {$skew_late - $skew_early}]]
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 # Setup first, with a margin for the change that routing the touched
 # nets again brings (run closure-1: func SS went from -5.8 to -10.5 ps
