@@ -58,8 +58,8 @@ the bench check of commit daa86db.
 | Cells | at most 150,000, 100,000 planned | 100,653 logic cells (buffers and ties aside), 115,934 placed | closure-4 | met |
 | Utilization | 54% at 1.3:1 at the start | 57.1% routed | closure-4 | met |
 | Routing and DRC | no marker | 0 router markers; DRC 0 markers in the classes that stock blocks pass (45,636 in the others, not judged) | closure-4 | met |
-| Line and branch coverage | at least 90% | 99.2% and 98.7% | coverage check on the bench of daa86db | met |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 29 of 30, 15 of 20 (6 survivors listed in the verification plan, section 9) | .ci/run on a clean checkout of daa86db | met |
+| Line and branch coverage | at least 90% | 99.2% and 98.7% | coverage check on the bench of 3561998 | met |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 29 of 30, 16 of 20 (5 survivors, each with its reason in the verification plan, section 9) | .ci/run on a clean checkout of 027505a | met |
 
 The clk_core tree was built three times. The present tree feeds each
 quadrant and the N-band spine on its own shortest route and places gate
@@ -107,10 +107,14 @@ cases are current, the four-state reset check and its failing case,
 `signoff` on lock, design, bench, coverage and mutants, the flow through
 global placement with its checks, the floorplan and scan check and its
 failing case, and `signoff run --early` on the placed database. From a
-clean checkout of commit daa86db it took 86 minutes on this machine, with
-the flow at twelve threads. Most of that is the Verilator build of the
-bench, whose test tasks are inlined into one routine of about 557,000
-lines, so CI misses the requirements' aim of 20 minutes.
+clean checkout of commit 027505a, with an empty HOME, it passed in 2,663 s
+(44 minutes) while a flow run held twelve threads of the machine beside
+it. The sign-off groups took 14 minutes of that (bench 74 s, coverage
+114 s, mutants 621 s), and the flow through placement took the rest
+(synthesis 646 s, floorplan 162 s, placement 1,520 s). The same stages
+took 776 s together in run closure-3 on an idle machine, so CI alone is
+expected near the requirements' aim of 20 minutes, which has not been
+measured.
 
 `make signoff` (outside CI) rebuilds the layout to GDS, runs `signoff run
 signoff/bonny_jta.toml --record` and then the project's own checks: the
