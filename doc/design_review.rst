@@ -201,30 +201,34 @@ change has had a separate review.
 3 Layout runs against the review
 ================================
 
-The findings that need a layout were last judged on run ``closure-4``
-(routed, extracted, sign-off and ``make reports``), whose clock trees and
-placement are those of run ``closure-3``. The results are listed below.
+The findings that need a layout were last judged on run ``closure-6``
+(``make signoff`` with the stages through routing from run ``closure-5``,
+routed, extracted, sign-off and ``make reports``). The results are listed
+below.
 
 =====  ====================================================  ===========
 ID     Result                                                Status
 =====  ====================================================  ===========
-DR-7   clk_core insertion 447.1 ps at SS against 350 ps,     missed
-       with a 327.1 ps network maximum against 230 ps
+DR-7   clk_core insertion 437.2 ps at SS against 350 ps,     missed
+       with a 317.2 ps network maximum against 230 ps
 DR-8   no path between scan_clk and a functional clock in    holds
-       the flow; hold buffers 5.86% of cell area
-DR-9   macro clock pins at the depth of their input          holds
-       registers; hold buffers 5.86% against 10%
+       the flow; hold buffers 5.88% of cell area
+DR-9   macro clock pins at the depth of their input          holds, with
+       registers; the ECO gives the two tracker RAM gates    two gates
+       larger masters, which bring their pins about 5 ps     earlier
+       ahead of the latest register; hold buffers 5.88%
+       against 10%
 DR-10  port registers on the spine; sign-off's clocks        holds
-       check passed all 16 items, port registers within
-       40.6 ps of the mean at SS against 50 ps
-DC-1   second tree built on shortest-route feeds: 447.1 ps   missed
-       at SS (468.6 before), skew 80.9 ps (85.3 before);
-       a third tree of another kind came out about 100 ps
+       check passed, setup at SS misses by 21.7 ps from
+       the tx_valid port, whose buffer sits 106 um from
+       its pin
+DC-1   second tree built on shortest-route feeds and         missed on
+       resized at the ends by the ECO: 437.2 ps at SS        insertion
+       (468.6 before), skew 72.2 ps (85.3 before); a
+       third tree of another kind came out about 100 ps
        later; the bound is about 370 ps (physical design
-       notes, 11); tone and transmit inputs meet setup at
-       SS (+7.8 ps worst in func) and hold at FF
-DC-4   placed estimate 0.69% on VDD at gated power (4.03%    holds on the
-       on the old grid); sign-off's ir check did not run,    estimate
-       because its workload run needs the frame-start
-       bench
+       notes, 11)
+DC-4   sign-off's static IR drop on the routed grid at the   holds
+       workload's power (34.5 mW): 1.15% on VDD and 1.08%
+       on VSS against 2%
 =====  ====================================================  ===========

@@ -224,6 +224,7 @@ old, placed, ungated macros         139.9         7.10%        6.06%
 old, placed, gated macros           83.0          4.03%        3.47%
 new, placed, ungated macros         139.9         1.67%        1.67%
 new, placed, gated macros           83.0          0.69%        0.69%
+new, sign-off on the routed block   34.5          1.15%        1.08%
 ==================================  ============  ===========  ===========
 
 The placed estimate on the old grid reproduces sign-off's figures to
@@ -235,12 +236,20 @@ hold buffers to the LTF channels, so sign-off will read more than the
 placed estimate there. These figures rest on the macros' typical Liberty
 and are estimates.
 
-The VDD maps of run ``input-hold`` and of the placed estimate on the new
-grid are shown below, on one colour scale that ends at the limit.
+Sign-off on the routed block of run ``closure-6`` read 8.08 mV (1.15%) on
+VDD and 7.55 mV (1.08%) on VSS at the workload's 34.5 mW, with macros,
+clock tree and hold cells in place. The worst VDD point, at a filler cell,
+lies beside the column of register-file macros east of the LTF macros, and
+the LTF channels between the macros
+read 0.25 to 1.0%. The VDD maps of run ``input-hold``, of the placed
+estimate on the new grid and of run ``closure-6`` are shown below, on one
+colour scale that ends at the limit (``make ir-signoff-map``).
 
 .. image:: ../runs/ir-before.png
 
 .. image:: ../runs/ir-after-place.png
+
+.. image:: ../runs/ir-after.png
 
 6 Scan
 ======
@@ -341,7 +350,8 @@ buffer two levels above the leaf of most of the registers that drive the
 macro's inputs (a tap on clk_core). A macro is then clocked at the same
 depth as those registers (design review DR-9), and no tap or leaf carries
 the macro's 25 fF pin and its wire. A macro without a gate gets a BUFx12f
-in the gate's place.
+in the gate's place. The ECO stage may later give a late gate a larger master
+(section 7.5).
 
 7.3 Tree balance in shift
 -------------------------
@@ -396,7 +406,23 @@ limit (5% left two pins over in run ``closure-4``),
 ``repair_timing -hold`` repairs hold with a margin of 5 ps and no loss of
 setup. Ahead of the repair, the last cell of an input's delay chain is
 taken out while the input misses its setup margin in any scene and keeps
-its hold margin in every scene with 40 ps less delay (FLW-0964). The setup
+its hold margin in every scene with 40 ps less delay (FLW-0964).
+
+The clk_core tree's skew is then brought under its limit. The macro
+clock gates (ICGx3 with one or two 25 fF macro clock pins) take about
+57 ps at SS, and on the routed database of run ``closure-5`` they put the
+tracker's RAM pins 26 ps after the latest register (skew 100.9 ps in
+sign-off's extraction). The stage lists the tree's sinks with the clock
+cells above each, and the cells that drive sinks later than the earliest
+sink plus the limit less a 4 ps guard (``ECO_SKEW_LIMIT``,
+``ECO_SKEW_GUARD``) are swapped for the first larger master that brings
+their sinks under it (FLW-0965). Taps and then leaves over sinks earlier
+than the latest less that figure are swapped for smaller masters in the
+same way. Each swap is judged on the routed parasitics, which the swap
+keeps, and the stage prints the span before and after (FLW-0966,
+FLW-0967). In run ``closure-6`` it resized three cells (a spine leaf and
+the two tracker RAM gates) and took the span from 100.7 to 74.2 ps on the
+ECO's extraction; the final database gave 72.2 ps at SS. The setup
 margin covers the change that routing every net again
 brings. In run ``closure-1``, whose stage repaired hold only, func setup at
 SS went from -5.8 to -10.5 ps across the stage. New and resized cells are legalised with every other cell locked and
@@ -664,10 +690,11 @@ Attempt    Tree                                        Judged on     Insertion  
 =========  ==========================================  ============  =========  =======  ======================
 1          central trunk and quadrant H-tree, six      routed, SPEF  468.6      85.3     ``input-hold``
            cell levels
-2          a feed of its own on the shortest route to  routed, SPEF  447.1      80.9     ``closure-3``
+2          a feed of its own on the shortest route to  routed, SPEF  437.2      72.2     ``closure-6``
            each quadrant and the spine, padded
            quadrants, gate copies as leaves
-           (section 7.1)
+           (section 7.1), ECO resize at the ends
+           of the arrival range (section 7.5)
 3          the stock tree builder below the root mux,  CTS, placed   about 562  about 57  ``tree-stock``
            24 sinks and 30 um a cluster, balanced      estimate
            levels
@@ -675,28 +702,29 @@ Attempt    Tree                                        Judged on     Insertion  
 
 Attempt 2 is the tree of the flow. Its levels were estimated on the placed
 database before it was built (``make tree-estimate``) and measured on the
-routed database (``make tree-levels``), as listed below. Each figure is the
+routed database of run ``closure-6`` (``make tree-levels``), as listed below. Each figure is the
 arrival at the cells of the level, minimum, mean and maximum.
 
 ==============  =====================  =====================
 Level           Estimate               Routed
 ==============  =====================  =====================
 Root mux        168.0                  167.2
-Feed            205.7, 227.4, 267.4    201.8, 220.0, 251.3
-Pad             255.6, 273.6, 286.6    246.1, 262.0, 271.6
-Quadrant        303.1, 315.9, 334.0    289.7, 298.7, 309.0
-Tap             346.4, 369.6, 398.4    331.2, 349.4, 368.2
-Spine           354.0                  335.8
-Sinks           382.3, 413.8, 453.6    366.2, 394.5, 447.1
+Feed            205.7, 227.4, 267.4    201.9, 220.0, 251.2
+Pad             255.6, 273.6, 286.6    246.3, 262.4, 272.1
+Quadrant        303.1, 315.9, 334.0    288.9, 299.0, 308.3
+Tap             346.4, 369.6, 398.4    329.8, 349.5, 369.7
+Spine           354.0                  335.3
+Sinks           382.3, 413.8, 453.6    364.9, 394.3, 437.2
 ==============  =====================  =====================
 
 The estimate lies above the routed figure at every level below the root
 mux, by 4 to 16 ps at the feeds and up to 30 ps at the taps. The cause of
 that difference was not analysed. The routed sinks include the 24 macro clock pins, which the estimate does not
-list. The latest sinks are the macro clock pins of the tracker's covariance
-RAM and of the spine (447.1 and 444.2), and the earliest are the registers
-of quadrant 2, next to the pin (366.2). Without the macro pins the skew is
-78.0.
+list. Before the ECO's resize the tracker's RAM pins arrived last (466.1 ps
+in run ``closure-5``, skew 100.9 ps; 447.1 and 80.9 ps in run ``closure-3``). After it the latest sink is a
+register on the spine (437.2 ps) and the earliest a register of quadrant 2,
+next to the pin (364.9 ps), so the skew of 72.2 ps meets its limit at SS,
+and 68.9 and 69.1 ps at TT and FF.
 
 The lower bound for this pin and outline follows from the distance. The
 farthest sinks lie about 440 um (Manhattan) from the clk_core pin at the
@@ -707,7 +735,7 @@ quadrant (about 45 ps) and the tap and leaf stages to at most 24 sinks
 within 30 um (about 54 ps) follow. That makes about 250 ps of network
 delay, or 370 ps of insertion, against the 230 ps and 350 ps of the
 specification, before any padding for skew. The routed tree of attempt 2
-has 327.1 ps of network delay, and most of the difference lies in the feed
+has 317.2 ps of network delay (run ``closure-6``), and most of the difference lies in the feed
 to the NE quadrant, which reaches its quadrant buffer 141 ps after the root
 mux against about 105 ps for straight repeated wire. Attempt 3, which
 leaves the distribution below the root mux to the tree builder, came out

@@ -3,15 +3,15 @@
 .. Closure runs on the RTL with the frame-start change and clock gates
 .. ----------------------------------------------------------------------
 
-=========================
-Runs closure-1 to closure-4
-=========================
+===========================
+Runs closure-1 to closure-6
+===========================
 
 These runs took the RTL of commit 3faf749 (frame start on a counted clk_tx
 edge, macro and bank clock gates) through the flow with the second clk_core
 tree, the strengthened power grid and the ECO stage, at twelve threads.
 Each run changed one thing that the one before it showed. The picture shows
-M4 to M7 of the final DEF of run closure-3, drawn by
+M4 to M7 of the final DEF of run closure-6, drawn by
 ``scripts/layout_image.py``.
 
 .. image:: closure.png
@@ -27,6 +27,10 @@ closure-3      89666d1   GDS and ``signoff run --record``                       
                                                                                 routing and DRC
 closure-4      ec22141   ECO and final stages only, on the routed database of   see section 5
                          closure-3, then ``signoff run --record``
+closure-5      b82f282   GDS from an empty build folder; sign-off stopped       the macro clock gates set the skew
+                         once started (section 6)                               (100.9 ps)
+closure-6      027505a   ECO and final stages on the routing of closure-5,      skew met; setup at SS misses from the
+                         then ``make signoff`` (section 7)                      tx_valid port
 =============  ========  =====================================================  ==========================================
 
 Stage times of closure-3 at twelve threads were: synthesis 224 s,
@@ -215,3 +219,163 @@ Bench, gatesim, coverage, mutants, power, ir and goals failed because the
 committed bench of that commit predates the frame-start change, so the
 workload's power, the static IR drop on the routed grid and the power
 before and after the clock gates by group were not measured in this run.
+
+6 Closure-5
+===========
+
+Closure-5 is ``make signoff`` on a clean checkout of commit b82f282, in a
+build folder that started empty, so every stage was rebuilt with the
+constraints of commit 2832caa and the ECO with the 15% slew margin. The
+stage times were longer than those of closure-3 because a bench build and
+a CI run shared the machine: synthesis 642 s, floorplan 169 s, placement
+1,541 s, clock tree 1,113 s, global route 1,313 s, detailed route 3,033 s,
+ECO 3,651 s and the final stage 732 s.
+
+Before the repair the ECO stage printed these worst slacks on the routed
+parasitics, and it then took out 48 input delay cells, resized 5 cells and
+inserted 20 buffers for slew, resized 1 cell for setup and inserted 5 hold
+buffers:
+
+.. code-block:: text
+
+   [INFO FLW-0960] before func_SS   max worst slack -23.8 ps
+   [INFO FLW-0960] before func_FF   min worst slack 3.3 ps
+   [INFO FLW-0960] before shift_FF  min worst slack 10.2 ps
+   [INFO FLW-0964] 48 input delay cells taken out
+
+The rebuilt tree came out later than that of closure-3. The clock report
+of the final database at SS (``scripts/clock_report.tcl``, func, SPEF of
+the final stage) gave the following:
+
+.. code-block:: text
+
+   INFO clk_core network   min   245.2  mean   274.4  max   346.1 ps
+   INFO clk_core insertion min   365.2  mean   394.4  max   466.1 ps
+   INFO clk_core earliest u_peer_tracker/u_mac32/shifted5[5]$_DFF_P_/CLK latest u_peer_tracker/u_cov_ram/u_macro/rclk
+   FAIL clk_core_insertion_ps          466.08   350.00 u_peer_tracker/u_cov_ram/u_macro/rclk
+   FAIL clk_core_skew_ps               100.91    80.00
+
+The macro clock gates (ICGx3) take about 57 ps at SS with a macro clock
+pin on their output, and the two tracker RAM gates put their macros 26 ps
+after the latest register. The ECO stage now resizes the clock cells at
+the ends of the arrival range (section 7). The sign-off run of closure-5
+was stopped once it had started, since the inlined bench of b82f282 had
+taken 111 minutes to build on the loaded machine (verification plan,
+section 9), and the run was repeated as closure-6 on the same routed
+database with the new bench.
+
+7 Closure-6
+===========
+
+Closure-6 is ``make signoff`` on a clean checkout of commit 027505a (the
+bench of commit 3561998 and the ECO's clk_core skew step) in the build
+folder of closure-5. The stages from synthesis to detailed route kept
+their content hashes and were taken from closure-5; the ECO stage
+(3,447 s) and the final stage (634 s) were run again. The ECO printed the
+same slacks as in closure-5 before its repair, and then:
+
+.. code-block:: text
+
+   [INFO FLW-0964] 48 input delay cells taken out
+   [INFO FLW-0966] clk_core sinks 11686, 365.4 to 466.1 ps, skew 100.7 ps
+   [INFO FLW-0965] clock_spine_leaf_2 BUFx8_ASAP7_75t_SL -> BUFx10_ASAP7_75t_SL, sinks 429.4 to 439.6 ps
+   [INFO FLW-0965] u_peer_tracker/u_state_ram/u_clock_gate/u_icg ICGx3_ASAP7_75t_SL -> ICGx4_ASAP7_75t_SL, sinks 433.1 to 433.1 ps
+   [INFO FLW-0965] u_peer_tracker/u_cov_ram/u_clock_gate/u_icg ICGx3_ASAP7_75t_SL -> ICGx5p33DC_ASAP7_75t_SL, sinks 432.3 to 433.0 ps
+   [INFO FLW-0967] 3 clock cells resized, clk_core sinks 365.4 to 439.6 ps, skew 74.2 ps
+   [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+
+The skew step was tried first on the routed database of closure-5 in a
+session of its own, where swapping a gate and back returned the same
+arrival, so the resize keeps the routed parasitics of the net.
+
+7.1 Sign-off
+------------
+
+``signoff run signoff/bonny_jta.toml --record`` passed every check but
+slack, with electrical, power and ir failing only because their pending
+rows had nothing left to fail under:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 1158 s
+           fail pending/slew/*: nothing fails under the pending row bonny_jta:electrical:slew/*: remove the row
+   FAIL  slack        41 of 42 items passed, 1166 s
+           fail setup/func/SS: -0.021666 ns (at least 0), tx_valid to u_precomp/beat_data[31]$_DFFE_PP_/D; 60 of 26668 endpoints miss, by 0.6751 ns in all
+   FAIL  power        6 of 7 items passed, 1343 s
+           fail pending/*: nothing fails under the pending row bonny_jta:power:*: remove the row
+   FAIL  ir           2 of 3 items passed, 1906 s
+           fail pending/*: nothing fails under the pending row bonny_jta:ir:*: remove the row
+
+The slew repair with its 15% margin left no pin over the limit. The
+static IR drop of the routed grid at the workload's power is 8.08 mV
+(1.15%) on VDD and 7.55 mV (1.08%) on VSS against 2%. The three stale rows
+were removed and a row for the setup miss was added.
+
+The worst path of each mode at SS and FF from sign-off's reports is
+listed below (setup includes recovery in shift).
+
+.. code-block:: text
+
+   func  SS setup  -21.7 ps  tx_valid -> u_precomp/beat_data[31]
+   func  SS hold   +34.4 ps  u_time_base/count[13] -> u_time_base/count[9]
+   func  FF setup +150.7 ps  u_precomp/tx_parity -> u_precomp/u_sync_tx_parity/stage1
+   func  FF hold    +6.7 ps  g_lane[0].stream_option[0] -> g_lane[0].previous_option[0]
+   shift SS setup +842.2 ps  rst_core_n -> u_reset_sync_core_in_tx/stage2 (recovery)
+   shift SS hold   +23.2 ps  u_precomp/write_gray[7] -> u_precomp/u_sync_write_ptr/stage1[7]
+   shift FF setup +902.5 ps  rst_core_n -> u_reset_sync_core_in_tx/stage2 (recovery)
+   shift FF hold    +6.7 ps  g_lane[0].stream_option[0] -> g_lane[0].previous_option[0]
+
+7.2 The setup miss
+------------------
+
+The ECO's own timing gave this endpoint +10.2 ps after its repair, and
+sign-off gave -21.7 ps after the flow routed every net again. Both views
+were timed with the project's report session on the database and SPEF of
+each (the ECO's starting extraction and the final one). The path differs
+at the input port:
+
+.. code-block:: text
+
+   ECO start   1   19.2131   98.2492   66.9472  586.9472 v tx_valid (in)
+   final       1   25.9190  132.6872   90.2282  610.2281 v tx_valid (in)
+   final                    248.1411    0.0000  610.2281 v input4348/A (BUFx12f_ASAP7_75t_SL)
+
+The port buffer input4348 sits at (178.0, 93.7) um, beside the delay
+chain and the precomp logic that tx_valid feeds, while the tx_valid pin
+is at (170.3, 199.3) um on the north edge. The port's driving cell
+therefore drives 106 um of wire, whose route came out 35% longer after
+the ECO's routing (19.2 to 25.9 fF), and the path then returns to the
+north band, where the beat_data registers sit on the spine (the wire
+from place9290 to clone11493 adds 56.5 ps). The ECO's 10 ps margin does
+not cover a change of that size on such a net. Keeping port buffers at
+their pins, so that the cell rather than the port's driver drives the
+long wire, was not tried in this session. The row stands in
+signoff/pending.
+
+7.3 Clock trees, power and hand-off
+-----------------------------------
+
+``make reports`` on the final database gave a clk_core skew of 72.2 ps at
+SS (68.9 TT, 69.1 FF), insertion 437.2 ps at SS (381.7 TT, 354.7 FF),
+clk_tx skew 41.5 ps, pclk 5.8 ps, hold buffers 5.88% of cell area and
+17.15% SLVT cells. The latest sink is now a register on the spine
+(u_ltf_buffer/g_chain[0].g_bank[1].enable, 437.2 ps).
+
+The workload's power by group comes from OpenSTA's ``report_power`` with
+sign-off's inputs of this run (its TT SPEF and its workload activity) and
+the func constraints with propagated clocks. The figures before the clock
+gates are those of run input-hold.
+
+==============  ===============  ===============
+Group           input-hold       closure-6
+==============  ===============  ===============
+Macro           110.1 mW         8.0 mW
+Clock           8.5 mW           7.7 mW
+Sequential      14.1 mW          11.6 mW
+Combinational   7.2 mW           7.2 mW
+Total           139.9 mW         34.5 mW
+==============  ===============  ===============
+
+``make handoff`` on the final database built every view and passed its
+checks (HANDOFF PASS).

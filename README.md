@@ -8,21 +8,24 @@ joint transmission for the selected leader. The block is built flat on ASAP7
 at 1.0 GHz (SS, 0.63 V, 100 C) with 22 SRAM macros, one instance for each
 radio of the SoC.
 
-<img src="runs/closure.png" width="360" alt="Routed layout, run closure-4">
+<img src="runs/closure.png" width="360" alt="Routed layout, run closure-6">
 
-The design is **not signed off**. Run `closure-4` (the ECO and final
-stages of commit ec22141 on the routed database of run `closure-3`, flow of
-commit 89666d1, RTL of commit 3faf749, constraints of commit 2832caa)
-passed 18 sign-off checks, among them DRC, LVS, routing, equivalence, rtl,
-crossings, clocks, exceptions and slack in every mode and corner. Its
-SIGNOFF FAIL comes from three causes: the bench of that commit predated the
-frame-start change, so bench, gatesim, coverage, mutants, power, ir and
-goals failed on their workload run; two pins are 0.3 and 13.4 ps over the
-slew limit at SS; and the pending rows of rtl and slack, which nothing
-failed under any more, had not been removed. The bench with the
-frame-start runs landed after that run (commit daa86db, all twelve runs
-pass), and a `make signoff` from a clean checkout with it has not been run
-yet. Every open item stands in `signoff/pending` with its figure.
+This is release 1.0 of the block. The design is **not signed off**. Its
+layout and sign-off figures come from run `closure-6`: `make signoff` on a
+clean checkout of commit 027505a, in which the stages from synthesis to
+detailed routing were taken by their content hashes from run `closure-5`
+(a full rebuild from an empty build folder of commit b82f282, whose flow
+inputs are the same) and the ECO and final stages were run again. Later
+commits change only the documents, the run records and the pending list,
+and no `make signoff` was run on them.
+
+`signoff run signoff/bonny_jta.toml --record` passed every check except
+slack: setup in func at SS misses by 21.7 ps on 60 endpoints, the worst
+from the tx_valid input (run record closure, section 7.2). Its electrical,
+power and ir checks failed only on pending rows that nothing failed under
+any more, and those rows are now removed. Of the project's own targets,
+the clk_core insertion delay misses after three trees. Both misses stand
+in `signoff/pending` with their figures.
 
 The RTL was frozen at commit 8170660 with its outline: a die of 258.228 x
 199.530 um (51,524 um2) and a core of 253.908 x 195.210 um. Commit 3faf749
@@ -33,60 +36,58 @@ register-bank clock gates (static IR drop).
 ## Targets and results
 
 Each figure names the run that made it. Layout and timing figures come from
-run `closure-4` (runs/closure.rst): `signoff run signoff/bonny_jta.toml
---record` with extracted parasitics and 5% derates, and `make reports` for
-insertion delay, skew, hold buffers and SLVT share. Bench figures come from
-the bench check of commit daa86db.
+run `closure-6` (runs/closure.rst, section 7): `signoff run
+signoff/bonny_jta.toml --record` with extracted parasitics and 5% derates,
+and `make reports` for insertion delay, skew, hold buffers and SLVT share.
+Bench figures come from the bench check of that run.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Tone interval | at most 2.0 cycles | 2.000 | bench of daa86db | met |
-| DAC rate per chain | at least 640 Msample/s | 640.0 | bench of daa86db | met |
-| Update latency | at most 600 cycles | 407 | bench of daa86db | met |
-| First DAC sample against its due time | within 1.015 ns | 762 ps worst over the frame-start runs on RTL; 727 ps at SS and at FF with SDF on the routed netlist (16 of 16 frames) | bench of daa86db, make frame-start-sdf on closure-3 | met |
-| Setup, func, 5% OCV | slack at least 0 | +7.8 ps SS, +102.1 ps TT, +150.4 ps FF | closure-4 | met |
-| Setup, shift | slack at least 0 | +838.9 ps SS (recovery) | closure-4 | met |
-| Hold, func | slack at least 0 | +34.6 ps SS, +20.3 ps TT, +6.5 ps FF | closure-4 | met |
-| Hold, shift | slack at least 0 | +21.9 ps SS, +20.3 ps TT, +6.5 ps FF | closure-4 | met |
-| Hold-buffer area | at most 10% of cell area | 5.86% | closure-4, make reports | met |
-| clk_core insertion delay | at most 350 ps incl. 120 ps source | 447.1 ps SS, 387.0 TT, 359.2 FF | closure-4, make reports | missed (three trees) |
-| Skew per domain | at most 80 ps | clk_core 80.9 ps SS (73.1 TT, 72.8 FF), clk_tx 39.5, pclk 6.5 | closure-4, make reports | missed at SS on clk_core |
-| Port registers against the tree mean | sign-off's bar | 40.6 ps against 50 ps | closure-4 | met |
-| SLVT share of cells | at most 32% | 17.2% | closure-4, make reports | met |
-| Slew at SS | at most 320 ps | 333.4 ps at u_precomp/_5328_/A1, 320.3 ps at scan_out_buffer_14/Y | closure-4 | missed on 2 pins |
-| Static IR drop | at most 2% per rail | not measured on the routed grid; 0.69% on VDD estimated on the placed grid at gated power | closure-4, make ir-place | open |
-| Cells | at most 150,000, 100,000 planned | 100,653 logic cells (buffers and ties aside), 115,934 placed | closure-4 | met |
-| Utilization | 54% at 1.3:1 at the start | 57.1% routed | closure-4 | met |
-| Routing and DRC | no marker | 0 router markers; DRC 0 markers in the classes that stock blocks pass (45,636 in the others, not judged) | closure-4 | met |
-| Line and branch coverage | at least 90% | 99.2% and 98.7% | coverage check on the bench of 3561998 | met |
+| Tone interval | at most 2.0 cycles | 2.000 | closure-6 (bench of 3561998) | met |
+| DAC rate per chain | at least 640 Msample/s | 640.0 | closure-6 | met |
+| Update latency | at most 600 cycles | 407 | closure-6 | met |
+| First DAC sample against its due time | within 1.015 ns | 762 ps on the workload, 868 ps worst over the runs on RTL; 727 ps at SS and at FF with SDF on the routed netlist (16 of 16 frames) | closure-6; make frame-start-sdf on closure-3 | met |
+| Setup, func, 5% OCV | slack at least 0 | -21.7 ps SS (60 endpoints, -675.1 ps in all), +102.5 ps TT, +150.7 ps FF | closure-6 | missed at SS |
+| Setup, shift | slack at least 0 | +842.2 ps SS (recovery) | closure-6 | met |
+| Hold, func | slack at least 0 | +34.4 ps SS, +20.4 ps TT, +6.7 ps FF | closure-6 | met |
+| Hold, shift | slack at least 0 | +23.2 ps SS, +20.4 ps TT, +6.7 ps FF | closure-6 | met |
+| Hold-buffer area | at most 10% of cell area | 5.88% | closure-6, make reports | met |
+| clk_core insertion delay | at most 350 ps incl. 120 ps source | 437.2 ps SS, 381.7 TT, 354.7 FF | closure-6, make reports | missed (three trees) |
+| Skew per domain | at most 80 ps | clk_core 72.2 ps SS (68.9 TT, 69.1 FF), clk_tx 41.5, pclk 5.8 | closure-6, make reports | met |
+| Slew at SS | at most 320 ps | no pin over the limit | closure-6 | met |
+| Static IR drop | at most 2% per rail | 1.15% on VDD, 1.08% on VSS at 34.5 mW | closure-6 | met |
+| Workload power | (macros per the locked limits) | 34.5 mW: macros 8.0, clock 7.7, sequential 11.6, combinational 7.2 (139.9 mW before the clock gates, run input-hold) | closure-6 | met |
+| SLVT share of cells | at most 32% | 17.15% | closure-6, make reports | met |
+| Cells | at most 150,000, 100,000 planned | 116,010 standard cells placed, of them 8,948 hold buffers | closure-6, make reports | met |
+| Utilization | 54% at 1.3:1 at the start | 57.2% routed | closure-6, make reports | met |
+| Line and branch coverage | at least 90% | 99.2% and 98.7% | closure-6 | met |
 | Mutants caught | 26 of 30 all, 14 of 20 control | 29 of 30, 16 of 20 (5 survivors, each with its reason in the verification plan, section 9) | .ci/run on a clean checkout of 027505a | met |
 
 The clk_core tree was built three times. The present tree feeds each
 quadrant and the N-band spine on its own shortest route and places gate
-copies as leaves, and it took the insertion delay from 468.6 to 447.1 ps
-and the skew from 85.3 to 80.9 ps at SS. A third tree of another kind (the
-stock tree builder below the root mux) came out about 100 ps later. For a
-clk_core pin at the SW corner and this outline, the bound is about 370 ps
-of insertion, so the 350 ps target cannot be met with this pin place. The
-physical design notes (Bonny-JTA Physical Design, section 11) give each
-level's estimate and measured figure.
+copies as leaves. The ECO stage then resizes the clock cells at the ends
+of the arrival range, which took the skew at SS from 100.7 to 72.2 ps and
+the insertion delay to 437.2 ps (466.1 ps before the resize, run
+closure-5). A third tree of another kind (the stock tree builder below the
+root mux) came out about 100 ps later. For a clk_core pin at the SW corner
+and this outline, the bound is about 370 ps of insertion, so the 350 ps
+target cannot be met with this pin place. The physical design notes
+(Bonny-JTA Physical Design, section 11) give each level's estimate and
+measured figure.
 
-The input setup miss of run input-hold is closed. The clock tree stage
-sizes each input's delay chain from its own hold need, and the ECO stage
-takes out the cells that the routed block does not need (52 in closure-4),
-so the tone and transmit inputs meet setup at SS and hold at FF. The ECO
-stage repairs setup, hold and slew in both modes at SS, TT and FF on the
-routed database and hands it to the flow's own detailed-route step.
+The setup miss of closure-6 comes from the tx_valid port. Its input buffer
+sits 106 um from the pin beside the logic it feeds, so the port's driver
+drives a long wire whose route grew from 19.2 to 25.9 fF when the flow
+routed every net again after the ECO, 32 ps more than the ECO's view with
+its 10 ps margin. Run closure-4, on an earlier placement, met setup at SS
+with +7.8 ps. A fix (port buffers at their pins) has not been run.
 
-Checks that are waived or not run are these. Power by group before and after the clock gates, and the
-IR drop map of the routed grid, need sign-off's workload run with the
-present bench and were not measured. In shift mode OpenSTA leaves the
-registers behind a clock gate unclocked, because it passes no edge through
-an ICG whose SE is held at 1. `make place-check` prints them as WAIVE and
-fails on any other finding, and `signoff` times those registers itself. The
-block is flat, so flat timing across a hierarchy does not apply. The
-hand-off views of closure-4 were built by `make handoff` and pass their
-checks (integration notes, section 2), and release 1.0 has not been cut.
+Checks that are waived or not run are these. In shift mode OpenSTA leaves
+the registers behind a clock gate unclocked, because it passes no edge
+through an ICG whose SE is held at 1. `make place-check` prints them as
+WAIVE and fails on any other finding, and `signoff` times those registers
+itself. The block is flat, so flat timing across a hierarchy does not
+apply. `signoff run --release` was not run, because items are open.
 
 ## Tools
 
