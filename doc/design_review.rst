@@ -229,6 +229,6 @@ DC-1   second tree built on shortest-route feeds and         missed on
        later; the bound is about 370 ps (physical design
        notes, 11)
 DC-4   sign-off's static IR drop on the routed grid at the   holds
-       workload's power (34.5 mW): 1.15% on VDD and 1.08%
+       workload's power (73.7 mW): 1.15% on VDD and 1.08%
        on VSS against 2%
 =====  ====================================================  ===========

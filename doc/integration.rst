@@ -192,7 +192,7 @@ top's grid down to the M9 pins must stay within the rest. Run
 ``input-hold``, on the old grid and without the macro clock gates,
 measured 7.11% on VDD (49.8 mV) and 6.05% on VSS at 139.9 mW. Run
 ``closure-6``, on the present grid with the gates, measured 1.15% on VDD
-(8.08 mV) and 1.08% on VSS (7.55 mV) at the workload's 34.5 mW, in
+(8.08 mV) and 1.08% on VSS (7.55 mV) at the workload's 73.7 mW, in
 sign-off's static analysis with ideal supplies at the M9 pins.
 
 4 Clocks

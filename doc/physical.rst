@@ -224,7 +224,7 @@ old, placed, ungated macros         139.9         7.10%        6.06%
 old, placed, gated macros           83.0          4.03%        3.47%
 new, placed, ungated macros         139.9         1.67%        1.67%
 new, placed, gated macros           83.0          0.69%        0.69%
-new, sign-off on the routed block   34.5          1.15%        1.08%
+new, sign-off on the routed block   73.7          1.15%        1.08%
 ==================================  ============  ===========  ===========
 
 The placed estimate on the old grid reproduces sign-off's figures to
@@ -237,7 +237,7 @@ placed estimate there. These figures rest on the macros' typical Liberty
 and are estimates.
 
 Sign-off on the routed block of run ``closure-6`` read 8.08 mV (1.15%) on
-VDD and 7.55 mV (1.08%) on VSS at the workload's 34.5 mW, with macros,
+VDD and 7.55 mV (1.08%) on VSS at the workload's 73.7 mW, with macros,
 clock tree and hold cells in place. The worst VDD point, at a filler cell,
 lies beside the column of register-file macros east of the LTF macros, and
 the LTF channels between the macros

@@ -362,19 +362,25 @@ clk_tx skew 41.5 ps, pclk 5.8 ps, hold buffers 5.88% of cell area and
 17.15% SLVT cells. The latest sink is now a register on the spine
 (u_ltf_buffer/g_chain[0].g_bank[1].enable, 437.2 ps).
 
-The workload's power by group comes from OpenSTA's ``report_power`` with
-sign-off's inputs of this run (its TT SPEF and its workload activity) and
-the func constraints with propagated clocks. The figures before the clock
-gates are those of run input-hold.
+Sign-off's power check gave 73.7 mW for the workload (``power_mw``). It
+does not print groups, so the groups come from OpenSTA's ``report_power``
+on sign-off's own inputs of this run (its TT SPEF, its workload activity
+and its port loads) with the func constraints and propagated clocks. That
+report gives 34.5 mW, with 8.0 mW in the macros from their Liberty. The
+difference to sign-off's figure, 39.2 mW, equals the locked per-macro
+figures summed (16 x 2.0 and 6 x 1.2 mW), which the check's note names
+beside Liberty as the source of the macros' power, so the macro group
+below is taken as 47.2 mW. The figures before the
+clock gates are sign-off's of run input-hold.
 
 ==============  ===============  ===============
 Group           input-hold       closure-6
 ==============  ===============  ===============
-Macro           110.1 mW         8.0 mW
+Macro           110.1 mW         47.2 mW
 Clock           8.5 mW           7.7 mW
 Sequential      14.1 mW          11.6 mW
 Combinational   7.2 mW           7.2 mW
-Total           139.9 mW         34.5 mW
+Total           139.9 mW         73.7 mW
 ==============  ===============  ===============
 
 ``make handoff`` on the final database built every view and passed its

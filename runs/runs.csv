@@ -14,3 +14,5 @@ closure-1,2026-12-23,fb73f94,final (sign-off cut off by a machine stop),-0.011,n
 closure-2,2026-12-23,ab8e2db,eco (stopped before its result was written: the stage's script was edited while it ran),-0.022,not read,0.004,0,0,not read
 closure-3,2026-12-23,89666d1,final and sign-off,0.008,not read,0.006,0,31234 (V1.M2.EN.2 and others beyond a stock block's),15280
 closure-4,2026-12-23,ec22141 (ECO and final stages on the routed database of closure-3),final and sign-off,0.008,not read,0.006,0,0,15280
+closure-5,2026-12-24,b82f282 (clean build folder),final (sign-off stopped once started: the old bench's build),not read,not read,not read,0,not run,not read
+closure-6,2026-12-24,027505a (ECO and final on the routing of closure-5),final and sign-off,-0.022,-0.675,0.007,0,0,15286

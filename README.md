@@ -54,11 +54,12 @@ Bench figures come from the bench check of that run.
 | Hold-buffer area | at most 10% of cell area | 5.88% | closure-6, make reports | met |
 | clk_core insertion delay | at most 350 ps incl. 120 ps source | 437.2 ps SS, 381.7 TT, 354.7 FF | closure-6, make reports | missed (three trees) |
 | Skew per domain | at most 80 ps | clk_core 72.2 ps SS (68.9 TT, 69.1 FF), clk_tx 41.5, pclk 5.8 | closure-6, make reports | met |
+| Port registers against the tree mean | sign-off's bar, 50 ps | 36.4 ps SS, 37.4 TT, 38.9 FF (clk_core) | closure-6 | met |
 | Slew at SS | at most 320 ps | no pin over the limit | closure-6 | met |
-| Static IR drop | at most 2% per rail | 1.15% on VDD, 1.08% on VSS at 34.5 mW | closure-6 | met |
-| Workload power | (macros per the locked limits) | 34.5 mW: macros 8.0, clock 7.7, sequential 11.6, combinational 7.2 (139.9 mW before the clock gates, run input-hold) | closure-6 | met |
+| Static IR drop | at most 2% per rail | 1.15% on VDD, 1.08% on VSS at 73.7 mW | closure-6 | met |
+| Workload power | macros per the locked limits | 73.7 mW: macros 47.2, clock 7.7, sequential 11.6, combinational 7.2 (139.9 mW before the clock gates, run input-hold) | closure-6 | met |
 | SLVT share of cells | at most 32% | 17.15% | closure-6, make reports | met |
-| Cells | at most 150,000, 100,000 planned | 116,010 standard cells placed, of them 8,948 hold buffers | closure-6, make reports | met |
+| Cells | at most 150,000, 100,000 planned | 100,653 logic cells (buffers and ties aside), 116,010 placed, of them 8,948 hold buffers | closure-6, make reports | met |
 | Utilization | 54% at 1.3:1 at the start | 57.2% routed | closure-6, make reports | met |
 | Line and branch coverage | at least 90% | 99.2% and 98.7% | closure-6 | met |
 | Mutants caught | 26 of 30 all, 14 of 20 control | 29 of 30, 16 of 20 (5 survivors, each with its reason in the verification plan, section 9) | .ci/run on a clean checkout of 027505a | met |
@@ -122,8 +123,9 @@ signoff/bonny_jta.toml --record` and then the project's own checks: the
 clock tree and cell reports with their bad cases, the scan shift
 simulation of the routed netlist with its broken chain, and the four-state
 reset check with its fault, and `make handoff` with its bad cases. At
-twelve threads the flow takes about 85 minutes from synthesis (run
-closure-3) and the sign-off run about 30.
+twelve threads the flow took 12,194 s from synthesis to the final stage
+in run closure-5 (with other jobs on the machine; 4,834 s in run
+closure-3 on an idle one), and the sign-off run of closure-6 took 2,873 s.
 
 ## Layout of the repository
 
