@@ -12,6 +12,9 @@ ci:
 
 ci-source: model cases-check xcheck xcheck-fault function
 
+# The flow's stages run their ORFS steps in order, so they get one job
+# slot of their own. With the slots of the -j 2 above, the synthesis
+# steps ran side by side once, and 1_synth read a netlist not yet written.
 ci-layout:
-	$(MAKE) place
+	$(MAKE) -j1 place
 	$(MAKE) -j 6 --output-sync=target place-check check-floorplan check-floorplan-bad early

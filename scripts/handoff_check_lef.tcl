@@ -7,15 +7,6 @@ source scripts/handoff_common.tcl
 
 set lef     [required_file [required_env HANDOFF_LEF]]
 set netlist [required_file [required_env HANDOFF_NETLIST]]
-set failures 0
-
-proc verdict { name ok detail } {
-  global failures
-  puts [format "%s %-16s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-  if { !$ok } {
-    incr failures
-  }
-}
 
 # ----------------------------------------------------------------------
 # Reading

@@ -48,15 +48,6 @@ if { $step eq "flat" } {
 
 set library   [required_file [required_env HANDOFF_LIBRARY]]
 set tolerance 2.0
-set failures  0
-
-proc verdict { name ok detail } {
-  global failures
-  puts [format "%s %-18s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-  if { !$ok } {
-    incr failures
-  }
-}
 
 if { [catch {read_liberty $library} message] } {
   verdict liberty_read 0 "$library: $message"

@@ -7,15 +7,6 @@ source scripts/handoff_common.tcl
 
 set logical  [required_file [required_env HANDOFF_NETLIST]]
 set physical [required_file [required_env HANDOFF_PHYSICAL]]
-set failures 0
-
-proc verdict { name ok detail } {
-  global failures
-  puts [format "%s %-16s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-  if { !$ok } {
-    incr failures
-  }
-}
 
 # Warnings of a read and link, and the count of each cell master
 proc load_netlist { path } {

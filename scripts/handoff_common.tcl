@@ -20,6 +20,38 @@ proc required_file { path } {
 }
 
 # ----------------------------------------------------------------------
+# Check results
+# ----------------------------------------------------------------------
+
+set failures 0
+
+proc verdict { name ok detail } {
+  global failures
+  puts [format "%s %-18s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  if { !$ok } {
+    incr failures
+  }
+}
+
+# Every warning of a read counts, since a name that the netlist lacks
+# shows only as a warning and the command is then dropped
+proc read_warnings { command } {
+  sta::redirect_string_begin
+  set status [catch {uplevel #0 $command} message]
+  set text [sta::redirect_string_end]
+  set warnings {}
+  foreach line [split $text \n] {
+    if { [regexp {^(Warning|Error)} $line] } {
+      lappend warnings $line
+    }
+  }
+  if { $status } {
+    lappend warnings "Error: $message"
+  }
+  return $warnings
+}
+
+# ----------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------
 
