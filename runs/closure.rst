@@ -383,5 +383,32 @@ Combinational   7.2 mW           7.2 mW
 Total           139.9 mW         73.7 mW
 ==============  ===============  ===============
 
-``make handoff`` on the final database built every view and passed its
-checks (HANDOFF PASS).
+7.4 The project's own checks
+----------------------------
+
+``make signoff`` then ran the project's own checks. The clock and cell
+reports failed only on the clk_core insertion delay at SS, TT and FF
+(437.2, 381.7 and 354.7 ps against 350 ps), which stands in
+signoff/pending. Their bad cases, the scan shift simulation of the routed
+netlist and its broken chain, and the four-state reset check and its
+fault passed:
+
+.. code-block:: text
+
+   FAIL  reports (build/reports.log)
+   PASS  reports-bad
+   PASS  scan-shift
+   PASS  scan-shift-bad
+   PASS  xcheck
+   PASS  xcheck-fault
+   PASS  handoff
+   PASS  handoff-bad
+
+``make handoff`` built the views of the final database and passed every
+view check (HANDOFF PASS): GDS 164.2 MB, LEF 0.1 MB, netlists 26.4 and
+40.1 MB (without and with physical-only cells), SPEF 169.6 MB at each of
+SS, TT and FF, SDC of func and shift 0.2 MB each, and Liberty models of
+func at SS, TT and FF 0.5 MB each, whose port setup and hold figures lie
+within 2.0 ps of the flat netlist's. Each of the eight bad cases of
+``make handoff-bad`` failed on its named line. The make target ended with
+an error, since the sign-off verdict and the reports failed.

@@ -90,6 +90,14 @@ WAIVE and fails on any other finding, and `signoff` times those registers
 itself. The block is flat, so flat timing across a hierarchy does not
 apply. `signoff run --release` was not run, because items are open.
 
+The hand-off views (GDS, abstract LEF, netlists, SPEF at SS, TT and FF,
+SDC of func and shift, and Liberty models of func at SS, TT and FF) were
+built by `make handoff` from the final database of closure-6 and passed
+every view check, and each bad case of `make handoff-bad` failed as it
+must (runs/closure.rst, section 7.4). The integration notes
+(Bonny-JTA Integration Notes) give their use, the latencies of each tree
+and the known misses.
+
 ## Tools
 
 The project needs these tools, installed on the build machine:
