@@ -117,14 +117,15 @@ cases are current, the four-state reset check and its failing case,
 `signoff` on lock, design, bench, coverage and mutants, the flow through
 global placement with its checks, the floorplan and scan check and its
 failing case, and `signoff run --early` on the placed database. From a
-clean checkout of commit 027505a, with an empty HOME, it passed in 2,663 s
-(44 minutes) while a flow run held twelve threads of the machine beside
-it. The sign-off groups took 14 minutes of that (bench 74 s, coverage
-114 s, mutants 621 s), and the flow through placement took the rest
-(synthesis 646 s, floorplan 162 s, placement 1,520 s). The same stages
-took 776 s together in run closure-3 on an idle machine, so CI alone is
-expected near the requirements' aim of 20 minutes, which has not been
-measured.
+clean checkout of commit d3577e7, with an empty HOME, it passed in 2,143 s
+(36 minutes) while the hand-off checks of run closure-6 ran beside it for
+part of the time. The sign-off groups took 13 minutes of that (bench
+90 s, coverage 98 s, mutants 557 s) beside the flow, whose synthesis
+(588 s), floorplan (126 s) and placement (1,044 s) set the total, so CI
+misses the requirements' aim of 20 minutes. An earlier run on commit
+027505a failed once in synthesis, because the flow's ORFS steps shared
+the job slots of `make -j 2` and ran side by side, and the flow stages of
+CI now get one slot of their own.
 
 `make signoff` (outside CI) rebuilds the layout to GDS, runs `signoff run
 signoff/bonny_jta.toml --record` and then the project's own checks: the
