@@ -16,8 +16,11 @@ clean checkout of commit 027505a, in which the stages from synthesis to
 detailed routing were taken by their content hashes from run `closure-5`
 (a full rebuild from an empty build folder of commit b82f282, whose flow
 inputs are the same) and the ECO and final stages were run again. Later
-commits change only the documents, the run records and the pending list,
-and no `make signoff` was run on them.
+commits change the documents, the run records and the pending list, give
+CI's flow stages one job slot and move shared code of the hand-off checks
+into one file. None of them touches a flow stage, and no `make signoff` was
+run on them; `make handoff` and its bad cases were run again with the
+moved code.
 
 `signoff run signoff/bonny_jta.toml --record` passed every check except
 slack: setup in func at SS misses by 21.7 ps on 60 endpoints, the worst
