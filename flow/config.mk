@@ -129,9 +129,18 @@ export SKIP_REPORT_METRICS    = 1
 # on the routed database with these margins in ps, and slew with a margin
 # in percent of the limit. With 5% two pins came out 0.1% and 4.2% over in
 # sign-off (run closure-4), whose extraction follows the new routing.
-export ECO_SETUP_MARGIN = 10
+#
+# The setup margin covers the change that routing every net again after
+# the ECO brings: the worst path of run closure-6 moved by 31.9 ps at SS
+# (+10.2 ps in the ECO's view, -21.7 ps in sign-off) with a margin of 10.
+export ECO_SETUP_MARGIN = 30
 export ECO_HOLD_MARGIN  = 5
 export ECO_SLEW_MARGIN  = 15
+
+# Input delay chains are cut to each input's hold need (flow/eco.tcl)
+# where setup is below the first figure, keeping the second as hold slack
+export ECO_TRIM_SETUP = 60
+export ECO_TRIM_HOLD  = 20
 
 # The clk_core skew limit of the specification in ps, and the guard kept
 # below it for the change that routing the resized clock cells again brings

@@ -121,13 +121,20 @@ global_route -start_incremental
 # The clock tree stage sizes each input's chain of HB4 delay cells from
 # placement estimates at 28 ps a cell. In place a cell takes about 33 ps at
 # FF and 66 at SS, so routed inputs end with 70 to 135 ps of hold to spare
-# at FF while setup at SS misses (run closure-2). The last cell of a chain
-# is taken out while the input misses its setup margin in any scene and its
-# hold after the removal keeps the margin in every scene. A cell's FF delay
-# is counted at 40 ps.
-set trim_step   40.0
-set trim_setup  $::env(ECO_SETUP_MARGIN)
-set trim_hold   $::env(ECO_HOLD_MARGIN)
+# at FF while setup at SS misses (run closure-2). Each chain is cut here to
+# its input's hold need: the last cell is taken out while the input's setup
+# slack in the worst scene is below ECO_TRIM_SETUP and its hold slack in the
+# worst scene, less one cell, stays at ECO_TRIM_HOLD or more. A cell's FF
+# delay is counted at 30 ps, above the 27.2 to 28.7 ps that the routed
+# chain cells of run closure-6 took at FF. The two bounds cover the change
+# that routing every net again brings after this stage: in run closure-6
+# the worst setup path moved by 31.9 ps at SS (and about half that at FF)
+# between this stage's view and sign-off, and only inputs whose setup slack
+# was below 10 ps were cut, so tx_data[90] ended at -15.5 ps at SS with
+# 115.8 ps of hold to spare at FF.
+set trim_step   30.0
+set trim_setup  $::env(ECO_TRIM_SETUP)
+set trim_hold   $::env(ECO_TRIM_HOLD)
 set trim_chains {}
 foreach instance [$block getInsts] {
   if { [regexp {^(input_hold_[0-9]+)_([0-9]+)$} [$instance getName] -> chain index] } {
