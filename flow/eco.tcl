@@ -122,7 +122,7 @@ global_route -start_incremental
 # placement estimates at 28 ps a cell. In place a cell takes about 33 ps at
 # FF and 66 at SS, so routed inputs end with 70 to 135 ps of hold to spare
 # at FF while setup at SS misses (run closure-2). Each chain is cut here to
-# its input's hold need: the last cell is taken out while the input's setup
+# its input's hold need: a cell is taken out while the input's setup
 # slack in the worst scene is below ECO_TRIM_SETUP and its hold slack in the
 # worst scene, less one cell, stays at ECO_TRIM_HOLD or more. A cell's FF
 # delay is counted at 30 ps, above the 27.2 to 28.7 ps that the routed
@@ -132,6 +132,12 @@ global_route -start_incremental
 # between this stage's view and sign-off, and only inputs whose setup slack
 # was below 10 ps were cut, so tx_data[90] ended at -15.5 ps at SS with
 # 115.8 ps of hold to spare at FF.
+#
+# The cell taken out is the one before the last, so that the last cell,
+# placed by its loads, still drives them. Taking out the last cell left an
+# HB4xp67 driving an input's loads with up to 350 ps of slew in run
+# closure-7, which this stage did not see, since the loads moved onto a net
+# whose extracted parasitics did not hold them.
 set trim_step   30.0
 set trim_setup  $::env(ECO_TRIM_SETUP)
 set trim_hold   $::env(ECO_TRIM_HOLD)
@@ -144,30 +150,26 @@ foreach instance [$block getInsts] {
 set trimmed 0
 dict for {chain indices} $trim_chains {
   set indices [lsort -integer $indices]
-  while { [llength $indices] > 1 } {
-    set first [$block findInst ${chain}_0]
-    set last  [$block findInst ${chain}_[lindex $indices end]]
+  while { [llength $indices] > 2 } {
     set input_pin [get_pins ${chain}_0/A]
     set setup [get_property $input_pin slack_max]
     set hold  [get_property $input_pin slack_min]
     if { $setup >= $trim_setup || $hold - $trim_step < $trim_hold } {
       break
     }
-    set upstream [[[$block findInst ${chain}_[lindex $indices end-1]] findITerm Y] getNet]
-    set output   [[$last findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads $iterm
-      }
+    set cell     [$block findInst ${chain}_[lindex $indices end-1]]
+    set last     [$block findInst ${chain}_[lindex $indices end]]
+    set upstream [[$cell findITerm A] getNet]
+    set output   [[$cell findITerm Y] getNet]
+    set sink     [$last findITerm A]
+    if { [llength [$output getITerms]] != 2 || [$sink getNet] ne $output } {
+      break
     }
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $upstream
-    }
-    odb::dbInst_destroy $last
+    $sink disconnect
+    $sink connect $upstream
+    odb::dbInst_destroy $cell
     odb::dbNet_destroy $output
-    set indices [lrange $indices 0 end-1]
+    set indices [lreplace $indices end-1 end-1]
     incr trimmed
   }
 }
