@@ -5,8 +5,8 @@
 #
 # tclsh tests/formal/mutant_proofs.tcl WORK GROUP, from the project root.
 # GROUP is survivors (every line must be PASS) or bad (every line must be
-# FAIL). The exit status is 0 only when every mutant of the group gets
-# its expected verdict.
+# FAIL). Further arguments pick mutants of the group. The exit status is 0
+# only when every mutant run gets its expected verdict.
 
 set root    [pwd]
 set formal  [file join $root tests formal]
@@ -113,7 +113,7 @@ proc label { prefix name } {
   return "${prefix}_[string trim $name _]"
 }
 
-proc write_miter { top ports state memories free dir } {
+proc write_miter { top ports state memories free reset dir } {
   set text "// Generated from the ports and state of $top\n\n"
   set inputs {}
   set outputs {}
@@ -144,6 +144,10 @@ proc write_miter { top ports state memories free dir } {
     append text "      assume (gold.$name == mutant.$name);\n"
   }
   append text "    end\n  end\n\n"
+
+  if { $reset ne "" } {
+    append text "  // Both start in reset\n  always_comb begin\n    if (initial_step)\n      assume (!$reset);\n  end\n\n"
+  }
 
   append text "  // State that the mutation leaves alone\n  always_comb begin\n"
   foreach name $state {
@@ -189,12 +193,17 @@ proc write_sby { entry copies dir } {
   set text "\[tasks\]\nbmc\nprove\n\n"
   append text "\[options\]\nbmc: mode bmc\nbmc: depth [dict get $entry bmc_depth]\n"
   append text "prove: mode prove\nprove: depth [dict get $entry depth]\n"
-  append text "multiclock on\ntimeout [dict get $entry timeout]\n\n"
+  set single [expr {[dict get $entry clocks] eq "single"}]
+  append text "multiclock [expr {$single ? "off" : "on"}]\ntimeout [dict get $entry timeout]\n\n"
   append text "\[engines\]\nsmtbmc z3\n\n"
   append text "\[script\]\nread_verilog -formal initial_step.v\n"
   append text "read_slang --allow-hierarchical-const --top mutant_miter mutant_miter.sv [join $names " "]\n"
   append text "prep -top mutant_miter\n"
   append text "memory_map\nopt -keepdc\n"
+  # One clock: the gated flops take the gate as an enable, one step a cycle
+  if { $single } {
+    append text "formalff -declockgate\n"
+  }
   # The design's own assertions are not part of the miter
   append text "chformal -remove t:\$check a:src=*mutant_miter.sv* a:src=*property.svh* %u %d\n"
   # The search for a counterexample looks at the outputs alone
@@ -222,8 +231,8 @@ proc run_task { dir task timeout } {
   close $handle
   set failed {}
   foreach line [split $log "\n"] {
-    if { [regexp {failed assertion mutant_miter\.(\S+) at \S+ step (\d+)} $line -> name step] } {
-      lappend failed "$name (step $step)"
+    if { [regexp {failed assertion mutant_miter\.(\S+) at \S+(?: step (\d+))?} $line -> name step] } {
+      lappend failed "$name (step [expr {$step eq "" ? 0 : $step}])"
     }
   }
   return [list $status $failed]
@@ -239,7 +248,8 @@ proc run_proof { number entry } {
   set top    [dict get $entry top]
   set copies [write_mutant [dict get $entry edits] $dir]
   lassign [introspect $top $dir] ports state memories
-  write_miter $top $ports $state $memories [dict get $entry free] $dir
+  set reset [expr {[dict exists $entry reset] ? [dict get $entry reset] : ""}]
+  write_miter $top $ports $state $memories [dict get $entry free] $reset $dir
   file copy [file join $formal [dict get $entry property]] $dir/property.svh
   write_sby $entry $copies $dir
 
@@ -248,6 +258,9 @@ proc run_proof { number entry } {
   lassign [run_task $dir bmc $timeout] bmc_status bmc_failed
   set bmc_seconds [expr {[clock seconds] - $start}]
   if { $bmc_status eq "FAIL" && [llength $bmc_failed] > 0 } {
+    if { [dict exists $entry partial] } {
+      return [list "UNDECIDED" $bmc_seconds "BMC breaks [join $bmc_failed {, }] of the module alone"]
+    }
     return [list "FAIL" $bmc_seconds "BMC breaks [join $bmc_failed {, }]"]
   }
   if { $bmc_status ne "PASS" } {
@@ -280,7 +293,12 @@ set expected [expr {$group eq "bad" ? "FAIL" : "PASS"}]
 set misses   0
 file mkdir $work
 
-foreach number [dict get $groups $group] {
+set picked [lrange $argv 2 end]
+if { [llength $picked] == 0 } {
+  set picked [dict get $groups $group]
+}
+
+foreach number $picked {
   set entry [dict get $mutants $number]
   if { [catch {run_proof $number $entry} result] } {
     set result [list "UNDECIDED" 0 "flow error: $result"]

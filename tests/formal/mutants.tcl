@@ -5,8 +5,14 @@
 #
 # Each edit is {file line text replacement}. The state listed as free is
 # equal in the first step only, and property holds what replaces its
-# equality. Depth is the k of the induction and the base-case depth, in
-# solver steps, two or more of which make one clock cycle.
+# equality. A partial miter leaves out inputs that the claim rests on, so
+# its counterexample leaves the claim undecided. A reset input listed is
+# held asserted in the first step, for claims that hold from a reset.
+# Depth is the k of the induction and bmc_depth the depth of the search
+# for a counterexample, both in solver steps. With clocks multi every
+# clock is a free input and a cycle takes two or more steps. With clocks
+# single the module has one clock, its gated flops take the gate as an
+# enable, and a step is one cycle.
 
 set mutants [dict create]
 
@@ -22,9 +28,73 @@ dict set mutants 21 {
   }
   free      {u_write_clock_gate.u_icg.enable_latch}
   property  m21.svh
+  clocks    multi
   depth     4
   bmc_depth 16
   timeout   600
+}
+
+dict set mutants 90 {
+  top       precomp
+  edits     {
+    {rtl/precomp.sv 196 {if (!core_rst_n)} {if (!1'b1)}}
+  }
+  free      {pred_valid}
+  property  m90.svh
+  clocks    multi
+  depth     6
+  bmc_depth 16
+  timeout   1200
+}
+
+dict set mutants 95 {
+  top       peer_tracker
+  edits     {
+    {rtl/peer_tracker.sv 1070 {if (mac_valid && mac_tag == REG_PPP)} {if (mac_valid && 1'b1)}}
+  }
+  free      {ppp_clamped}
+  property  m95.svh
+  reset     core_rst_n
+  clocks    single
+  depth     12
+  bmc_depth 12
+  timeout   1200
+}
+
+dict set mutants 103 {
+  top       peer_tracker
+  edits     {
+    {rtl/peer_tracker.sv 959 {fetch2_covariance <= fetch1_covariance;} {fetch2_covariance <= 1'b1;}}
+  }
+  free      {
+    fetch2_covariance ppp ppf pff ptt ppt pft
+    u_mac32.b0 u_mac32.x0 u_mac32.sum2 u_mac32.carry2
+    u_mac32.rows1[0] u_mac32.rows1[1] u_mac32.rows1[2] u_mac32.rows1[3] u_mac32.rows1[4] u_mac32.rows1[5]
+    u_mac32.low3 u_mac32.low_carry3 u_mac32.sum_high3 u_mac32.carry_high3
+    u_mac32.total4 u_mac32.shifted5 u_mac32.out_result u_mac32.out_clamped
+  }
+  property  m103.svh
+  reset     core_rst_n
+  clocks    single
+  depth     12
+  bmc_depth 12
+  timeout   1200
+}
+
+# The claim needs the APB side, which this miter leaves out
+dict set mutants 101 {
+  top       peer_tracker
+  edits     {
+    {rtl/peer_tracker.sv 1127 {core_rst_n && !sign_pending} {1'b1}}
+  }
+  free      {sign_wr_ready}
+  property  m101.svh
+  reset     core_rst_n
+  clocks    single
+  depth     12
+  bmc_depth 12
+  timeout   1200
+  partial   1
 }
 
 # ----------------------------------------------------------------------
@@ -38,12 +108,40 @@ dict set mutants write_gate_closed {
     {rtl/sram_dp_128x64.sv 22 {clock_gate u_write_clock_gate (} {clock_gate_mutant u_write_clock_gate (}}
   }
   free      {u_write_clock_gate.u_icg.enable_latch}
-  property  m21.svh
+  property  outputs.svh
+  clocks    multi
   depth     4
   bmc_depth 16
   timeout   600
 }
 
+dict set mutants 91 {
+  top       precomp
+  edits     {
+    {rtl/precomp.sv 484 {if (setup_step[2]) begin} {if (!setup_step[2]) begin}}
+  }
+  free      {}
+  property  outputs.svh
+  clocks    multi
+  depth     6
+  bmc_depth 16
+  timeout   1200
+}
+
+dict set mutants sign_ready_early {
+  top       peer_tracker
+  edits     {
+    {rtl/peer_tracker.sv 1127 {core_rst_n && !sign_pending} {core_rst_n}}
+  }
+  free      {}
+  property  outputs.svh
+  reset     core_rst_n
+  clocks    single
+  depth     12
+  bmc_depth 12
+  timeout   1200
+}
+
 set groups [dict create \
-  survivors {21} \
-  bad       {write_gate_closed}]
+  survivors {21 90 95 101 103} \
+  bad       {write_gate_closed 91 sign_ready_early}]
