@@ -239,7 +239,8 @@ proc run_task { dir task timeout } {
 }
 
 # FAIL needs a BMC trace that breaks an output assertion, PASS a closed
-# induction over outputs and lemmas. Anything else is UNDECIDED.
+# induction over outputs and lemmas, whose base case covers its own depth.
+# Anything else is UNDECIDED.
 proc run_proof { number entry } {
   global work formal
   set dir [file join $work "m$number"]
@@ -263,21 +264,24 @@ proc run_proof { number entry } {
     }
     return [list "FAIL" $bmc_seconds "BMC breaks [join $bmc_failed {, }]"]
   }
-  if { $bmc_status ne "PASS" } {
-    return [list "UNDECIDED" $bmc_seconds "BMC to [dict get $entry bmc_depth] steps: $bmc_status"]
+  if { $bmc_status eq "PASS" } {
+    set bmc "BMC clean to [dict get $entry bmc_depth] steps"
+  } else {
+    set bmc "BMC to [dict get $entry bmc_depth] steps: $bmc_status"
   }
 
   lassign [run_task $dir prove $timeout] status failed
   set seconds [expr {[clock seconds] - $start}]
   set depth   [dict get $entry depth]
-  set bmc     "BMC clean to [dict get $entry bmc_depth] steps"
   if { $status eq "PASS" } {
     return [list "PASS" $seconds "$bmc, k-induction closed at $depth steps"]
   }
   set handle [open $dir/prove.log]
   set log [read $handle]
   close $handle
-  if { [regexp {returned FAIL for basecase} $log] } {
+  if { [regexp {returned FAIL for basecase} $log] && [llength [lsearch -all -glob $failed o_*]] > 0 } {
+    return [list "FAIL" $seconds "$bmc, base case breaks [join $failed {, }]"]
+  } elseif { [regexp {returned FAIL for basecase} $log] } {
     set detail "lemma broken in the base case: [join $failed {, }]"
   } elseif { [regexp {returned FAIL for induction} $log] } {
     set detail "induction open at $depth steps: [join $failed {, }]"

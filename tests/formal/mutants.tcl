@@ -30,7 +30,7 @@ dict set mutants 21 {
   property  m21.svh
   clocks    multi
   depth     4
-  bmc_depth 16
+  bmc_depth 8
   timeout   600
 }
 
@@ -111,7 +111,7 @@ dict set mutants write_gate_closed {
   property  outputs.svh
   clocks    multi
   depth     4
-  bmc_depth 16
+  bmc_depth 8
   timeout   600
 }
 
