@@ -712,8 +712,9 @@ Number  Mutant                          Reason
                                         them.
 ======  ==============================  ==========================================
 
-The reasons come from reading the RTL and the tracker's program. No proof
-was run for them, and the sign-off's own proof left each undecided.
+The reasons come from reading the RTL and the tracker's program, and the
+sign-off's own proof left each undecided. Section 9.1 gives what the
+project's own proof of each showed.
 
 The bench's tasks are not inlined (section 1.1). The build times are
 listed below, measured with ``signoff run --only lock,design,bench`` at
@@ -759,3 +760,82 @@ late from its timing. TX_ERRORS.LATE is checked against the rule and then
 taken as read for the frames cut by a reset. An input added to the design
 must also be added to the bench's copy process, or the design's
 combinational logic will not follow it.
+
+9.1 Proofs of the survivors
+---------------------------
+
+``make mutant-proofs`` builds each mutant from the RTL by an edit of its
+line, in a copy of the module renamed with the suffix ``_mutant``. The copy
+is placed beside the original in a miter of the smallest module that holds
+the mutant and the readers of the changed signal. Both get the same inputs
+and the same state in the first step, and every output of the original
+must equal the mutant's in every step. The state that the mutation leaves
+alone is asserted equal as well, so that the induction can close. Where
+the claim allows a difference, the property replaces the equality of the
+signals concerned, as listed below. Each run first searches the outputs
+alone for a counterexample (BMC), then runs k-induction over the outputs
+and those lemmas (``sby`` mode prove, engine smtbmc with z3). Yices did not
+finish the first step of the SRAM miter in 20 minutes, where z3 took
+seconds. A verdict is PASS only when the induction closes, FAIL only when
+the BMC trace breaks an output, and UNDECIDED otherwise. The run of
+``sram_dp_128x64`` has a limit of 10 minutes a task, the others of 20.
+
+The SRAM wrapper and the precompensator have every clock as a free input
+(``multiclock on``), with the latch of the clock gate model. The tracker
+has one clock, and its gated flops take the gate as an enable
+(``formalff -declockgate``), so one step is one clk_core cycle. The
+tracker's claims hold from a core reset, so its miters start in reset.
+Without that, mutant 103 was refuted in 3 steps from a first state that
+no reset reaches (a snapshot fetch in flight with the state-only flag).
+
+The results are listed below. Depths are in solver steps.
+
+======  ==========================================  =========  ==========================================  ======
+Number  Module and property                         Result     Outcome                                     Time
+======  ==========================================  =========  ==========================================  ======
+21      sram_dp_128x64: every output and state bit  PASS       BMC clean to 8 steps, k-induction closed    123 s
+        but the write gate's latch equal in every              at 4 steps
+        step, no input constrained
+90      precomp: every output equal, pred_valid     UNDECIDED  BMC limit reached in step 3 of 16,          1202 s
+        apart in the cycle after the first clk                 induction not run
+        edge of a core reset
+95      peer_tracker from a core reset: every       UNDECIDED  BMC limit reached in step 7 of 12. Prove    2403 s
+        output equal, ppp_clamped equal whenever               task (k = 12) at its limit, base case
+        the decouple step issues                               clean to step 4, induction window 5 of
+                                                               12 steps
+101     peer_tracker alone from a core reset:       UNDECIDED  BMC trace in step 2, with sign_wr_req       59 s
+        every output equal, sign_wr_ready equal                held high in the cycle after it was
+        whenever sign_wr_req is high outside a                 taken and the sign write still pending.
+        core reset                                             The APB side that the claim rests on is
+                                                               not in the miter.
+103     peer_tracker from a core reset: every       UNDECIDED  BMC limit reached in step 7 of 12,          1202 s
+        output equal, covariance registers equal               induction not run
+        while an update or snapshot may read them
+======  ==========================================  =========  ==========================================  ======
+
+``make mutant-proofs-bad`` runs the same flow on a known non-equivalent
+mutant of each module, listed below. It passes only when every one is
+refuted.
+
+===================  ==============  =====================================  =========  ======
+Mutant               Module          Change                                 Result     Time
+===================  ==============  =====================================  =========  ======
+write_gate_closed    sram_dp_128x64  ENA of the write gate held low         FAIL       31 s
+                                                                            (step 5)
+91                   precomp         setup_step[2] inverted in the gap      UNDECIDED  1202 s
+                                     step
+sign_ready_early     peer_tracker    sign_wr_ready without sign_pending     FAIL       62 s
+                                                                            (step 2)
+===================  ==============  =====================================  =========  ======
+
+The prove task of mutant 95 was run after its BMC task, with the same
+limit. For mutants 90 and 103 it was not run in the time available.
+Mutant 21 is proved equivalent, with no assumption on its inputs. None of
+the other claims is proved or refuted by these runs. The two-copy miters of
+the precompensator and the tracker are too large for the solver within the
+limit, so the BMC of mutant 91 did not reach the depth at which its
+difference shows at an output, and the precompensator flow has not been
+seen to refute a bad mutant. Mutant 101 needs a miter of apb_regs with the
+tracker, the pclk to clk_core relation and the APB handshake, which was
+not built. The tracker miter alone shows only that sign_wr_ready is read
+while a sign write is pending when sign_wr_req is left free.
