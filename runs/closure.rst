@@ -4,14 +4,14 @@
 .. ----------------------------------------------------------------------
 
 ===========================
-Runs closure-1 to closure-6
+Runs closure-1 to closure-8
 ===========================
 
 These runs took the RTL of commit 3faf749 (frame start on a counted clk_tx
 edge, macro and bank clock gates) through the flow with the second clk_core
 tree, the strengthened power grid and the ECO stage, at twelve threads.
 Each run changed one thing that the one before it showed. The picture shows
-M4 to M7 of the final DEF of run closure-6, drawn by
+M4 to M7 of the final DEF of run closure-8, drawn by
 ``scripts/layout_image.py``.
 
 .. image:: closure.png
@@ -31,6 +31,10 @@ closure-5      b82f282   GDS from an empty build folder; sign-off stopped       
                          once started (section 6)                               (100.9 ps)
 closure-6      027505a   ECO and final stages on the routing of closure-5,      skew met; setup at SS misses from the
                          then ``make signoff`` (section 7)                      tx_valid port
+closure-7      d217bac   ECO and final stages on the routing of closure-5,      chains cut to their hold need meet setup;
+                         then ``make signoff``, own checks stopped (section 8)  the last chain cell must stay
+closure-8      58c1583   ECO and final stages on the routing of closure-5,      SIGNOFF OPEN, setup -1.6 ps at SS on one
+                         then ``make signoff`` (section 9)                      path through an HB1 wire buffer
 =============  ========  =====================================================  ==========================================
 
 Stage times of closure-3 at twelve threads were: synthesis 224 s,
@@ -152,22 +156,20 @@ shift FF    +899.6       +6.5
 
 The other failures and what followed them are listed below.
 
-==============  ==========================================================  ==========================================
-Check           Finding                                                     Followed by
-==============  ==========================================================  ==========================================
-routing, drc,   the ECO's own routing (section 2)                           the ECO hands off to the flow's router
-lvs
-crossings       u_apb_regs.request_addr to sign_wr_index, unlisted; the     sign_wr_index added to the crossing entry
-                low six bits of access_addr take that name in synthesis     and to the held request's constraints
-exceptions      the stamped-path bounds written with -through matched no    written -from clk_tx -to the first stage;
-                path for sign-off, while OpenSTA applied them (+15.0 ps)    the same single path
-electrical      u_precomp/_5328_/A1 333.4 ps and scan_out_buffer_14/Y       listed in the pending rows
-                320.3 ps against 320 ps at SS
-bench, gatesim, the committed bench predates the frame-start change and     the bench's frame-start runs
-coverage,       fails on the new RTL; power and ir need its workload
-mutants, power,
-ir, goals
-==============  ==========================================================  ==========================================
+=================  ==========================================================  ==========================================
+Check              Finding                                                     Followed by
+=================  ==========================================================  ==========================================
+routing, drc, lvs  the ECO's own routing (section 2)                           the ECO hands off to the flow's router
+crossings          u_apb_regs.request_addr to sign_wr_index, unlisted; the     sign_wr_index added to the crossing entry
+                   low six bits of access_addr take that name in synthesis     and to the held request's constraints
+exceptions         the stamped-path bounds written with -through matched no    written -from clk_tx -to the first stage;
+                   path for sign-off, while OpenSTA applied them (+15.0 ps)    the same single path
+electrical         u_precomp/_5328_/A1 333.4 ps and scan_out_buffer_14/Y       listed in the pending rows
+                   320.3 ps against 320 ps at SS
+bench and others   the committed bench predates the frame-start change and     the bench's frame-start runs
+                   fails on the new RTL (bench, gatesim, coverage and
+                   mutants); power, ir and goals need its workload
+=================  ==========================================================  ==========================================
 
 5 Closure-4
 ===========
@@ -412,3 +414,180 @@ func at SS, TT and FF 0.5 MB each, whose port setup and hold figures lie
 within 2.0 ps of the flat netlist's. Each of the eight bad cases of
 ``make handoff-bad`` failed on its named line. The make target ended with
 an error, since the sign-off verdict and the reports failed.
+
+8 Closure-7
+===========
+
+Closure-7 is ``make signoff`` on a clean checkout of commit d217bac in the
+same build folder. Synthesis to detailed route kept their hashes, and the
+ECO (3,707 s) and final (907 s) stages ran again with two changes made for
+the miss of closure-6. Each input delay chain is now cut to its input's
+hold need rather than only where setup misses its margin, and the ECO's
+setup margin is 30 ps, from the 31.9 ps that the worst path of closure-6
+moved between the ECO's view and sign-off (physical design notes, section
+7.5). On the final database of closure-6 the failing inputs had hold to
+spare at FF in both modes:
+
+==================  ==============  ================  =================
+Input               Setup at SS     Hold at FF func   Hold at FF shift
+==================  ==============  ================  =================
+tx_valid            -21.7 ps        +73.6 ps          +54.8 ps
+tx_data[90]         -15.5 ps        +134.6 ps         +115.8 ps
+tx_data[55]         +7.1 ps         +123.7 ps         +104.8 ps
+tx_data[1]          +8.5 ps         +113.6 ps         +94.7 ps
+==================  ==============  ================  =================
+
+The ECO took 180 delay cells out of the chains (48 in closure-6), and
+setup repair then met its 30 ps margin with 12 resized cells:
+
+.. code-block:: text
+
+   [INFO FLW-0964] 180 input delay cells taken out
+   [INFO FLW-0967] 3 clock cells resized, clk_core sinks 365.4 to 439.6 ps, skew 74.2 ps
+   [INFO RSZ-0094] Found 63 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 12 instances: 4 up, 0 up match, 0 down, 8 VT
+   [INFO RSZ-0032] Inserted 14 hold buffers.
+
+Sign-off passed slack, and failed only on the pending row of the setup
+miss, which nothing failed under any more, and on slew:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 1275 s
+           fail slew/func/SS: 5 pins over; worst u_precomp/_6644_/A1 0.3608 ns (at most 0.32), input_hold_292_7/Y 0.3502 ns (at most 0.32)
+   FAIL  slack        42 of 43 items passed, 1283 s
+           fail pending/setup/func/SS: nothing fails under the pending row bonny_jta:slack:setup/func/SS: remove the row
+   SIGNOFF FAIL bonny_jta (not signed off): 26 passed; failed: slack, electrical
+
+The worst paths of each mode at SS and FF are listed below.
+
+.. code-block:: text
+
+   func  SS setup    +7.1 ps  u_peer_tracker/pc[1] -> u_peer_tracker/u_mac32/a0[2]
+   func  SS hold    +35.3 ps  u_precomp/increment[24] -> u_estimator/u_cordic/valid_pipe[17]
+   func  FF setup  +158.1 ps  u_precomp/tx_parity -> u_precomp/u_sync_tx_parity/stage1
+   func  FF hold     +8.9 ps  u_peer_tracker/sign_data_q[30] -> u_peer_tracker/state_wr_data[62]
+   shift SS setup  +844.8 ps  rst_core_n -> u_reset_sync_core_in_tx/stage2 (recovery)
+   shift SS hold    +23.5 ps  u_precomp/write_gray[7] -> u_precomp/u_sync_write_ptr/stage1[7]
+   shift FF setup  +904.1 ps  rst_core_n -> u_reset_sync_core_in_tx/stage2 (recovery)
+   shift FF hold     +8.9 ps  u_peer_tracker/sign_data_q[30] -> u_peer_tracker/state_wr_data[62]
+
+The slew pins all hang on one chain. The ECO took out the last cell of a
+chain, so the cell before it (input_hold_292_7, an HB4xp67) drove the
+input's loads in the precomp logic. Those loads moved onto a net whose
+extracted parasitics did not hold them, so the ECO's slew repair, which
+saw 12 violations, did not see these. Commit 58c1583 takes out the cell
+before the last instead, so that the last cell, placed by its loads,
+still drives them, and keeps at least two cells in a chain. The
+project's own checks of closure-7 were stopped once sign-off had given
+its verdict, to free the machine for closure-8, and were not run.
+
+9 Closure-8
+===========
+
+Closure-8 is ``make signoff`` on a clean checkout of commit 58c1583 in the
+same build folder, with the stages from synthesis to detailed route taken
+from closure-5 by their hashes. The ECO stage (4,144 s, beside the
+sign-off of closure-7) and the final stage (929 s) ran again. The ECO took
+180 chain cells out, now the cell before the last in each step, and its
+setup repair ended at +31.8 ps in its own view:
+
+.. code-block:: text
+
+   [INFO FLW-0964] 180 input delay cells taken out
+   [INFO FLW-0967] 3 clock cells resized, clk_core sinks 365.4 to 439.6 ps, skew 74.2 ps
+   [INFO RSZ-0034] Found 19 slew violations.
+   [INFO RSZ-0038] Inserted 24 buffers in 17 nets.
+   [INFO RSZ-0094] Found 63 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 12 instances: 4 up, 0 up match, 0 down, 8 VT
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+   [INFO DRT-0199]   Number of violations = 0.
+
+9.1 Sign-off
+------------
+
+``signoff run signoff/bonny_jta.toml --record`` passed 27 checks and left
+slack open under its pending row. Slew is met again.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1033 s
+   OPEN  slack        41 of 42 items passed, 1039 s
+           fail setup/func/SS: -0.001586 ns (at least 0), u_peer_tracker/pc[1]$_SDFFE_PN0P_/QN to u_peer_tracker/u_mac32/a0[2]$_DFF_P_/D; 1 of 26668 endpoints miss, by 0.001586 ns in all [open: ...]
+   SIGNOFF OPEN bonny_jta (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst paths of each mode at SS and FF are listed below.
+
+.. code-block:: text
+
+   func  SS setup    -1.6 ps  u_peer_tracker/pc[1] -> u_peer_tracker/u_mac32/a0[2]
+   func  SS hold    +34.2 ps  u_precomp/increment[24] -> u_estimator/u_cordic/valid_pipe[17]
+   func  FF setup  +158.7 ps  u_precomp/tx_parity -> u_precomp/u_sync_tx_parity/stage1
+   func  FF hold     +6.7 ps  u_estimator/g_lane[0].stream_option[0] -> u_estimator/g_lane[0].previous_option[0]
+   shift SS setup  +843.3 ps  rst_core_n -> u_reset_sync_core_in_tx/stage2 (recovery)
+   shift SS hold    +25.1 ps  u_precomp/write_gray[7] -> u_precomp/u_sync_write_ptr/stage1[7]
+   shift FF setup  +903.3 ps  rst_core_n -> u_reset_sync_core_in_tx/stage2 (recovery)
+   shift FF hold     +5.5 ps  tone_index[10] -> u_tone_ingest/ltf_main_tone[10]
+
+The other figures of sign-off are these: static IR drop 8.08 mV (1.15%)
+on VDD and 7.55 mV (1.08%) on VSS, workload power 73.67 mW (macros 47.18,
+clock 7.71, sequential 11.58, combinational 7.19 mW, the check's own
+figures), port registers of clk_core within 40.1 ps of the tree mean at
+FF (37.6 ps at SS) against 50 ps, 115,882 placed cells, cell area
+15,272.3 um2 (57.1%), 595,388 um of wire, and no DRC or router
+violation.
+
+9.2 The setup miss
+------------------
+
+The tracker path was +43.4 ps on the ECO's starting extraction and
++31.8 ps or more after its repair. In the final database the same path
+runs through a buffer that the ECO's slew repair put in:
+
+.. code-block:: text
+
+   ECO start   1   19.4  178.7   58.8 1026.2 v u_peer_tracker/_11463_/Y (OAI21x1_ASAP7_75t_L)
+               1    2.5   31.4  131.2 1157.4 v u_peer_tracker/_11464_/Y (AO222x2_ASAP7_75t_L)
+   final       1    6.9   73.0   33.9 1003.8 v u_peer_tracker/_11463_/Y (OAI21x1_ASAP7_75t_L)
+               1   11.4  159.0  103.1 1106.8 v u_peer_tracker/wire17396/Y (HB1xp67_ASAP7_75t_L)
+               1    2.5   29.8   94.8 1201.7 v u_peer_tracker/_11464_/Y (AO222x2_ASAP7_75t_L)
+
+The ECO frees the HB delay cells for its whole session, so ``repair_design``
+took HB1xp67 as a wire buffer here and on three other nets (wire17393,
+wire17394, wire17401). The stage estimates no parasitics for the nets
+that it changes (EST-0027, "Using wire load models"), so it timed the
+HB1xp67 without its 11.4 fF of wire, and the 103 ps that it takes at SS
+showed only in sign-off. The fix frees the HB cells for hold repair
+alone. It was not run in time for this record, and the row in
+signoff/pending gives the miss.
+
+9.3 The project's own checks
+----------------------------
+
+``make signoff`` then ran the project's own checks. The clock and cell
+reports failed only on the clk_core insertion delay (439.7, 384.1 and
+357.3 ps at SS, TT and FF against 350 ps), which stands in
+signoff/pending. The clk_core skew is 74.4 ps at SS (71.2 TT, 71.5 FF),
+clk_tx 40.0 ps and pclk 4.9 ps, hold buffers take 5.80% of cell area and
+SLVT cells are 17.05% of the count.
+
+.. code-block:: text
+
+   FAIL  reports (build/reports.log)
+   PASS  reports-bad
+   PASS  scan-shift
+   PASS  scan-shift-bad
+   PASS  xcheck
+   PASS  xcheck-fault
+   PASS  handoff
+   PASS  handoff-bad
+
+``make handoff`` built the views of the final database and passed every
+view check (HANDOFF PASS): GDS 164.2 MB, LEF 0.1 MB, netlists 26.4 and
+40.1 MB (without and with physical-only cells), SPEF 169.7 MB at each of
+SS, TT and FF, SDC of func and shift 0.2 MB each, and Liberty models of
+func at SS, TT and FF 0.5 MB each, whose port setup and hold figures lie
+within 2.0 ps of the flat netlist's. Each of the eight bad cases of
+``make handoff-bad`` failed on its named line. The tables of the
+integration notes were written again from these views
+(``make handoff-doc HANDOFF_RUN=closure-8``).

@@ -16,3 +16,5 @@ closure-3,2026-12-23,89666d1,final and sign-off,0.008,not read,0.006,0,31234 (V1
 closure-4,2026-12-23,ec22141 (ECO and final stages on the routed database of closure-3),final and sign-off,0.008,not read,0.006,0,0,15280
 closure-5,2026-12-24,b82f282 (clean build folder),final (sign-off stopped once started: the old bench's build),not read,not read,not read,0,not run,not read
 closure-6,2026-12-24,027505a (ECO and final on the routing of closure-5),final and sign-off,-0.022,-0.675,0.007,0,0,15286
+closure-7,2026-12-24,d217bac (ECO and final on the routing of closure-5),final and sign-off (own checks stopped),0.007,0.000,0.009,0,0,15272
+closure-8,2026-12-24,58c1583 (ECO and final on the routing of closure-5),final and sign-off,-0.002,-0.002,0.005,0,0,15272
