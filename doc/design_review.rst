@@ -201,7 +201,7 @@ change has had a separate review.
 3 Layout runs against the review
 ================================
 
-The findings that need a layout were last judged on run ``closure-6``
+The findings that need a layout were last judged on run ``closure-8``
 (``make signoff`` with the stages through routing from run ``closure-5``,
 routed, extracted, sign-off and ``make reports``). The results are listed
 below.
@@ -209,22 +209,23 @@ below.
 =====  ====================================================  ===========
 ID     Result                                                Status
 =====  ====================================================  ===========
-DR-7   clk_core insertion 437.2 ps at SS against 350 ps,     missed
-       with a 317.2 ps network maximum against 230 ps
+DR-7   clk_core insertion 439.7 ps at SS against 350 ps,     missed
+       with a 319.7 ps network maximum against 230 ps
 DR-8   no path between scan_clk and a functional clock in    holds
-       the flow; hold buffers 5.88% of cell area
+       the flow; hold buffers 5.80% of cell area
 DR-9   macro clock pins at the depth of their input          holds, with
        registers; the ECO gives the two tracker RAM gates    two gates
        larger masters, which bring their pins about 5 ps     earlier
-       ahead of the latest register; hold buffers 5.88%
+       ahead of the latest register; hold buffers 5.80%
        against 10%
 DR-10  port registers on the spine; sign-off's clocks        holds
-       check passed, setup at SS misses by 21.7 ps from
-       the tx_valid port, whose buffer sits 106 um from
-       its pin
+       check passed (40.1 ps at FF against 50 ps), and no
+       input path misses setup once the ECO cuts each
+       input's delay chain to its hold need; setup at SS
+       misses by 1.6 ps on one tracker path
 DC-1   second tree built on shortest-route feeds and         missed on
-       resized at the ends by the ECO: 437.2 ps at SS        insertion
-       (468.6 before), skew 72.2 ps (85.3 before); a
+       resized at the ends by the ECO: 439.7 ps at SS        insertion
+       (468.6 before), skew 74.4 ps (85.3 before); a
        third tree of another kind came out about 100 ps
        later; the bound is about 370 ps (physical design
        notes, 11)

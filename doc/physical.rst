@@ -236,8 +236,8 @@ hold buffers to the LTF channels, so sign-off will read more than the
 placed estimate there. These figures rest on the macros' typical Liberty
 and are estimates.
 
-Sign-off on the routed block of run ``closure-6`` read 8.08 mV (1.15%) on
-VDD and 7.55 mV (1.08%) on VSS at the workload's 73.7 mW, with macros,
+Sign-off on the routed block of runs ``closure-6`` and ``closure-8`` read
+8.08 mV (1.15%) on VDD and 7.55 mV (1.08%) on VSS at the workload's 73.7 mW, with macros,
 clock tree and hold cells in place. The worst VDD point, at a filler cell,
 lies beside the column of register-file macros east of the LTF macros, and
 the LTF channels between the macros
@@ -402,11 +402,35 @@ database. It extracts the routed parasitics with the platform's rules and
 via resistances and times six scenes at once: func and shift, each at SS,
 TT and FF. ``repair_design`` repairs slew with a margin of 15% of the
 limit (5% left two pins over in run ``closure-4``),
-``repair_timing -setup`` repairs setup with a margin of 10 ps, and
+``repair_timing -setup`` repairs setup with a margin of 30 ps, and
 ``repair_timing -hold`` repairs hold with a margin of 5 ps and no loss of
-setup. Ahead of the repair, the last cell of an input's delay chain is
-taken out while the input misses its setup margin in any scene and keeps
-its hold margin in every scene with 40 ps less delay (FLW-0964).
+setup. The setup margin covers the change that routing every net again
+brings after the stage. In run ``closure-1``, whose stage repaired hold
+only, func setup at SS went from -5.8 to -10.5 ps across the stage, and in
+run ``closure-6`` the worst path moved from +10.2 ps in the stage's view
+to -21.7 ps in sign-off, 31.9 ps, with a margin of 10 ps.
+
+Ahead of the repair, each input's delay chain is cut to its hold need.
+While the input's setup slack in the worst scene is below 60 ps
+(``ECO_TRIM_SETUP``) and its hold slack in the worst scene less 30 ps
+stays at 20 ps or more (``ECO_TRIM_HOLD``), the cell before the last is
+taken out (FLW-0964). 30 ps is above the FF delay of a routed chain cell
+(27.2 to 28.7 ps in run ``closure-6``), and the 20 ps of hold kept covers
+the FF share of the change above, about half of the 31.9 ps. The last cell stays, since it was placed by the input's loads and
+drives them. In run ``closure-7`` the stage took out the last cell, and
+the cell before it drove the loads of one input with 350 ps of slew that
+the stage's own slew repair did not see, because the loads had moved onto
+a net whose extracted parasitics did not hold them. Before run
+``closure-7`` a cell was taken out only where setup missed the 10 ps
+margin, so tx_data[90] ended at -15.5 ps at SS in run ``closure-6`` with
+115.8 ps of hold to spare at FF.
+
+The HB delay cells are freed for the whole session. In run ``closure-8``
+the slew repair took HB1xp67 as a wire buffer on four nets, and the stage,
+which estimates no parasitics for the nets that it changes (EST-0027),
+timed them without their wires. One of them took 103 ps at SS in
+sign-off and left a tracker path 1.6 ps short. Freeing the HB cells for
+hold repair alone was not run.
 
 The clk_core tree's skew is then brought under its limit. The macro
 clock gates (ICGx3 with one or two 25 fF macro clock pins) take about
@@ -422,10 +446,9 @@ same way. Each swap is judged on the routed parasitics, which the swap
 keeps, and the stage prints the span before and after (FLW-0966,
 FLW-0967). In run ``closure-6`` it resized three cells (a spine leaf and
 the two tracker RAM gates) and took the span from 100.7 to 74.2 ps on the
-ECO's extraction; the final database gave 72.2 ps at SS. The setup
-margin covers the change that routing every net again
-brings. In run ``closure-1``, whose stage repaired hold only, func setup at
-SS went from -5.8 to -10.5 ps across the stage. New and resized cells are legalised with every other cell locked and
+ECO's extraction, and the final database gave 72.2 ps at SS.
+
+New and resized cells are legalised with every other cell locked and
 global routing is updated incrementally. The stage then takes every
 signal wire off and writes the database where detailed routing reads the
 global route, and the flow's own detailed-route and fill steps route it
@@ -650,8 +673,8 @@ on a database without a tree.
 
 Runs are listed in ``runs/runs.csv``, and each run that decided something
 has a record under ``runs/``. Run ``first-gds`` was the first to reach GDS,
-run ``input-hold`` the first full sign-off run, and run ``closure-4`` is the
-latest, which gives the figures of section 11 and the README. The figures below come from the placed
+run ``input-hold`` the first full sign-off run, and run ``closure-8`` is the
+latest, which gives the figures of the README. The figures below come from the placed
 runs before the clock tree. Timing is read at SS with 5% derates, ideal
 clocks and placement parasitics. The SRAM views are typical only, so every
 figure with an SRAM path in it is an estimate.
@@ -685,20 +708,20 @@ of insertion with the 120 ps source latency) and a skew of 80 ps. Three
 trees of different kinds were built, and all figures below are at SS with
 the 5% derates, in ps, insertion including the source latency.
 
-=========  ==========================================  ============  =========  =======  ======================
-Attempt    Tree                                        Judged on     Insertion  Skew     Run
-=========  ==========================================  ============  =========  =======  ======================
-1          central trunk and quadrant H-tree, six      routed, SPEF  468.6      85.3     ``input-hold``
+=========  ==========================================  ============  =========  ========  ======================
+Attempt    Tree                                        Judged on     Insertion  Skew      Run
+=========  ==========================================  ============  =========  ========  ======================
+1          central trunk and quadrant H-tree, six      routed, SPEF  468.6      85.3      ``input-hold``
            cell levels
-2          a feed of its own on the shortest route to  routed, SPEF  437.2      72.2     ``closure-6``
+2          a feed of its own on the shortest route to  routed, SPEF  439.7      74.4      ``closure-8``
            each quadrant and the spine, padded
            quadrants, gate copies as leaves
            (section 7.1), ECO resize at the ends
            of the arrival range (section 7.5)
-3          the stock tree builder below the root mux,  CTS, placed   about 562  about 57  ``tree-stock``
+3          the stock tree builder below the root mux,  CTS, placed   about 562  about 57   ``tree-stock``
            24 sinks and 30 um a cluster, balanced      estimate
            levels
-=========  ==========================================  ============  =========  =======  ======================
+=========  ==========================================  ============  =========  ========  ======================
 
 Attempt 2 is the tree of the flow. Its levels were estimated on the placed
 database before it was built (``make tree-estimate``) and measured on the
@@ -724,7 +747,10 @@ list. Before the ECO's resize the tracker's RAM pins arrived last (466.1 ps
 in run ``closure-5``, skew 100.9 ps; 447.1 and 80.9 ps in run ``closure-3``). After it the latest sink is a
 register on the spine (437.2 ps) and the earliest a register of quadrant 2,
 next to the pin (364.9 ps), so the skew of 72.2 ps meets its limit at SS,
-and 68.9 and 69.1 ps at TT and FF.
+and 68.9 and 69.1 ps at TT and FF. Run ``closure-8``, on the same tree
+and routing with the ECO's later input chain cuts, read 439.7 ps and
+74.4 ps at SS (71.2 and 71.5 ps at TT and FF, ``make reports``), and its
+levels were not measured again.
 
 The lower bound for this pin and outline follows from the distance. The
 farthest sinks lie about 440 um (Manhattan) from the clk_core pin at the
