@@ -103,7 +103,6 @@ report_scenes before
 
 # The flow's cell list, with the HB delay cells freed for hold
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}]
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 
 set before {}
 foreach instance [$block getInsts] {
@@ -326,6 +325,11 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 # nets again brings (run closure-1: func SS went from -5.8 to -10.5 ps
 # across an ECO that repaired hold only)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 1 -verbose
+# The HB delay cells are freed for hold repair only. Freed for the slew
+# repair too, they served as wire buffers there (HB1xp67, 103 ps at SS on
+# u_peer_tracker/wire17396 in run closure-8), timed by this stage without
+# wires, since it estimates no parasitics for the nets that it changes.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2 -verbose
 
 # Only new and resized cells move in legalisation
