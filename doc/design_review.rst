@@ -201,7 +201,7 @@ change has had a separate review.
 3 Layout runs against the review
 ================================
 
-The findings that need a layout were last judged on run ``closure-8``
+The findings that need a layout were last judged on run ``closure-9``
 (``make signoff`` with the stages through routing from run ``closure-5``,
 routed, extracted, sign-off and ``make reports``). The results are listed
 below.
@@ -209,8 +209,8 @@ below.
 =====  ====================================================  ===========
 ID     Result                                                Status
 =====  ====================================================  ===========
-DR-7   clk_core insertion 439.7 ps at SS against 350 ps,     missed
-       with a 319.7 ps network maximum against 230 ps
+DR-7   clk_core insertion 438.7 ps at SS against 350 ps,     missed
+       with a 318.7 ps network maximum against 230 ps
 DR-8   no path between scan_clk and a functional clock in    holds
        the flow; hold buffers 5.80% of cell area
 DR-9   macro clock pins at the depth of their input          holds, with
@@ -219,17 +219,17 @@ DR-9   macro clock pins at the depth of their input          holds, with
        ahead of the latest register; hold buffers 5.80%
        against 10%
 DR-10  port registers on the spine; sign-off's clocks        holds
-       check passed (40.1 ps at FF against 50 ps), and no
+       check passed (39.8 ps at FF against 50 ps), and no
        input path misses setup once the ECO cuts each
        input's delay chain to its hold need; setup at SS
-       misses by 1.6 ps on one tracker path
+       met with +17.1 ps
 DC-1   second tree built on shortest-route feeds and         missed on
-       resized at the ends by the ECO: 439.7 ps at SS        insertion
-       (468.6 before), skew 74.4 ps (85.3 before); a
+       resized at the ends by the ECO: 438.7 ps at SS        insertion
+       (468.6 before), skew 73.7 ps (85.3 before); a
        third tree of another kind came out about 100 ps
        later; the bound is about 370 ps (physical design
        notes, 11)
 DC-4   sign-off's static IR drop on the routed grid at the   holds
-       workload's power (73.7 mW): 1.15% on VDD and 1.08%
+       workload's power (73.7 mW): 1.15% on VDD and 1.07%
        on VSS against 2%
 =====  ====================================================  ===========

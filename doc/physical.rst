@@ -237,7 +237,8 @@ placed estimate there. These figures rest on the macros' typical Liberty
 and are estimates.
 
 Sign-off on the routed block of runs ``closure-6`` and ``closure-8`` read
-8.08 mV (1.15%) on VDD and 7.55 mV (1.08%) on VSS at the workload's 73.7 mW, with macros,
+8.08 mV (1.15%) on VDD and 7.55 mV (1.08%) on VSS at the workload's 73.7 mW
+(8.03 mV, 1.147%, and 7.5 mV, 1.07%, in run ``closure-9``), with macros,
 clock tree and hold cells in place. The worst VDD point, at a filler cell,
 lies beside the column of register-file macros east of the LTF macros, and
 the LTF channels between the macros
@@ -425,12 +426,15 @@ a net whose extracted parasitics did not hold them. Before run
 margin, so tx_data[90] ended at -15.5 ps at SS in run ``closure-6`` with
 115.8 ps of hold to spare at FF.
 
-The HB delay cells are freed for the whole session. In run ``closure-8``
+The HB delay cells are freed just before the hold repair, for it alone.
+Up to run ``closure-8`` they were freed for the whole session, and there
 the slew repair took HB1xp67 as a wire buffer on four nets, and the stage,
 which estimates no parasitics for the nets that it changes (EST-0027),
 timed them without their wires. One of them took 103 ps at SS in
-sign-off and left a tracker path 1.6 ps short. Freeing the HB cells for
-hold repair alone was not run.
+sign-off and left a tracker path 1.6 ps short. In run ``closure-9`` the
+slew repair inserted 16 buffers in 13 nets, all of them BUF cells (the
+final database holds 91 wire buffers and no HB among them), and setup at
+SS ended at +17.1 ps.
 
 The clk_core tree's skew is then brought under its limit. The macro
 clock gates (ICGx3 with one or two 25 fF macro clock pins) take about
@@ -673,8 +677,8 @@ on a database without a tree.
 
 Runs are listed in ``runs/runs.csv``, and each run that decided something
 has a record under ``runs/``. Run ``first-gds`` was the first to reach GDS,
-run ``input-hold`` the first full sign-off run, and run ``closure-8`` is the
-latest, which gives the figures of the README. The figures below come from the placed
+run ``input-hold`` the first full sign-off run, and run ``closure-9``, the
+first with SIGNOFF PASS, is the latest, which gives the figures of the README. The figures below come from the placed
 runs before the clock tree. Timing is read at SS with 5% derates, ideal
 clocks and placement parasitics. The SRAM views are typical only, so every
 figure with an SRAM path in it is an estimate.
@@ -713,7 +717,7 @@ Attempt    Tree                                        Judged on     Insertion  
 =========  ==========================================  ============  =========  ========  ======================
 1          central trunk and quadrant H-tree, six      routed, SPEF  468.6      85.3      ``input-hold``
            cell levels
-2          a feed of its own on the shortest route to  routed, SPEF  439.7      74.4      ``closure-8``
+2          a feed of its own on the shortest route to  routed, SPEF  438.7      73.7      ``closure-9``
            each quadrant and the spine, padded
            quadrants, gate copies as leaves
            (section 7.1), ECO resize at the ends
@@ -749,7 +753,8 @@ register on the spine (437.2 ps) and the earliest a register of quadrant 2,
 next to the pin (364.9 ps), so the skew of 72.2 ps meets its limit at SS,
 and 68.9 and 69.1 ps at TT and FF. Run ``closure-8``, on the same tree
 and routing with the ECO's later input chain cuts, read 439.7 ps and
-74.4 ps at SS (71.2 and 71.5 ps at TT and FF, ``make reports``), and its
+74.4 ps at SS (71.2 and 71.5 ps at TT and FF, ``make reports``), and run
+``closure-9`` 438.7 and 73.7 ps at SS (70.3 and 70.6 ps at TT and FF); their
 levels were not measured again.
 
 The lower bound for this pin and outline follows from the distance. The

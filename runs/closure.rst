@@ -591,3 +591,98 @@ within 2.0 ps of the flat netlist's. Each of the eight bad cases of
 ``make handoff-bad`` failed on its named line. The tables of the
 integration notes were written again from these views
 (``make handoff-doc HANDOFF_RUN=closure-8``).
+
+10 Closure-9
+============
+
+Closure-9 is ``make signoff`` on commit c4d9212 (the ECO change that
+main carries as 1ac53da, byte for byte the same ``flow/eco.tcl``) in the
+same build folder, with the stages from synthesis to detailed route taken
+from closure-5 by their hashes. The ECO frees the HB delay cells just
+before its hold repair instead of for its whole session, so that the slew
+repair no longer takes them as wire buffers. The ECO stage (3,651 s) and
+the final stage (761 s) ran again:
+
+.. code-block:: text
+
+   [INFO FLW-0964] 180 input delay cells taken out
+   [INFO FLW-0967] 3 clock cells resized, clk_core sinks 365.4 to 439.6 ps, skew 74.2 ps
+   [INFO RSZ-0034] Found 19 slew violations.
+   [INFO RSZ-0039] Resized 6 instances.
+   [INFO RSZ-0038] Inserted 16 buffers in 13 nets.
+   [INFO RSZ-0094] Found 63 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 13 instances: 4 up, 0 up match, 0 down, 9 VT
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+
+The slew repair now used BUF cells only: the final DEF holds 91 wire
+buffers, none of them HB (closure-8 had four HB1xp67 among them).
+
+10.1 Sign-off
+-------------
+
+``signoff run signoff/bonny_jta.toml --record`` passed every check that
+applies, with the setup row gone from signoff/pending:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1475 s
+   PASS  slack        42 of 42 items passed, 1485 s
+   PASS  ir           2 of 2 items passed, 1943 s
+   PASS  routing      5 of 5 items passed, 2934 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS bonny_jta: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst paths of each mode at SS and FF are listed below. The tracker
+path of closure-8 no longer leads at SS; the worst func setup path is
+again an input, tx_valid, at +17.1 ps.
+
+.. code-block:: text
+
+   func  SS setup   +17.1 ps  tx_valid -> u_precomp/beat_data[28]
+   func  SS hold    +33.1 ps  u_precomp/increment[24] -> u_estimator/u_cordic/valid_pipe[17]
+   func  FF setup  +158.9 ps  u_precomp/tx_parity -> u_precomp/u_sync_tx_parity/stage1
+   func  FF hold     +7.8 ps  u_peer_tracker/sign_data_q[30] -> u_peer_tracker/state_wr_data[62]
+   shift SS setup  +842.1 ps  rst_core_n -> u_reset_sync_core_in_tx/stage2 (recovery)
+   shift SS hold    +24.9 ps  u_precomp/write_gray[7] -> u_precomp/u_sync_write_ptr/stage1[7]
+   shift FF setup  +902.2 ps  rst_core_n -> u_reset_sync_core_in_tx/stage2 (recovery)
+   shift FF hold     +5.5 ps  tone_index[10] -> u_tone_ingest/ltf_main_tone[10]
+
+The other figures of sign-off are these: setup at TT +115.3 ps, static
+IR drop 8.03 mV (1.147%) on VDD and 7.5 mV (1.07%) on VSS, workload power
+73.68 mW (macros 47.18, clock 7.72, sequential 11.58, combinational
+7.19 mW, the check's own figures), port registers of clk_core within
+37.3, 38.3 and 39.8 ps of the tree mean at SS, TT and FF against 50 ps,
+115,874 placed cells, cell area 15,272.3 um2, 595,275 um of wire, and no
+DRC or router violation. The worst slew is 290.2 ps at SS on
+scan_out_buffer_13/Y against 320 ps.
+
+10.2 The project's own checks
+-----------------------------
+
+``make signoff`` then ran the project's own checks. The clock and cell
+reports failed only on the clk_core insertion delay (438.7, 383.2 and
+356.3 ps at SS, TT and FF against 350 ps), which stands in
+signoff/pending. The clk_core skew is 73.7 ps at SS (70.3 TT, 70.6 FF),
+clk_tx 38.5 ps and pclk 5.0 ps at SS; hold buffers take 5.80% of cell
+area (8,816 cells, 885.4 um2) and SLVT cells are 17.06% of the count.
+
+.. code-block:: text
+
+   FAIL  reports (build/reports.log)
+   PASS  reports-bad
+   PASS  scan-shift
+   PASS  scan-shift-bad
+   PASS  xcheck
+   PASS  xcheck-fault
+   PASS  handoff
+   PASS  handoff-bad
+
+``make handoff`` built the views of the final database and passed every
+view check (HANDOFF PASS): GDS 164.1 MB, LEF 0.1 MB, netlists 26.4 and
+40.1 MB (without and with physical-only cells), SPEF 169.6 MB at each of
+SS, TT and FF, SDC of func and shift 0.2 MB each, and Liberty models of
+func at SS, TT and FF 0.5 MB each, whose port setup and hold figures lie
+within 2.0 ps of the flat netlist's. Each of the eight bad cases of
+``make handoff-bad`` failed on its named line. The tables of the
+integration notes were written again from these views
+(``make handoff-doc HANDOFF_RUN=closure-9``).

@@ -8,11 +8,11 @@ bonny_jta,core_area_um2,49565.4
 bonny_jta,die_area_um2,51524.2
 bonny_jta,excepted_endpoints,270
 bonny_jta,exceptions,14
-bonny_jta,hold_slack_ns,0.005476
+bonny_jta,hold_slack_ns,0.005471
 bonny_jta,max_delays_ns,1.1425
 bonny_jta,period_ns,1
-bonny_jta,power_mw,73.6715
-bonny_jta,setup_slack_ns,-0.001586
+bonny_jta,power_mw,73.6821
+bonny_jta,setup_slack_ns,0.017118
 bonny_jta,synth_cells,107848
 bonny_jta,timed_endpoints,53919
-bonny_jta,wire_length_um,595388
+bonny_jta,wire_length_um,595275

@@ -8,24 +8,24 @@ joint transmission for the selected leader. The block is built flat on ASAP7
 at 1.0 GHz (SS, 0.63 V, 100 C) with 22 SRAM macros, one instance for each
 radio of the SoC.
 
-<img src="runs/closure.png" width="360" alt="Routed layout, run closure-8">
+<img src="runs/closure.png" width="360" alt="Routed layout, run closure-9">
 
-This is release 1.0 of the block. The design is **not signed off**. Its
-layout and sign-off figures come from run `closure-8`: `make signoff` on a
-clean checkout of commit 58c1583, in which the stages from synthesis to
+This is release 1.0 of the block. `signoff run signoff/bonny_jta.toml
+--record` gave **SIGNOFF PASS** (28 checks passed) on run `closure-9`:
+`make signoff` on a clean checkout of commit c4d9212, whose flow files are
+those of commit 1ac53da on main, in which the stages from synthesis to
 detailed routing were taken by their content hashes from run `closure-5`
 (a full rebuild from an empty build folder of commit b82f282, whose inputs
 to those stages are the same) and the ECO and final stages were run again.
-Later commits add the mutant proofs and change the documents, the run
-records and the pending list. None of them touches a flow stage.
+Later commits change the pending list, the documents and the run records.
+None of them touches a flow stage. A `make signoff` of the release commit
+from an empty build folder has not yet been run to its end.
 
-`signoff run signoff/bonny_jta.toml --record` gave SIGNOFF OPEN: 27 checks
-passed and slack is open under its pending row. Setup in func at SS misses
-by 1.6 ps on one of 26,668 endpoints, a tracker path through a wire buffer
-that the ECO chose from the hold-delay cells (run record closure, section
-9.2). Of the project's own targets, the clk_core insertion delay misses
-after three trees. Both misses stand in `signoff/pending` with their
-figures.
+One of the project's own targets stays open: the clk_core insertion delay
+(438.7 ps at SS against 350 ps) misses after three trees, and
+`make reports`, which checks it, fails on it. It stands in
+`signoff/pending` with its figures, so `signoff run --release` was not
+run.
 
 The RTL was frozen at commit 8170660 with its outline: a die of 258.228 x
 199.530 um (51,524 um2) and a core of 253.908 x 195.210 um. Commit 3faf749
@@ -36,39 +36,39 @@ register-bank clock gates (static IR drop).
 ## Targets and results
 
 Each figure names the run that made it. Layout and timing figures come from
-run `closure-8` (runs/closure.rst, section 9): `signoff run
+run `closure-9` (runs/closure.rst, section 10): `signoff run
 signoff/bonny_jta.toml --record` with extracted parasitics and 5% derates,
 and `make reports` for insertion delay, skew, hold buffers and SLVT share.
 Bench figures come from the bench check of that run.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Tone interval | at most 2.0 cycles | 2.000 | closure-8 | met |
-| DAC rate per chain | at least 640 Msample/s | 640.0 | closure-8 | met |
-| Update latency | at most 600 cycles | 407 | closure-8 | met |
-| First DAC sample against its due time | within 1.015 ns | 762 ps on the workload, 868 ps worst over the runs on RTL; 727 ps at SS and at FF with SDF on the routed netlist (16 of 16 frames) | closure-8; make frame-start-sdf on closure-3 | met |
-| Setup, func, 5% OCV | slack at least 0 | -1.6 ps SS (1 endpoint), +115.0 ps TT, +158.7 ps FF | closure-8 | missed at SS |
-| Setup, shift | slack at least 0 | +843.3 ps SS (recovery) | closure-8 | met |
-| Hold, func | slack at least 0 | +34.2 ps SS, +20.6 ps TT, +6.7 ps FF | closure-8 | met |
-| Hold, shift | slack at least 0 | +25.1 ps SS, +20.6 ps TT, +5.5 ps FF | closure-8 | met |
-| Hold-buffer area | at most 10% of cell area | 5.80% | closure-8, make reports | met |
-| clk_core insertion delay | at most 350 ps incl. 120 ps source | 439.7 ps SS, 384.1 TT, 357.3 FF | closure-8, make reports | missed (three trees) |
-| Skew per domain | at most 80 ps | clk_core 74.4 ps SS (71.2 TT, 71.5 FF), clk_tx 40.0, pclk 4.9 | closure-8, make reports | met |
-| Port registers against the tree mean | sign-off's bar, 50 ps | 37.6 ps SS, 38.6 TT, 40.1 FF (clk_core) | closure-8 | met |
-| Slew at SS | at most 320 ps | no pin over the limit | closure-8 | met |
-| Static IR drop | at most 2% per rail | 1.15% on VDD, 1.08% on VSS at 73.7 mW | closure-8 | met |
-| Workload power | macros per the locked limits | 73.7 mW: macros 47.2, clock 7.7, sequential 11.6, combinational 7.2 (139.9 mW before the clock gates, run input-hold) | closure-8 | met |
-| SLVT share of cells | at most 32% | 17.05% | closure-8, make reports | met |
-| Cells | at most 150,000, 100,000 planned | 100,653 logic cells (buffers and ties aside), 115,882 placed, of them 8,816 hold buffers | closure-8, make reports | met |
-| Utilization | 54% at 1.3:1 at the start | 57.1% routed | closure-8, make reports | met |
-| Line and branch coverage | at least 90% | 99.2% and 98.7% | closure-8 | met |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 29 of 30, 16 of 20 (5 survivors, each with its reason in the verification plan, section 9) | closure-8 | met |
+| Tone interval | at most 2.0 cycles | 2.000 | closure-9 | met |
+| DAC rate per chain | at least 640 Msample/s | 640.0 | closure-9 | met |
+| Update latency | at most 600 cycles | 407 | closure-9 | met |
+| First DAC sample against its due time | within 1.015 ns | 762 ps on the workload, 868 ps worst over the runs on RTL; 727 ps at SS and at FF with SDF on the routed netlist (16 of 16 frames) | closure-9; make frame-start-sdf on closure-3 | met |
+| Setup, func, 5% OCV | slack at least 0 | +17.1 ps SS, +115.3 ps TT, +158.9 ps FF | closure-9 | met |
+| Setup, shift | slack at least 0 | +842.1 ps SS (recovery) | closure-9 | met |
+| Hold, func | slack at least 0 | +33.1 ps SS, +20.2 ps TT, +7.8 ps FF | closure-9 | met |
+| Hold, shift | slack at least 0 | +24.9 ps SS, +20.2 ps TT, +5.5 ps FF | closure-9 | met |
+| Hold-buffer area | at most 10% of cell area | 5.80% | closure-9, make reports | met |
+| clk_core insertion delay | at most 350 ps incl. 120 ps source | 438.7 ps SS, 383.2 TT, 356.3 FF | closure-9, make reports | missed (three trees) |
+| Skew per domain | at most 80 ps | clk_core 73.7 ps SS (70.3 TT, 70.6 FF), clk_tx 38.5, pclk 5.0 | closure-9, make reports | met |
+| Port registers against the tree mean | sign-off's bar, 50 ps | 37.3 ps SS, 38.3 TT, 39.8 FF (clk_core) | closure-9 | met |
+| Slew at SS | at most 320 ps | no pin over the limit, worst 290.2 ps | closure-9 | met |
+| Static IR drop | at most 2% per rail | 1.15% on VDD, 1.07% on VSS at 73.7 mW | closure-9 | met |
+| Workload power | macros per the locked limits | 73.7 mW: macros 47.2, clock 7.7, sequential 11.6, combinational 7.2 (139.9 mW before the clock gates, run input-hold) | closure-9 | met |
+| SLVT share of cells | at most 32% | 17.06% | closure-9, make reports | met |
+| Cells | at most 150,000, 100,000 planned | 115,874 placed, of them 8,816 hold buffers | closure-9, make reports | met |
+| Utilization | 54% at 1.3:1 at the start | 57.1% routed | closure-9, make reports | met |
+| Line and branch coverage | at least 90% | 99.2% and 98.7% | closure-9 | met |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 29 of 30, 16 of 20 (5 survivors, each with its reason in the verification plan, section 9) | closure-9 | met |
 
 The clk_core tree was built three times. The present tree feeds each
 quadrant and the N-band spine on its own shortest route and places gate
 copies as leaves. The ECO stage then resizes the clock cells at the ends
-of the arrival range, which took the skew at SS from 100.7 to 74.4 ps and
-the insertion delay to 439.7 ps (466.1 ps before the resize, run
+of the arrival range, which took the skew at SS from 100.7 to 73.7 ps and
+the insertion delay to 438.7 ps (466.1 ps before the resize, run
 closure-5). A third tree of another kind (the stock tree builder below the
 root mux) came out about 100 ps later. For a clk_core pin at the SW corner
 and this outline, the bound is about 370 ps of insertion, so the 350 ps
@@ -76,16 +76,16 @@ target cannot be met with this pin place. The physical design notes
 (Bonny-JTA Physical Design, section 11) give each level's estimate and
 measured figure.
 
-Setup at SS took three runs on the same routing. In closure-6 it missed
+Setup at SS took four runs on the same routing. In closure-6 it missed
 by 21.7 ps from the tx_valid input, whose delay chain had kept more hold
 than it needed. The ECO stage now cuts each input's chain to its hold
 need with a 30 ps setup margin, and closure-7 met setup at SS with
 +7.1 ps but left five pins over the slew limit, because the cell taken
 out of one chain was the one that drove the loads. Closure-8 takes out
-the cell before the last instead and met slew. Its one setup miss runs
-through an HB1xp67 that the ECO's slew repair took as a wire buffer and
-timed without its wire. Freeing the HB cells for hold repair alone is
-the fix, and it was not run in time for this release.
+the cell before the last instead and met slew, but missed setup by
+1.6 ps on a path through an HB1xp67 that the ECO's slew repair took as a
+wire buffer and timed without its wire. Closure-9 frees the HB cells for
+hold repair alone and met setup at every corner.
 
 The survivors of the mutation check were tried with the project's own
 miter proofs (`make mutant-proofs`, verification plan, section 9.1).
@@ -104,9 +104,9 @@ apply. `signoff run --release` was not run, because items are open.
 
 The hand-off views (GDS, abstract LEF, netlists, SPEF at SS, TT and FF,
 SDC of func and shift, and Liberty models of func at SS, TT and FF) were
-built by `make handoff` from the final database of closure-8 and passed
+built by `make handoff` from the final database of closure-9 and passed
 every view check, and each bad case of `make handoff-bad` failed as it
-must (runs/closure.rst, section 9.3). The integration notes
+must (runs/closure.rst, section 10.2). The integration notes
 (Bonny-JTA Integration Notes) give their use, the latencies of each tree
 and the known misses.
 
@@ -148,8 +148,8 @@ simulation of the routed netlist with its broken chain, and the four-state
 reset check with its fault, and `make handoff` with its bad cases. At
 twelve threads the flow took 12,194 s from synthesis to the final stage
 in run closure-5 (with other jobs on the machine; 4,834 s in run
-closure-3 on an idle one). In run closure-8 the ECO stage took 4,144 s,
-the final stage 929 s and the sign-off run 2,550 s.
+closure-3 on an idle one). In run closure-9 the ECO stage took 3,651 s,
+the final stage 761 s and the sign-off run 2,934 s.
 
 ## Layout of the repository
 
