@@ -130,12 +130,12 @@ cases are current, the four-state reset check and its failing case,
 `signoff` on lock, design, bench, coverage and mutants, the flow through
 global placement with its checks, the floorplan and scan check and its
 failing case, and `signoff run --early` on the placed database. From a
-clean checkout of commit 945aeea, with an empty HOME, it passed in 2,664 s
-(44 minutes) while the ECO and final stages and the sign-off run of
-closure-8 held twelve threads of the machine. The sign-off groups took
-13 minutes of that (bench 110 s, coverage 106 s, mutants 578 s) beside the
-flow, whose synthesis (642 s), floorplan (159 s) and placement (1,434 s)
-set the total. On commit d3577e7, beside lighter jobs, it took 2,143 s
+clean checkout of commit e270d30, with an empty HOME, it passed in 2,674 s
+(45 minutes) while a `make signoff` of the same flow files held twelve
+threads of the machine. The sign-off groups took 12 minutes of that
+(bench 60 s, coverage 103 s, mutants 567 s) beside the flow, whose
+synthesis (705 s), floorplan (187 s) and placement (1,360 s) set the
+total. On commit d3577e7, beside lighter jobs, it took 2,143 s
 (synthesis 588 s, floorplan 126 s, placement 1,044 s), so CI misses the
 requirements' aim of 20 minutes. The flow stages of CI run with one job
 slot of their own, because the ORFS steps of synthesis once ran side by
