@@ -134,8 +134,9 @@ clean checkout of commit e270d30, with an empty HOME, it passed in 2,674 s
 (45 minutes) while a `make signoff` of the same flow files held twelve
 threads of the machine. The sign-off groups took 12 minutes of that
 (bench 60 s, coverage 103 s, mutants 567 s) beside the flow, whose
-synthesis (705 s), floorplan (187 s) and placement (1,360 s) set the
-total. On commit d3577e7, beside lighter jobs, it took 2,143 s
+synthesis (705 s, of it 652 s in Yosys), floorplan (187 s) and placement
+(1,360 s, of it 1,046 s in the routability- and timing-driven global
+placement with its two non-virtual timing passes) set the total. On commit d3577e7, beside lighter jobs, it took 2,143 s
 (synthesis 588 s, floorplan 126 s, placement 1,044 s), so CI misses the
 requirements' aim of 20 minutes. The flow stages of CI run with one job
 slot of their own, because the ORFS steps of synthesis once ran side by
