@@ -4,14 +4,16 @@
 .. ----------------------------------------------------------------------
 
 ===========================
-Runs closure-1 to closure-8
+Closure and Release Runs
 ===========================
 
 These runs took the RTL of commit 3faf749 (frame start on a counted clk_tx
 edge, macro and bank clock gates) through the flow with the second clk_core
 tree, the strengthened power grid and the ECO stage, at twelve threads.
-Each run changed one thing that the one before it showed. The picture shows
-M4 to M7 of the final DEF of run closure-8, drawn by
+Each run changed one thing that the one before it showed, and run
+``release-1.0`` built the release's flow files again from an empty build
+folder. The picture shows M4 to M7 of the final DEF of run closure-9,
+which is byte for byte that of release-1.0, drawn by
 ``scripts/layout_image.py``.
 
 .. image:: closure.png
@@ -35,6 +37,10 @@ closure-7      d217bac   ECO and final stages on the routing of closure-5,      
                          then ``make signoff``, own checks stopped (section 8)  the last chain cell must stay
 closure-8      58c1583   ECO and final stages on the routing of closure-5,      SIGNOFF OPEN, setup -1.6 ps at SS on one
                          then ``make signoff`` (section 9)                      path through an HB1 wire buffer
+closure-9      c4d9212   ECO and final stages on the routing of closure-5,      SIGNOFF PASS; HB cells only for hold
+                         then ``make signoff`` (section 10)                     repair
+release-1.0    f1e2de4   ``make signoff`` on a clean checkout with an empty     SIGNOFF PASS, every figure as closure-9
+                         build folder (section 11)
 =============  ========  =====================================================  ==========================================
 
 Stage times of closure-3 at twelve threads were: synthesis 224 s,
@@ -686,3 +692,105 @@ within 2.0 ps of the flat netlist's. Each of the eight bad cases of
 ``make handoff-bad`` failed on its named line. The tables of the
 integration notes were written again from these views
 (``make handoff-doc HANDOFF_RUN=closure-9``).
+
+11 Release-1.0
+==============
+
+Release-1.0 is ``make signoff FLOW_CORES=12`` on a clean clone of commit
+f1e2de4, whose flow files are those of closure-9 (commit 1ac53da on main)
+and whose pending list no longer holds the setup row, with an empty build
+folder, so that every stage ran from synthesis on. The stages took these
+times, in s, with no other run on the machine:
+
+.. code-block:: text
+
+   synth: done in 497 s
+   floorplan: done in 130 s
+   place: done in 1378 s
+   cts: done in 1304 s
+   grt: done in 1467 s
+   route: done in 2994 s
+   eco: done in 4051 s
+   final: done in 872 s
+
+The stages through the clock tree wrote databases with the same sha1 as
+the empty-folder run closure-5 (placed 82474a3, clock tree 73265b1). The
+global-route database differs from closure-5's in its sha1, while its log
+is the same but for times and paths and its instance and net counts are
+equal (123,510 and 117,733); its cause was not looked for. The ECO log
+equals closure-9's but for times and paths. The final DEF and the final
+Verilog netlist are byte for byte those of closure-9, the SPEF differs
+only in its date line, the SDC only in the order of two derate lines, and
+the GDS only in the time stamps of its 219 structures (compared record by
+record). The database files differ in their sha1.
+
+11.1 Sign-off
+-------------
+
+``signoff run signoff/bonny_jta.toml --record`` passed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1293 s
+   PASS  slack        42 of 42 items passed, 1300 s
+   PASS  ir           2 of 2 items passed, 1963 s
+   PASS  routing      5 of 5 items passed, 2897 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS bonny_jta: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure and item text of its report equals closure-9's but for the
+run times of the checks, the folders that the texts name and the hashes
+that it takes of the database and GDS files, and the
+runs/signoff.csv that it wrote is byte for byte closure-9's: setup func
++17.1 ps at SS, hold +5.5 ps at FF in shift, 53,919 timed endpoints,
+73.68 mW, 595,275 um of wire and 15,272 um2 of cells. The bench check
+added one note, that its runs took 48 s against 40 s, which slows the
+gate-level and mutant checks; the mutant check took 1,832 s (583 s in
+closure-9).
+
+11.2 The project's own checks
+-----------------------------
+
+The clock and cell reports are those of closure-9 line for line but for
+the two lines that name the database and the parasitics: they fail only
+on the clk_core insertion delay (438.70, 383.19 and 356.28 ps at SS, TT
+and FF against 350 ps).
+
+.. code-block:: text
+
+   FAIL  reports (build/reports.log)
+   PASS  reports-bad
+   PASS  scan-shift
+   PASS  scan-shift-bad
+   PASS  xcheck
+   PASS  xcheck-fault
+   PASS  handoff
+   PASS  handoff-bad
+
+``make handoff`` passed every view check (HANDOFF PASS). The Verilog
+netlists, both SDC files and the three Liberty models are byte for byte
+those of closure-9; the SPEF files differ in their date line, the GDS in
+its time stamps and the LEF in its first comment line, which names the
+database it came from. Sizes: GDS 164.1 MB, LEF 0.1 MB, netlists 26.4
+and 40.1 MB, SPEF 169.6 MB at each of SS, TT and FF, SDC 0.2 MB each,
+Liberty 0.5 MB each. Each of the eight bad cases of ``make handoff-bad``
+failed on its named line. ``make signoff`` ended with exit status 2, from
+the reports failure. The integration notes' tables were written again from
+these views (``make handoff-doc HANDOFF_RUN=release-1.0``) and changed
+only in the run's name.
+
+11.3 The scan stitch after the release
+--------------------------------------
+
+Placement took 1,378 s in release-1.0, 214 s of it in the scan stitch,
+whose clock-root walk read each clock net's loads once for every flop
+below it. The walk now keeps the root of every net that it passed
+(``flow/scan_trace.tcl``). On the release run's I/O-placed database the
+stitch took 161.3 s before and 3.4 s after, single-threaded, and wrote
+databases with the same sha1 and the same chain table.
+
+``make place FLOW_CORES=12`` of commit 5447b1d in the build folder of
+release-1.0, which kept its synthesis and floorplan by their hashes, took
+1,201 s (global placement step 859 s, against 993 s in release-1.0) and
+wrote every placement database (3_1 to 3_5 and the placed database) with
+the sha1 of release-1.0's, so the later stages read the same input.

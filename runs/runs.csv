@@ -19,3 +19,4 @@ closure-6,2026-12-24,027505a (ECO and final on the routing of closure-5),final a
 closure-7,2026-12-24,d217bac (ECO and final on the routing of closure-5),final and sign-off (own checks stopped),0.007,0.000,0.009,0,0,15272
 closure-8,2026-12-24,58c1583 (ECO and final on the routing of closure-5),final and sign-off,-0.002,-0.002,0.005,0,0,15272
 closure-9,2026-12-24,c4d9212 = 1ac53da (ECO and final on the routing of closure-5),final and sign-off,0.017,0.000,0.005,0,0,15272
+release-1.0,2026-12-24,f1e2de4 (clean checkout; empty build folder),final and sign-off,0.017,0.000,0.005,0,0,15272

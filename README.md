@@ -8,18 +8,18 @@ joint transmission for the selected leader. The block is built flat on ASAP7
 at 1.0 GHz (SS, 0.63 V, 100 C) with 22 SRAM macros, one instance for each
 radio of the SoC.
 
-<img src="runs/closure.png" width="360" alt="Routed layout, run closure-9">
+<img src="runs/closure.png" width="360" alt="Routed layout, run closure-9, whose final DEF equals that of run release-1.0">
 
-This is release 1.0 of the block. `signoff run signoff/bonny_jta.toml
---record` gave **SIGNOFF PASS** (28 checks passed) on run `closure-9`:
-`make signoff` on a clean checkout of commit c4d9212, whose flow files are
-those of commit 1ac53da on main, in which the stages from synthesis to
-detailed routing were taken by their content hashes from run `closure-5`
-(a full rebuild from an empty build folder of commit b82f282, whose inputs
-to those stages are the same) and the ECO and final stages were run again.
-Later commits change the pending list, the documents and the run records.
-None of them touches a flow stage. A `make signoff` of the release commit
-from an empty build folder has not yet been run to its end.
+This is release 1.0 of the block: the design and flow files of commit
+f1e2de4. `make signoff` on a clean checkout of that commit with an empty
+build folder (run `release-1.0`) gave **SIGNOFF PASS** (28 checks passed)
+from `signoff run signoff/bonny_jta.toml --record`. Every figure of its
+report equals that of run `closure-9`, which took the stages up to
+detailed routing from an earlier run by their content hashes, and the two
+runs wrote the same final DEF and netlist byte for byte (Closure and
+Release Runs, section 11). Later commits change the documents and run
+records, and commit 5447b1d makes the scan stitch of the placement stage
+faster without changing what it writes (section 11.3 there).
 
 One of the project's own targets stays open: the clk_core insertion delay
 (438.7 ps at SS against 350 ps) misses after three trees, and
@@ -36,33 +36,34 @@ register-bank clock gates (static IR drop).
 ## Targets and results
 
 Each figure names the run that made it. Layout and timing figures come from
-run `closure-9` (runs/closure.rst, section 10): `signoff run
+run `release-1.0` (Closure and Release Runs, section 11): `signoff run
 signoff/bonny_jta.toml --record` with extracted parasitics and 5% derates,
 and `make reports` for insertion delay, skew, hold buffers and SLVT share.
-Bench figures come from the bench check of that run.
+Bench figures come from the bench check of that run. Run `closure-9`
+(section 10 there) gave every one of these figures too.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Tone interval | at most 2.0 cycles | 2.000 | closure-9 | met |
-| DAC rate per chain | at least 640 Msample/s | 640.0 | closure-9 | met |
-| Update latency | at most 600 cycles | 407 | closure-9 | met |
-| First DAC sample against its due time | within 1.015 ns | 762 ps on the workload, 868 ps worst over the runs on RTL; 727 ps at SS and at FF with SDF on the routed netlist (16 of 16 frames) | closure-9; make frame-start-sdf on closure-3 | met |
-| Setup, func, 5% OCV | slack at least 0 | +17.1 ps SS, +115.3 ps TT, +158.9 ps FF | closure-9 | met |
-| Setup, shift | slack at least 0 | +842.1 ps SS (recovery) | closure-9 | met |
-| Hold, func | slack at least 0 | +33.1 ps SS, +20.2 ps TT, +7.8 ps FF | closure-9 | met |
-| Hold, shift | slack at least 0 | +24.9 ps SS, +20.2 ps TT, +5.5 ps FF | closure-9 | met |
-| Hold-buffer area | at most 10% of cell area | 5.80% | closure-9, make reports | met |
-| clk_core insertion delay | at most 350 ps incl. 120 ps source | 438.7 ps SS, 383.2 TT, 356.3 FF | closure-9, make reports | missed (three trees) |
-| Skew per domain | at most 80 ps | clk_core 73.7 ps SS (70.3 TT, 70.6 FF), clk_tx 38.5, pclk 5.0 | closure-9, make reports | met |
-| Port registers against the tree mean | sign-off's bar, 50 ps | 37.3 ps SS, 38.3 TT, 39.8 FF (clk_core) | closure-9 | met |
-| Slew at SS | at most 320 ps | no pin over the limit, worst 290.2 ps | closure-9 | met |
-| Static IR drop | at most 2% per rail | 1.15% on VDD, 1.07% on VSS at 73.7 mW | closure-9 | met |
-| Workload power | macros per the locked limits | 73.7 mW: macros 47.2, clock 7.7, sequential 11.6, combinational 7.2 (139.9 mW before the clock gates, run input-hold) | closure-9 | met |
-| SLVT share of cells | at most 32% | 17.06% | closure-9, make reports | met |
-| Cells | at most 150,000, 100,000 planned | 115,874 placed, of them 8,816 hold buffers | closure-9, make reports | met |
-| Utilization | 54% at 1.3:1 at the start | 57.1% routed | closure-9, make reports | met |
-| Line and branch coverage | at least 90% | 99.2% and 98.7% | closure-9 | met |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 29 of 30, 16 of 20 (5 survivors, each with its reason in the verification plan, section 9) | closure-9 | met |
+| Tone interval | at most 2.0 cycles | 2.000 | release-1.0 | met |
+| DAC rate per chain | at least 640 Msample/s | 640.0 | release-1.0 | met |
+| Update latency | at most 600 cycles | 407 | release-1.0 | met |
+| First DAC sample against its due time | within 1.015 ns | 762 ps on the workload, 868 ps worst over the runs on RTL; 727 ps at SS and at FF with SDF on the routed netlist (16 of 16 frames) | release-1.0; make frame-start-sdf on closure-3 | met |
+| Setup, func, 5% OCV | slack at least 0 | +17.1 ps SS, +115.3 ps TT, +158.9 ps FF | release-1.0 | met |
+| Setup, shift | slack at least 0 | +842.1 ps SS (recovery) | release-1.0 | met |
+| Hold, func | slack at least 0 | +33.1 ps SS, +20.2 ps TT, +7.8 ps FF | release-1.0 | met |
+| Hold, shift | slack at least 0 | +24.9 ps SS, +20.2 ps TT, +5.5 ps FF | release-1.0 | met |
+| Hold-buffer area | at most 10% of cell area | 5.80% | release-1.0, make reports | met |
+| clk_core insertion delay | at most 350 ps incl. 120 ps source | 438.7 ps SS, 383.2 TT, 356.3 FF | release-1.0, make reports | missed (three trees) |
+| Skew per domain | at most 80 ps | clk_core 73.7 ps SS (70.3 TT, 70.6 FF), clk_tx 38.5, pclk 5.0 | release-1.0, make reports | met |
+| Port registers against the tree mean | sign-off's bar, 50 ps | 37.3 ps SS, 38.3 TT, 39.8 FF (clk_core) | release-1.0 | met |
+| Slew at SS | at most 320 ps | no pin over the limit, worst 290.2 ps | release-1.0 | met |
+| Static IR drop | at most 2% per rail | 1.15% on VDD, 1.07% on VSS at 73.7 mW | release-1.0 | met |
+| Workload power | macros per the locked limits | 73.7 mW: macros 47.2, clock 7.7, sequential 11.6, combinational 7.2 (139.9 mW before the clock gates, run input-hold) | release-1.0 | met |
+| SLVT share of cells | at most 32% | 17.06% | release-1.0, make reports | met |
+| Cells | at most 150,000, 100,000 planned | 115,874 placed, of them 8,816 hold buffers | release-1.0, make reports | met |
+| Utilization | 54% at 1.3:1 at the start | 57.1% routed | release-1.0, make reports | met |
+| Line and branch coverage | at least 90% | 99.2% and 98.7% | release-1.0 | met |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 29 of 30, 16 of 20 (5 survivors, each with its reason in the verification plan, section 9) | release-1.0 | met |
 
 The clk_core tree was built three times. The present tree feeds each
 quadrant and the N-band spine on its own shortest route and places gate
@@ -104,9 +105,10 @@ apply. `signoff run --release` was not run, because items are open.
 
 The hand-off views (GDS, abstract LEF, netlists, SPEF at SS, TT and FF,
 SDC of func and shift, and Liberty models of func at SS, TT and FF) were
-built by `make handoff` from the final database of closure-9 and passed
+built by `make handoff` from the final database of release-1.0 and passed
 every view check, and each bad case of `make handoff-bad` failed as it
-must (runs/closure.rst, section 10.2). The integration notes
+must (Closure and Release Runs, section 11.2). The netlists, SDC and
+Liberty models are byte for byte those of closure-9. The integration notes
 (Bonny-JTA Integration Notes) give their use, the latencies of each tree
 and the known misses.
 
@@ -149,8 +151,11 @@ simulation of the routed netlist with its broken chain, and the four-state
 reset check with its fault, and `make handoff` with its bad cases. At
 twelve threads the flow took 12,194 s from synthesis to the final stage
 in run closure-5 (with other jobs on the machine; 4,834 s in run
-closure-3 on an idle one). In run closure-9 the ECO stage took 3,651 s,
-the final stage 761 s and the sign-off run 2,934 s.
+closure-3 on an idle one). In run release-1.0, from an empty build
+folder with no other run on the machine, the flow took 12,693 s
+(synthesis 497 s, floorplan 130, placement 1,378, clock tree 1,304,
+global route 1,467, detailed route 2,994, ECO 4,051, final 872) and the
+sign-off run 2,897 s.
 
 ## Layout of the repository
 
