@@ -132,15 +132,25 @@ cases are current, the four-state reset check and its failing case,
 `signoff` on lock, design, bench, coverage and mutants, the flow through
 global placement with its checks, the floorplan and scan check and its
 failing case, and `signoff run --early` on the placed database. From a
-clean checkout of commit e270d30, with an empty HOME, it passed in 2,674 s
-(45 minutes) while a `make signoff` of the same flow files held twelve
-threads of the machine. The sign-off groups took 12 minutes of that
-(bench 60 s, coverage 103 s, mutants 567 s) beside the flow, whose
-synthesis (705 s, of it 652 s in Yosys), floorplan (187 s) and placement
-(1,360 s, of it 1,046 s in the routability- and timing-driven global
-placement with its two non-virtual timing passes) set the total. On commit d3577e7, beside lighter jobs, it took 2,143 s
-(synthesis 588 s, floorplan 126 s, placement 1,044 s), so CI misses the
-requirements' aim of 20 minutes. The flow stages of CI run with one job
+clean checkout of commit 18392ef, with an empty HOME and a single-threaded
+proof run beside it, it passed in 2,360 s (39 minutes). The sign-off
+groups took about 11 minutes of that (bench 74 s, coverage 124 s,
+mutants 614 s) beside the flow, whose synthesis (714 s, of it 662 s in
+Yosys, whose ABC pass maps the 96 modules one after another), floorplan
+(156 s) and placement (1,171 s, of it 812 s in the routability- and
+timing-driven global placement step) set the total, and the checks on
+the placed database took about 5 minutes more. Its placement databases
+carry the same sha1 as those of run release-1.0 (the first 20 digits, as
+the flow's log prints them). The scan stitch inside
+placement took 214 s in release-1.0 and takes about 3 s since commit
+5447b1d, with the same result (Closure and Release Runs, section 11.3).
+Earlier runs took 2,674 s on commit e270d30, beside a `make signoff` of
+the same flow files at twelve threads, and 2,143 s on commit d3577e7,
+beside lighter jobs. CI misses the requirements' aim of 20 minutes:
+synthesis and placement alone take about 1,900 s at twelve threads.
+Neither was shortened further: a faster ABC script or a placement without
+its timing passes would give another netlist or placement than the one
+that release 1.0 signs off, and no such run was made. The flow stages of CI run with one job
 slot of their own, because the ORFS steps of synthesis once ran side by
 side under `make -j 2` and 1_synth read a netlist not yet written.
 
