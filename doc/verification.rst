@@ -796,9 +796,10 @@ Number  Module and property                         Result     Outcome          
 21      sram_dp_128x64: every output and state bit  PASS       BMC clean to 8 steps, k-induction closed    123 s
         but the write gate's latch equal in every              at 4 steps
         step, no input constrained
-90      precomp: every output equal, pred_valid     UNDECIDED  BMC limit reached in step 3 of 16,          1202 s
-        apart in the cycle after the first clk                 induction not run
-        edge of a core reset
+90      precomp: every output equal, pred_valid     UNDECIDED  BMC limit reached in step 4 of 16. Prove    2404 s
+        apart in the cycle after the first clk                 task (k = 6) at its limit, base case
+        edge of a core reset                                   clean to step 1, induction window 5 of
+                                                               6 steps
 95      peer_tracker from a core reset: every       UNDECIDED  BMC limit reached in step 7 of 12. Prove    2403 s
         output equal, ppp_clamped equal whenever               task (k = 12) at its limit, base case
         the decouple step issues                               clean to step 4, induction window 5 of
@@ -808,9 +809,10 @@ Number  Module and property                         Result     Outcome          
         whenever sign_wr_req is high outside a                 taken and the sign write still pending.
         core reset                                             The APB side that the claim rests on is
                                                                not in the miter.
-103     peer_tracker from a core reset: every       UNDECIDED  BMC limit reached in step 7 of 12,          1202 s
-        output equal, covariance registers equal               induction not run
-        while an update or snapshot may read them
+103     peer_tracker from a core reset: every       UNDECIDED  BMC limit reached in step 7 of 12. Prove    2404 s
+        output equal, covariance registers equal               task (k = 12) at its limit, base case
+        while an update or snapshot may read them              clean to step 8, induction window 8 of
+                                                               12 steps
 ======  ==========================================  =========  ==========================================  ======
 
 ``make mutant-proofs-bad`` runs the same flow on a known non-equivalent
@@ -828,8 +830,12 @@ sign_ready_early     peer_tracker    sign_wr_ready without sign_pending     FAIL
                                                                             (step 2)
 ===================  ==============  =====================================  =========  ======
 
-The prove task of mutant 95 was run after its BMC task, with the same
-limit. For mutants 90 and 103 it was not run in the time available.
+Each prove task ran after its BMC task, with the same limit (``make
+mutant-proofs`` on commit 8add259, mutant 103 again with its corrected
+property). Two lemmas of mutant 103 (l_fetch_pending and
+l_fetch_covariance) first broke the base case in step 0, because the
+first step of the miter holds any state while the reset is still low.
+They now hold from the first clock edge of the reset on.
 Mutant 21 is proved equivalent, with no assumption on its inputs. None of
 the other claims is proved or refuted by these runs. The two-copy miters of
 the precompensator and the tracker are too large for the solver within the

@@ -32,10 +32,11 @@ always_comb begin
 end
 
 // A fetch holds the stamp pending until its last word, and an update or a
-// snapshot fetches every word with its covariance
+// snapshot fetches every word with its covariance. Both hold from the
+// first clock edge of the reset on, since the first step has any state.
 always_comb begin
-  l_fetch_pending: assert (!gold.fetch_active || gold.pending[PENDING_STAMP]);
-  l_fetch_covariance: assert (!(gold.fetch_active && (gold.update_active || gold.snapshot_active)) || gold.fetch_covariance);
+  l_fetch_pending: assert (initial_step || !gold.fetch_active || gold.pending[PENDING_STAMP]);
+  l_fetch_covariance: assert (initial_step || !(gold.fetch_active && (gold.update_active || gold.snapshot_active)) || gold.fetch_covariance);
   l_fetch2_covariance: assert (!(gold.fetch2_valid && (gold.update_active || gold.snapshot_active)) || gold.fetch2_covariance == mutant.fetch2_covariance);
 end
 

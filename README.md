@@ -96,6 +96,16 @@ wrapper and the tracker, but did not refute mutant 91 of the
 precompensator within the limit, so `make mutant-proofs-bad` fails and
 is listed as a miss.
 
+Every target of the table above is met but the clk_core insertion
+delay. The items that stay open at release 1.0 are listed below.
+
+| Item | Figure | Run | Why it stays open |
+|---|---|---|---|
+| clk_core insertion delay | 438.7 ps SS, 383.2 TT, 356.3 FF against 350 ps | release-1.0, make reports | three trees missed it; the bound for the SW pin and this outline is about 370 ps |
+| Refutation of precompensator mutant 91 | not refuted in 1,202 s, so `make mutant-proofs-bad` fails | make mutant-proofs-bad | the two-copy miter is too large for the solver within the limit |
+| Proofs of survivors 90, 95, 101 and 103 | undecided | make mutant-proofs | limits reached, or a miter that was not built (verification plan, section 9.1) |
+| CI time | 2,360 s against the aim of 20 minutes | CI on a clean clone of 18392ef | synthesis and placement take about 1,900 s |
+
 Checks that are waived or not run are these. In shift mode OpenSTA leaves
 the registers behind a clock gate unclocked, because it passes no edge
 through an ICG whose SE is held at 1. `make place-check` prints them as
