@@ -794,3 +794,12 @@ release-1.0, which kept its synthesis and floorplan by their hashes, took
 1,201 s (global placement step 859 s, against 993 s in release-1.0) and
 wrote every placement database (3_1 to 3_5 and the placed database) with
 the sha1 of release-1.0's, so the later stages read the same input.
+
+``make signoff FLOW_CORES=12`` of commit 8add259, which carries that
+change, on a clean clone with an empty build folder, ran the flow to its
+final stage in 11,958 s (synthesis 696 s, floorplan 166, placement 1,288,
+clock tree 1,464, global route 1,715, detailed route 2,900, ECO 3,812,
+final 917, beside other jobs). Its final DEF and Verilog netlist are byte
+for byte those of release-1.0, and its GDS differs only in the time stamps
+of its 219 structures. Its sign-off run had not ended when this record
+was written, and its result is not recorded.

@@ -19,7 +19,9 @@ detailed routing from an earlier run by their content hashes, and the two
 runs wrote the same final DEF and netlist byte for byte (Closure and
 Release Runs, section 11). Later commits change the documents and run
 records, and commit 5447b1d makes the scan stitch of the placement stage
-faster without changing what it writes (section 11.3 there).
+faster without changing what it writes. The flow of commit 8add259, which
+carries that change, wrote the same final DEF and netlist from an empty
+build folder (section 11.3 there); its sign-off run is not recorded.
 
 One of the project's own targets stays open: the clk_core insertion delay
 (438.7 ps at SS against 350 ps) misses after three trees, and
