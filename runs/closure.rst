@@ -797,7 +797,7 @@ the sha1 of release-1.0's, so the later stages read the same input.
 
 ``make signoff FLOW_CORES=12`` of commit 8add259, which carries that
 change, on a clean clone with an empty build folder, ran the flow to its
-final stage in 11,958 s (synthesis 696 s, floorplan 166, placement 1,288,
+final stage in 12,958 s (synthesis 696 s, floorplan 166, placement 1,288,
 clock tree 1,464, global route 1,715, detailed route 2,900, ECO 3,812,
 final 917, beside other jobs). Its final DEF and Verilog netlist are byte
 for byte those of release-1.0, and its GDS differs only in the time stamps
