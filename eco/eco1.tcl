@@ -1,0 +1,448 @@
+# ----------------------------------------------------------------------
+# eco1.tcl
+# ECO-1 cones copied into the release 1.0 database
+# ----------------------------------------------------------------------
+
+set platform $::env(PLATFORM_DIR)
+set results  $::env(RESULTS_DIR)
+set base     $::env(ECO1_BASE)
+
+# ----------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------
+
+# The flow's threshold voltages at each corner, as in the closure ECO
+# stage. The macros have one typical view, which serves every corner.
+proc corner_libraries {process} {
+  set files {}
+  foreach vt {LVT SLVT} {
+    foreach name [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+                       OA_${vt}_${process}_nldm_211120.lib.gz SEQ_${vt}_${process}_nldm_220123.lib \
+                       SIMPLE_${vt}_${process}_nldm_211120.lib.gz] {
+      lappend files $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$name
+    }
+  }
+  return $files
+}
+
+set macro_libraries {}
+foreach macro {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64} {
+  lappend macro_libraries $platform/lib/NLDM/$macro.lib
+}
+foreach process {SS TT FF} {
+  foreach file [corner_libraries $process] {
+    read_liberty $file
+  }
+}
+foreach file $macro_libraries {
+  read_liberty $file
+}
+
+read_db $base/6_final.odb
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+# ----------------------------------------------------------------------
+# Start state
+# ----------------------------------------------------------------------
+
+remove_fillers
+
+set start_cells [dict create]
+foreach instance [$block getInsts] {
+  dict set start_cells [$instance getName] [list [[$instance getMaster] getName] [$instance getLocation]]
+}
+
+# Each signal net's pins, so that the nets whose pins change can be found
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    dict set start_nets [$net getName] [net_pins $net]
+  }
+}
+utl::info FLW 970 "start: [dict size $start_cells] cells, [dict size $start_nets] signal nets"
+
+# ----------------------------------------------------------------------
+# Parasitics of the routed block
+# ----------------------------------------------------------------------
+
+# Cut resistances in ohm, the platform's per-via figures, as in the
+# closure ECO stage
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [$tech findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/eco1_start.spef
+read_spef -name routed $results/eco1_start.spef
+
+read_sdc -mode func  constraints/bonny_jta.func.sdc
+read_sdc -mode shift constraints/bonny_jta.shift.sdc
+set scenes {}
+foreach mode {func shift} {
+  foreach process {SS TT FF} {
+    define_scene ${mode}_$process -mode $mode -liberty [concat [corner_libraries $process] $macro_libraries] \
+      -spef routed
+    lappend scenes ${mode}_$process
+  }
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+source $::env(LAYER_PARASITICS_FILE)
+
+proc report_scenes {title} {
+  set report $::env(RESULTS_DIR)/eco1_check.txt
+  foreach scene $::scenes {
+    foreach delay {min max} {
+      report_checks -scenes $scene -path_delay $delay -format end -group_path_count 1 -endpoint_path_count 1 \
+        -digits 1 > $report
+      set worst ""
+      set file [open $report]
+      foreach line [split [read $file] "\n"] {
+        if { [regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> slack] } {
+          if { $worst eq "" || $slack < $worst } {
+            set worst $slack
+          }
+        }
+      }
+      close $file
+      if { $worst eq "" } {
+        utl::error FLW 984 "no slack read for $scene $delay"
+      }
+      utl::info FLW 971 [format "%-6s %-9s %-3s worst slack %s ps" $title $scene $delay $worst]
+    }
+  }
+}
+report_scenes before
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------
+# Cones
+# ----------------------------------------------------------------------
+
+proc is_sequential { master } {
+  return [regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)} [$master getName]]
+}
+
+# Registers by their RTL name, without the suffix that synthesis gives
+# the flop type
+set registers [dict create]
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  set cut [string first {$} $name]
+  if { $cut > 0 && [is_sequential [$instance getMaster]] } {
+    dict set registers [string range $name 0 [expr {$cut - 1}]] $instance
+  }
+}
+
+# A port's input buffer and delay cells are followed to the net that the
+# logic reads, so that a new load keeps the input's hold delay
+proc port_net { name } {
+  set bterm [$::block findBTerm $name]
+  if { $bterm eq "NULL" } {
+    utl::error FLW 972 "cone input: no port $name"
+  }
+  set net [$bterm getNet]
+  while { 1 } {
+    set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
+    if { [llength $loads] != 1 } {
+      break
+    }
+    set cell [[lindex $loads 0] getInst]
+    if { ![regexp {^(BUF|HB)} [[$cell getMaster] getName]] } {
+      break
+    }
+    set net [[$cell findITerm Y] getNet]
+  }
+  return $net
+}
+
+set leaf_nets [dict create]
+proc eco_leaf { net kind args } {
+  switch $kind {
+    register {
+      lassign $args name pin
+      if { ![dict exists $::registers $name] } {
+        utl::error FLW 973 "cone input: no register $name"
+      }
+      set iterm [[dict get $::registers $name] findITerm $pin]
+    }
+    cell {
+      lassign $args name pin
+      set instance [$::block findInst $name]
+      if { $instance eq "NULL" } {
+        utl::error FLW 974 "cone input: no cell $name"
+      }
+      set iterm [$instance findITerm $pin]
+    }
+    port {
+      dict set ::leaf_nets $net [port_net [lindex $args 0]]
+      return
+    }
+    default {
+      utl::error FLW 975 "cone input $net: $kind inputs are not handled"
+    }
+  }
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    utl::error FLW 976 "cone input $net: [lindex $args 0]/[lindex $args 1] is not connected"
+  }
+  dict set ::leaf_nets $net [$iterm getNet]
+}
+
+# Cone nets are named after the cell's instance path and the patched
+# netlist's net
+proc cone_net { prefix net } {
+  if { [dict exists $::leaf_nets $net] } {
+    return [dict get $::leaf_nets $net]
+  }
+  set name $prefix/eco1_net_[string map {[ _ ] _} $net]
+  set found [$::block findNet $name]
+  if { $found ne "NULL" } {
+    return $found
+  }
+  lappend ::new_nets $name
+  return [odb::dbNet_create $::block $name]
+}
+
+set new_cells {}
+set new_nets  {}
+proc eco_cell { name master connections } {
+  set library_cell [[ord::get_db] findMaster $master]
+  if { $library_cell eq "NULL" } {
+    utl::error FLW 977 "cone cell $name: no master $master"
+  }
+  set instance [odb::dbInst_create $::block $library_cell $name]
+  set prefix [file dirname $name]
+  foreach {pin net} $connections {
+    if { $net ne "" } {
+      [$instance findITerm $pin] connect [cone_net $prefix $net]
+    }
+  }
+  lappend ::new_cells $instance
+}
+
+set rewired {}
+proc eco_register { name net } {
+  if { ![dict exists $::registers $name] } {
+    utl::error FLW 978 "changed register $name is not in the database"
+  }
+  set data [[dict get $::registers $name] findITerm D]
+  lappend ::rewired [$data getNet]
+  $data disconnect
+  $data connect [cone_net [file dirname $name] $net]
+}
+
+source $::env(ECO1_CONES)
+utl::info FLW 979 "[llength $rewired] registers rewired, [llength $new_cells] cone cells, [dict size $leaf_nets] cone inputs"
+
+# ----------------------------------------------------------------------
+# Dead gates
+# ----------------------------------------------------------------------
+
+# Gates of the old cones that drive nothing now are removed, back to the
+# first gate that still has a load
+set removed 0
+set queue $rewired
+while { [llength $queue] > 0 } {
+  set queue [lassign $queue net]
+  if { [$net isDoNotTouch] || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { [llength [$net getITerms]] > ($driver ne "NULL" ? 1 : 0) } {
+    continue
+  }
+  if { $driver eq "NULL" } {
+    odb::dbNet_destroy $net
+    continue
+  }
+  set cell [$driver getInst]
+  set master [$cell getMaster]
+  if { [is_sequential $master] || [$master isBlock] || [$cell isDoNotTouch] } {
+    continue
+  }
+  set outputs 0
+  foreach iterm [$cell getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net } {
+      incr outputs
+    }
+  }
+  if { $outputs > 0 } {
+    continue
+  }
+  set inputs {}
+  foreach iterm [$cell getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+  incr removed
+  lappend queue {*}$inputs
+}
+utl::info FLW 980 "$removed dead gates removed"
+
+# ----------------------------------------------------------------------
+# Placement of the cone cells
+# ----------------------------------------------------------------------
+
+# Each new cell starts at the mean of the placed cells that it connects
+# to, which takes a few passes through cells that see only new cells
+proc pin_place { iterm } {
+  set cell [$iterm getInst]
+  if { [$cell getPlacementStatus] eq "NONE" } {
+    return ""
+  }
+  return [$cell getLocation]
+}
+set unplaced $new_cells
+for {set pass 0} {$pass < 20 && [llength $unplaced] > 0} {incr pass} {
+  set left {}
+  foreach cell $unplaced {
+    set xs {}
+    set ys {}
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if { [$other getInst] ne $cell } {
+          set place [pin_place $other]
+          if { $place ne "" } {
+            lappend xs [lindex $place 0]
+            lappend ys [lindex $place 1]
+          }
+        }
+      }
+    }
+    if { [llength $xs] == 0 } {
+      lappend left $cell
+      continue
+    }
+    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  set unplaced $left
+}
+if { [llength $unplaced] > 0 } {
+  utl::error FLW 981 "[llength $unplaced] cone cells connect to nothing placed"
+}
+
+# Every start cell is locked, so that legalisation moves only new cells
+proc lock_start_cells {} {
+  foreach instance [$::block getInsts] {
+    if { [dict exists $::start_cells [$instance getName]] && [$instance getPlacementStatus] eq "PLACED" } {
+      $instance setPlacementStatus LOCKED
+      lappend ::locked $instance
+    }
+  }
+}
+proc unlock_start_cells {} {
+  foreach instance $::locked {
+    $instance setPlacementStatus PLACED
+  }
+  set ::locked {}
+}
+set locked {}
+lock_start_cells
+detailed_placement
+unlock_start_cells
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# Start cells and their nets are left alone: only the cone cells and the
+# nets that they touch are sized or buffered
+set touched [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net] } {
+    dict set touched $name 1
+  }
+}
+set held {}
+foreach instance [$block getInsts] {
+  if { [dict exists $start_cells [$instance getName]] && ![$instance isDoNotTouch] } {
+    $instance setDoNotTouch 1
+    lappend held $instance
+  }
+}
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]] && ![$net isDoNotTouch] } {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+utl::info FLW 982 "[dict size $touched] nets open to repair"
+report_scenes cones
+
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+
+lock_start_cells
+detailed_placement
+unlock_start_cells
+check_placement
+
+foreach object $held {
+  $object setDoNotTouch 0
+}
+report_scenes after
+
+# ----------------------------------------------------------------------
+# Incremental route
+# ----------------------------------------------------------------------
+
+# Only the nets whose pins changed lose their wires. The flow's own
+# detailed-route step then routes them in a session of its own.
+global_route -end_incremental
+set unrouted 0
+set added_cells 0
+foreach instance [$block getInsts] {
+  if { ![dict exists $start_cells [$instance getName]] } {
+    incr added_cells
+  }
+}
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net] } {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr unrouted
+  }
+}
+set kept 0
+foreach name [dict keys $start_cells] {
+  if { [$block findInst $name] ne "NULL" } {
+    incr kept
+  }
+}
+utl::info FLW 983 "$added_cells cells added, [expr {[dict size $start_cells] - $kept}] removed, $unrouted nets left for detailed routing"
+write_db $results/5_1_grt.odb
+file copy -force constraints/bonny_jta.flow.sdc $results/5_1_grt.sdc

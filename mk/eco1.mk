@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------
+# eco1.mk
+# Change request ECO-1 on the release 1.0 database
+# ----------------------------------------------------------------------
+
+ECO1_DIR     = build/eco1
+ECO1_SOURCE  = $(ECO1_DIR)/source
+ECO1_FLOW    = $(CURDIR)/$(ECO1_DIR)/flow
+ECO1_RESULTS = $(FLOW_WORK)/results/asap7/bonny_jta/eco1
+ECO1_PATCHES = eco/eco1-rtl.patch $(wildcard eco/eco1-tb.patch)
+ECO1_CONFIG  = signoff/bonny_jta-eco1.toml
+
+ECO1_RTL = $(addprefix $(ECO1_SOURCE)/,$(FLOW_RTL))
+
+# The ECO stages run the ORFS steps as a variant beside the base results
+ECO1_MAKE = $(ORFS_MAKE) FLOW_VARIANT=eco1
+
+.PHONY: eco1-source eco1-synth eco1-cones eco1-route eco1-final eco1 eco1-function
+
+# ----------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------
+
+# The frozen RTL and bench are copied and patched under build/, and a
+# copy of design.json names the patched files
+eco1-source:
+	@rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE)
+	@cp -r rtl tb $(ECO1_SOURCE)/
+	@for patch in $(ECO1_PATCHES); do \
+	  patch -s -p1 -d $(ECO1_SOURCE) < $$patch || exit 1; \
+	done
+	@$(PYTHON) eco/design_json.py design.json $(ECO1_SOURCE) > $(ECO1_DIR)/design.json.new
+	@cmp -s $(ECO1_DIR)/design.json.new $(ECO1_DIR)/design.json 2>/dev/null \
+	  && rm $(ECO1_DIR)/design.json.new || mv $(ECO1_DIR)/design.json.new $(ECO1_DIR)/design.json
+	@echo "eco1-source: $(ECO1_PATCHES) applied in $(ECO1_SOURCE)"
+
+# ----------------------------------------------------------------------
+# Reference netlist
+# ----------------------------------------------------------------------
+
+# The base synthesis with the patched RTL, in a work folder of its own
+eco1-synth: eco1-source
+	@mkdir -p $(ECO1_FLOW)
+	FLOW_WORK=$(ECO1_FLOW) \
+	ORFS_MAKE="$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(ECO1_FLOW) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	  VERILOG_FILES='$(abspath $(ECO1_RTL))'" \
+	  flow/stage.sh synth $(ECO1_DIR)/design.json flow/canonicalize.tcl $(ECO1_RTL)
+
+# ----------------------------------------------------------------------
+# Cones and the database change
+# ----------------------------------------------------------------------
+
+# The registers whose next state changes and their fan-in cones, from
+# the base and patched netlists
+eco1-cones: eco1-synth synth
+	$(PYTHON) eco/cones.py --base $(FLOW_WORK)/synth.v --patched $(ECO1_FLOW)/synth.v \
+	  --out $(ECO1_DIR)/cones.tcl --report $(ECO1_DIR)/cones.txt
+
+# The cones go into the final database of release 1.0, followed by the
+# flow's own detailed-route and fill steps
+eco1-route: eco1-cones final
+	@mkdir -p $(ECO1_RESULTS)
+	ECO1_CONES=$(CURDIR)/$(ECO1_DIR)/cones.tcl ECO1_BASE=$(FLOW_WORK)/results/asap7/bonny_jta/base \
+	  eco/step.sh route $(ECO1_DIR)/route.hash "$(ECO1_MAKE)" \
+	  "run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=5_4_eco1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+	  $(FLOW_WORK)/final.hash $(ECO1_DIR)/cones.tcl eco/eco1.tcl eco/step.sh $(FLOW_SDC)
+
+eco1-final: eco1-route
+	eco/step.sh final $(ECO1_DIR)/final.hash "$(ECO1_MAKE)" "do-finish do-gds" \
+	  $(ECO1_DIR)/route.hash eco/step.sh
+
+eco1: eco1-final
