@@ -512,6 +512,10 @@ Target                        Result
                               each level estimated at SS
 ``make tree-levels``          each level of the built tree at SS with the final
                               SPEF
+``make clock-regions``        clk_core arrival by quadrant and spine at SS, TT
+                              and FF with the final SPEF (section 11.2)
+``make clock-regions-bad``    the region report on a register hung on the root
+                              and on a missing database, which must fail
 ``make ir-place``             static IR drop of the grid on the placed database
                               at the last sign-off run's gated power, and the
                               drop maps (``ir-place-bad`` fails on the old grid)
@@ -757,17 +761,186 @@ and routing with the ECO's later input chain cuts, read 439.7 ps and
 ``closure-9`` 438.7 and 73.7 ps at SS (70.3 and 70.6 ps at TT and FF); their
 levels were not measured again.
 
-The lower bound for this pin and outline follows from the distance. The
-farthest sinks lie about 440 um (Manhattan) from the clk_core pin at the
-SW corner. At SS the root mux takes 48 ps, a BUFx24 with 160 um of M6 takes
-31 to 38 ps (the feed levels above), so covering 440 um takes three such
-stages (about 105 ps). One fan-out stage from the feed to the taps of a
-quadrant (about 45 ps) and the tap and leaf stages to at most 24 sinks
-within 30 um (about 54 ps) follow. That makes about 250 ps of network
-delay, or 370 ps of insertion, against the 230 ps and 350 ps of the
-specification, before any padding for skew. The routed tree of attempt 2
-has 317.2 ps of network delay (run ``closure-6``), and most of the difference lies in the feed
-to the NE quadrant, which reaches its quadrant buffer 141 ps after the root
-mux against about 105 ps for straight repeated wire. Attempt 3, which
-leaves the distribution below the root mux to the tree builder, came out
-about 100 ps later than attempt 2 at CTS and was not taken further.
+Attempt 3, which leaves the distribution below the root mux to the tree
+builder, came out about 100 ps later than attempt 2 at CTS and was not
+taken further.
+
+11.1 Estimate for the farthest sinks
+------------------------------------
+
+An estimate built from the stage delays of the placed tree puts the
+farthest sinks at about 370 ps of insertion for this pin place and
+outline. It rests on the assumptions below, and it does not prove that no
+tree can meet 350 ps.
+
+- The farthest sinks set the maximum. They lie about 440 um (Manhattan)
+  from the clk_core pin at the SW corner.
+- The root mux takes 48 ps at SS.
+- A feed stage, a BUFx24 (SLVT) with up to 160 um of M6, takes 31 to
+  38 ps (the estimated feed levels above), so 440 um takes three stages,
+  about 105 ps.
+- One fan-out stage from the last feed to the taps of a quadrant takes
+  about 45 ps.
+- The tap and leaf stages to at most 24 sinks within 30 um take about
+  54 ps together.
+- No pad buffer and no macro clock gate lies on the path.
+
+That gives about 250 ps of network delay, or about 370 ps of insertion,
+against the 230 ps and 350 ps of the specification. The routed tree of
+attempt 2 has 317.2 ps of network delay (run ``closure-6``). On its far
+branches most of the difference lies in the feed to the NE quadrant, which
+reaches its quadrant buffer 141 ps after the root mux against about 105 ps
+for straight repeated wire. The premise that the farthest sinks set the
+maximum does not hold on release 1.0, as the next sections show.
+
+11.2 Arrival by region
+----------------------
+
+``make clock-regions`` runs ``scripts/region_report.tcl`` at SS, TT and FF,
+one corner to a session, with the libraries and parasitics of ``make
+reports`` in func mode. The script walks clk_core down from the root mux
+and puts every register and macro clock pin in the region of the feed
+that it hangs from. The regions are those of the tree (section 7.1). The
+four quadrants are the tap sinks split at their medians, x first, so they
+are numbered SW, NW, SE and NE, and the spine holds the sinks of the N
+band (the top 12.15 um of the core, section 3.1). A sink below no region's
+feed (``clk_core_sinks_outside_regions``) or without an arrival fails the
+report. Distances are Manhattan, from the centre of the clk_core pin at
+(4.7, 0.1) um to the centre of the sink's cell, in die coordinates.
+
+The report was run on release-1.0's database, which is the final database
+of the flow of commit 8add259 (Closure and Release Runs, section 11.3),
+with the flow's SPEF, since sign-off's own extracted parasitics of
+release-1.0 are not kept. BUILD stands for that run's flow folder. The
+three sessions ran side by side on one thread each and took 171 s.
+
+.. code-block:: text
+
+   make clock-regions REPORT_DB=BUILD/results/asap7/bonny_jta/base/6_final.odb \
+                      REPORT_SPEF=BUILD/results/asap7/bonny_jta/base/6_final.spef
+
+Every one of the 11,686 sinks (11,662 registers and 24 macro clock pins)
+lies in a region. The arrivals at SS are listed below, in ps including
+the 120 ps source latency, with the distance of each region's latest and
+earliest sink from the pin.
+
+======  ======  =====  =====  =====  ===============  =================
+Region  Sinks   Min    Mean   Max    Latest (um)      Earliest (um)
+======  ======  =====  =====  =====  ===============  =================
+SW      2,773   373.6  388.1  413.0  37.1             177.2
+NW      2,785   379.3  399.3  432.0  219.4            209.1
+SE      2,778   365.0  375.5  433.0  175.1            195.2
+NE      2,781   391.1  410.3  435.3  287.1            285.6
+spine   569     376.5  411.3  438.7  224.9            320.5
+======  ======  =====  =====  =====  ===============  =================
+
+The latest sink of each region at SS is listed below.
+
+======  =============================================================  ==============
+Region  Latest sink                                                    Place (um)
+======  =============================================================  ==============
+SW      ``u_estimator/g_lane[0].u_lane/u_rotator/part_im_sin_lo[12]``  (6.1, 35.8)
+NW      ``u_ltf_buffer/g_chain[2].g_bank[2].u_sram/u_macro/clk``       (102.2, 122.0)
+SE      ``u_peer_tracker/u_state_ram/u_macro/wclk``                    (163.8, 16.2)
+NE      ``u_precomp/g_chain[2].u_delay_line/u_sram/u_macro/wclk``      (191.9, 100.0)
+spine   ``u_ltf_buffer/g_chain[0].g_bank[1].enable``                   (42.7, 187.0)
+======  =============================================================  ==============
+
+The maxima at the three corners are listed below. Each region has the
+same latest sink at every corner except NW at FF, where a read data
+register of LTF bank 0 of chain 0 at (21.5, 143.2) um arrives last.
+
+======  =====  =====  =====
+Region  SS     TT     FF
+======  =====  =====  =====
+SW      413.0  355.2  326.5
+NW      432.0  363.3  330.5
+SE      433.0  365.0  329.3
+NE      435.3  370.6  336.7
+spine   438.7  383.2  356.3
+======  =====  =====  =====
+
+The latest sink of the block at every corner is a register at the west
+end of the spine, 224.9 um from the pin. The farthest sinks, at the east
+ends of the NE quadrant and of the spine (424.0 and 433.6 um), arrive at
+416.5 and 419.6 ps at SS, 19 to 22 ps earlier. In NW, SE and NE the
+latest sink is a macro clock pin behind its clock gate (section 7.2),
+within 7 ps of the maximum. Distance alone does not order the
+arrivals, because every branch first runs to the centre of its sinks. The
+SW quadrant's feed runs to its quadrant buffer at (97.9, 39.8) um and
+back, so its latest sink stands 37 um from the pin.
+
+11.3 The west end of the spine
+------------------------------
+
+The spine is fed like a quadrant, but it has no taps. Its feed runs
+319 um from the root mux to the centre of the band's sinks at (138.5,
+191.8) um through three feed buffers, and one BUFx24 there
+(``clock_spine``) drives all 41 leaves of the band on one net without a
+repeater. These are 14 leaf buffers and 27 gate copies from x = 26 to
+243 um, with 36.5 fF of wire and 85 to 108 fF in all. A leaf at the west
+end is therefore reached over about 400 um of wire, first past it to the
+centre of the band and then 80 to 112 um back, at the far end of the most
+heavily loaded net of the tree. The slew at the leaf inputs grows from
+71 ps at the buffer to about 155 ps at the west end.
+
+The west branch is the longer of the two (112 um against 105 um), and its
+leaves are BUFx8 cells with up to 23 sinks spread over up to 23 um, one of
+them (``clock_spine_leaf_2``) resized to BUFx10 by the ECO (FLW-0965),
+which left its sinks the latest. The east end has gate copies (ICGx5)
+with 17 or 18 sinks each. The west leaves take their input at 383 to
+384 ps against 378 ps at the east end, and their sinks arrive at 437 to
+439 ps against 421 to 424 ps. These figures were read at SS in a
+separate OpenROAD session on the same database and SPEF, which listed
+every load of the spine net with its arrival and slew. That session is
+not a make target.
+
+The path to the latest sink is listed below, from the report at SS.
+
+==========================  =======================  ==============  =========
+Cell                        Master                   Place (um)      Out (ps)
+==========================  =======================  ==============  =========
+``u_clock_mux_core/u_mux``  AO22x2_ASAP7_75t_SL      (4.9, 2.3)      167.2
+``clock_spine_feed_0``      BUFx24_ASAP7_75t_SL      (7.5, 3.4)      202.4
+``clock_spine_feed_1``      BUFx24_ASAP7_75t_SL      (51.1, 65.5)    241.9
+``clock_spine_feed_2``      BUFx24_ASAP7_75t_SL      (112.6, 128.7)  287.8
+``clock_spine``             BUFx24_ASAP7_75t_SL      (138.5, 191.8)  335.3
+``clock_spine_leaf_2``      BUFx10_ASAP7_75t_SL      (58.3, 192.9)   426.3
+sink ``enable`` register    DFF                      (42.7, 187.0)   438.7
+==========================  =======================  ==============  =========
+
+11.4 Estimate for the latest sinks
+----------------------------------
+
+The same assumptions as in section 11.1, applied to the sinks at the west
+end of the spine, 225 um from the pin, give the estimate below. It is
+compared stage by stage with the release's path of section 11.3, in ps.
+
+=================  ======================================  ===============================================
+Stage              Estimate, shortest route                Release 1.0, path to the latest sink
+=================  ======================================  ===============================================
+Source latency     120                                     120.0
+Root mux           48                                      47.2
+Feeds              two stages for 225 um at 31 to 38 ps,   three stages over 319 um to the band's centre,
+                   about 70                                35.2, 39.5 and 45.9, together 120.6
+Fan-out buffer     45                                      10.0 of wire and 37.5 in ``clock_spine``, 47.5
+Taps               54 for tap and leaf together            no tap, 48.2 on the spine net to the leaf
+Leaves             (in the tap figure)                     42.8, with 155 ps of input slew
+Wire to the sink   (in the tap figure)                     12.4 over 21 um
+Insertion          about 337                               438.7
+=================  ======================================  ===============================================
+
+On these assumptions the sinks that set the release's maximum would arrive
+at about 337 ps, below the specification's 350 ps, and the farthest sinks
+at about 370 ps would set it instead. The release's path spends about
+100 ps more. About 50 ps of it lies in the feeds, which run 319 um to the
+band's centre instead of 225 um to the west end, and about 50 ps below the
+spine buffer, where the spine net alone takes 48 ps.
+
+Note that the release's tap and leaf stages also take more than the 54 ps
+assumed. On the path to the latest SW register the tap takes 56.0 ps and
+the gate copy with its wire 60.8 ps, and the farthest sinks of the
+release arrive at 416.5 and 419.6 ps, 47 to 50 ps above the estimate
+for them. The estimate of 370 ps is therefore optimistic, and a tree planned
+from it should be expected to come out later. No tree with a repeated
+spine fed to its ends has been built.

@@ -90,3 +90,47 @@ tree-levels:
 	@mkdir -p $(REPORT_DIR)
 	@$(call report_session,$(REPORT_DB),$(REPORT_SPEF),,func,slow,$(REPORT_DIR)/tree_levels.txt,tree)
 	@cat $(REPORT_DIR)/tree_levels.txt; grep -q "^EXIT 0" $(REPORT_DIR)/tree_levels.txt
+
+# ----------------------------------------------------------------------
+# clk_core arrival by region
+# ----------------------------------------------------------------------
+
+.PHONY: clock-regions clock-regions-bad
+
+REGION_CORNERS ?= slow typical fast
+
+clock-regions:
+	@mkdir -p $(REPORT_DIR)
+	@rm -f $(REGION_CORNERS:%=$(REPORT_DIR)/clock_regions_%.txt)
+	@$(MAKE) --no-print-directory -j $(REPORT_JOBS) $(REGION_CORNERS:%=$(REPORT_DIR)/clock_regions_%.txt)
+	@status=0; \
+	for corner in $(REGION_CORNERS); do \
+	  file=$(REPORT_DIR)/clock_regions_$$corner.txt; \
+	  echo "# $$corner"; grep '^FAIL\|^REGION\|^EXIT' $$file; \
+	  grep -q '^EXIT 0$$' $$file || status=1; \
+	done; \
+	exit $$status
+
+$(REPORT_DIR)/clock_regions_%.txt:
+	@$(call report_session,$(REPORT_DB),$(REPORT_SPEF),,func,$*,$@,region)
+
+# Each case must fail its named line and exit non-zero
+REGION_BAD = root_sink:clk_core_sinks_outside_regions missing_database:input
+
+clock-regions-bad:
+	@mkdir -p $(REPORT_BAD_DIR)
+	@rm -f $(REPORT_BAD_DIR)/region_*
+	@$(MAKE) --no-print-directory -k -j $(REPORT_JOBS) \
+	  $(foreach case,$(REGION_BAD),$(REPORT_BAD_DIR)/region_$(firstword $(subst :, ,$(case))).txt)
+	@echo "clock-regions-bad: every bad case failed as expected"
+
+$(REPORT_BAD_DIR)/region_%.txt:
+	@set -- $(subst :, ,$(filter $*:%,$(REGION_BAD))); \
+	case_file=$$( [ $* = missing_database ] || echo tests/cases/region_$*.tcl ); \
+	database=$$( [ $* = missing_database ] && echo $(REPORT_BAD_DIR)/missing.odb || echo $(REPORT_DB) ); \
+	$(call report_session,$$database,$(REPORT_SPEF),$$case_file,func,slow,$@,region); \
+	if grep -q "^FAIL $$2 " $@ && ! grep -q '^EXIT 0$$' $@; then \
+	  echo "bad case $*: FAIL $$2 as expected"; \
+	else \
+	  echo "bad case $*: did not fail $$2, see $@"; exit 1; \
+	fi
