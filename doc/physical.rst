@@ -528,6 +528,11 @@ Target                        Result
                               reset check and its fault
 ============================  ===================================================
 
+In shift, OpenSTA passes no clock edge through a clock gate whose SE is
+held at 1, so it leaves the registers behind the gates unclocked. ``make
+place-check`` prints them as WAIVE and fails on any other finding, and
+``signoff`` times those registers itself.
+
 The platform's don't-use list is passed on make's command line with
 DFFHQx4 added, because DFFHQx4 has no scan twin. The HB delay cells stay
 on the list until the clock tree stage frees them for hold repair, since

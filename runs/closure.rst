@@ -803,3 +803,49 @@ final 917, beside other jobs). Its final DEF and Verilog netlist are byte
 for byte those of release-1.0, and its GDS differs only in the time stamps
 of its 219 structures. Its sign-off run had not ended when this record
 was written, and its result is not recorded.
+
+12 Flow and CI times
+====================
+
+The flow times of ``make signoff`` at twelve threads are listed below,
+from synthesis to the final stage. The sign-off run of release-1.0 took
+2,897 s more.
+
+=============  =========  ==========================================================
+Run            Flow (s)   Machine
+=============  =========  ==========================================================
+closure-3      4,834      idle (stage times at the top of this record)
+closure-5      12,194     beside other jobs
+release-1.0    12,693     no other run, empty build folder (section 11)
+8add259        12,958     beside other jobs, empty build folder (section 11.3)
+=============  =========  ==========================================================
+
+``bash .ci/run`` (``make ci``) was timed on clean clones with an empty
+HOME. The runs are listed below.
+
+=========  ========  ==========================================================
+Commit     CI (s)    Beside it
+=========  ========  ==========================================================
+d3577e7    2,143     lighter jobs
+e270d30    2,674     ``make signoff`` of the same flow files at twelve threads
+18392ef    2,360     a single-threaded proof run
+=========  ========  ==========================================================
+
+In the run of 18392ef the sign-off groups took about 11 minutes (bench
+74 s, coverage 124 s, mutants 614 s) beside the flow. The flow set the
+total: synthesis 714 s, of it 662 s in Yosys, whose ABC pass maps the 96
+modules one after another, floorplan 156 s and placement 1,171 s, of it
+812 s in the routability- and timing-driven global placement step. The
+checks on the placed database took about 5 minutes more. Its placement
+databases carry the same sha1 as those of release-1.0 (the first 20
+digits, as the flow's log prints them). In the run of e270d30 synthesis
+took 705 s (652 s in Yosys), floorplan 187 s and placement 1,360 s
+(1,046 s in global placement).
+
+CI misses the aim of 20 minutes, because synthesis and placement alone
+take about 1,900 s at twelve threads. Neither was shortened further. A
+faster ABC script or a placement without its timing passes would give
+another netlist or placement than the one that release 1.0 signs off, and
+no such run was made. The flow stages of CI run with one job slot of their
+own, because the ORFS steps of synthesis once ran side by side under
+``make -j 2`` and 1_synth read a netlist not yet written.

@@ -5,44 +5,37 @@ Wi-Fi 8 access point SoC. It measures the frequency, timing and phase offsets
 of up to 16 peer access points from their sounding NDPs, tracks each peer with
 a three-state Kalman filter, and pre-compensates the four transmit chains of a
 joint transmission for the selected leader. The block is built flat on ASAP7
-at 1.0 GHz (SS, 0.63 V, 100 C) with 22 SRAM macros, one instance for each
-radio of the SoC.
+at 1.0 GHz (SS, 0.63 V, 100 C) with 22 SRAM macros, on a die of 258.228 x
+199.530 um, one instance for each radio of the SoC.
 
-<img src="runs/closure.png" width="360" alt="Routed layout, run closure-9, whose final DEF equals that of run release-1.0">
+<img src="runs/closure.png" width="360" alt="Routed layout of release 1.0 (final DEF of run closure-9, equal to that of run release-1.0)">
 
-This is release 1.0 of the block: the design and flow files of commit
-f1e2de4. `make signoff` on a clean checkout of that commit with an empty
-build folder (run `release-1.0`) gave **SIGNOFF PASS** (28 checks passed)
-from `signoff run signoff/bonny_jta.toml --record`. Every figure of its
-report equals that of run `closure-9`, which took the stages up to
-detailed routing from an earlier run by their content hashes, and the two
-runs wrote the same final DEF and netlist byte for byte (Closure and
-Release Runs, section 11). Later commits change the documents and run
-records, and commit 5447b1d makes the scan stitch of the placement stage
-faster without changing what it writes. The flow of commit 8add259, which
-carries that change, wrote the same final DEF and netlist from an empty
-build folder (section 11.3 there); its sign-off run is not recorded.
+## Release 1.1
 
-One of the project's own targets stays open: the clk_core insertion delay
-(438.7 ps at SS against 350 ps) misses after three trees, and
-`make reports`, which checks it, fails on it. It stands in
-`signoff/pending` with its figures, so `signoff run --release` was not
-run.
+Release 1.1 (release 1.0 with change request ECO-1) is in progress.
 
-The RTL was frozen at commit 8170660 with its outline: a die of 258.228 x
-199.530 um (51,524 um2) and a core of 253.908 x 195.210 um. Commit 3faf749
-changed it for the reasons listed in the specification (section 9.1): the
-frame start on a counted clk_tx edge (review case R2-4) and the macro and
-register-bank clock gates (static IR drop).
+## Release 1.0
+
+Release 1.0 is the design and flow of commit f1e2de4. Run `release-1.0`,
+`make signoff` on a clean checkout of that commit with an empty build
+folder, gave **SIGNOFF PASS** (28 checks passed) from `signoff run
+signoff/bonny_jta.toml --record`. Every figure of its report equals that
+of run `closure-9`, and the flow of commit 8add259 wrote the same final
+DEF and netlist again from an empty build folder (Closure and Release
+Runs, sections 10 and 11).
+
+The block is not signed off. One of the project's own targets stays open,
+the clk_core insertion delay, so `make reports` fails on it, and it stands
+in `signoff/pending` with its figures. `signoff run --release` was
+therefore not run.
 
 ## Targets and results
 
-Each figure names the run that made it. Layout and timing figures come from
-run `release-1.0` (Closure and Release Runs, section 11): `signoff run
-signoff/bonny_jta.toml --record` with extracted parasitics and 5% derates,
-and `make reports` for insertion delay, skew, hold buffers and SLVT share.
-Bench figures come from the bench check of that run. Run `closure-9`
-(section 10 there) gave every one of these figures too.
+Layout and timing figures come from run `release-1.0` (Closure and Release
+Runs, section 11): `signoff run signoff/bonny_jta.toml --record` with
+extracted parasitics and 5% derates, and `make reports` for insertion
+delay, skew, hold buffers and SLVT share. Bench figures come from the bench
+check of that run. Run `closure-9` gave every one of these figures too.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -67,62 +60,36 @@ Bench figures come from the bench check of that run. Run `closure-9`
 | Line and branch coverage | at least 90% | 99.2% and 98.7% | release-1.0 | met |
 | Mutants caught | 26 of 30 all, 14 of 20 control | 29 of 30, 16 of 20 (5 survivors, each with its reason in the verification plan, section 9) | release-1.0 | met |
 
-The clk_core tree was built three times. The present tree feeds each
-quadrant and the N-band spine on its own shortest route and places gate
-copies as leaves. The ECO stage then resizes the clock cells at the ends
-of the arrival range, which took the skew at SS from 100.7 to 73.7 ps and
-the insertion delay to 438.7 ps (466.1 ps before the resize, run
-closure-5). A third tree of another kind (the stock tree builder below the
-root mux) came out about 100 ps later. For a clk_core pin at the SW corner
-and this outline, the bound is about 370 ps of insertion, so the 350 ps
-target cannot be met with this pin place. The physical design notes
-(Bonny-JTA Physical Design, section 11) give each level's estimate and
-measured figure.
+## Closed and open
 
-Setup at SS took four runs on the same routing. In closure-6 it missed
-by 21.7 ps from the tx_valid input, whose delay chain had kept more hold
-than it needed. The ECO stage now cuts each input's chain to its hold
-need with a 30 ps setup margin, and closure-7 met setup at SS with
-+7.1 ps but left five pins over the slew limit, because the cell taken
-out of one chain was the one that drove the loads. Closure-8 takes out
-the cell before the last instead and met slew, but missed setup by
-1.6 ps on a path through an HB1xp67 that the ECO's slew repair took as a
-wire buffer and timed without its wire. Closure-9 frees the HB cells for
-hold repair alone and met setup at every corner.
+Every target of the table is met but the clk_core insertion delay. The
+hand-off views (GDS, abstract LEF, netlists, SPEF at SS, TT and FF, SDC of
+func and shift, and Liberty models of func at SS, TT and FF) were built by
+`make handoff` from the final database of release-1.0 and passed every
+view check, and every bad case of `make handoff-bad` failed as it must
+(Closure and Release Runs, section 11.2). The integration notes
+(Bonny-JTA Integration Notes) give their use, the latency of each tree and
+the known misses.
 
-The survivors of the mutation check were tried with the project's own
-miter proofs (`make mutant-proofs`, verification plan, section 9.1).
-Mutant 21 is proved equivalent, and 90, 95, 101 and 103 stay undecided at
-the 20-minute limit. The proof flow refutes its bad mutants of the SRAM
-wrapper and the tracker, but did not refute mutant 91 of the
-precompensator within the limit, so `make mutant-proofs-bad` fails and
-is listed as a miss.
-
-Every target of the table above is met but the clk_core insertion
-delay. The items that stay open at release 1.0 are listed below.
+The items that stay open are listed below.
 
 | Item | Figure | Run | Why it stays open |
 |---|---|---|---|
-| clk_core insertion delay | 438.7 ps SS, 383.2 TT, 356.3 FF against 350 ps | release-1.0, make reports | three trees missed it; the bound for the SW pin and this outline is about 370 ps |
-| Refutation of precompensator mutant 91 | not refuted in 1,202 s, so `make mutant-proofs-bad` fails | make mutant-proofs-bad | the two-copy miter is too large for the solver within the limit |
+| clk_core insertion delay | 438.7 ps SS, 383.2 TT, 356.3 FF against 350 ps | release-1.0, make reports | three trees missed it; an estimate from measured stage delays puts the farthest sinks at about 370 ps for the SW pin, and the latest sinks of the release are the west end of the N-band spine (Bonny-JTA Physical Design, section 11) |
+| Refutation of precompensator mutant 91 | not refuted in 1,202 s, so `make mutant-proofs-bad` fails | make mutant-proofs-bad | the two-copy miter is too large for the solver within the limit (verification plan, section 9.1) |
 | Proofs of survivors 90, 95, 101 and 103 | undecided | make mutant-proofs | limits reached, or a miter that was not built (verification plan, section 9.1) |
-| CI time | 2,360 s against the aim of 20 minutes | CI on a clean clone of 18392ef | synthesis and placement take about 1,900 s |
+| CI time | 2,360 s against the aim of 20 minutes | CI on a clean clone of 18392ef | synthesis and placement take about 1,900 s (Closure and Release Runs, section 12) |
 
-Checks that are waived or not run are these. In shift mode OpenSTA leaves
-the registers behind a clock gate unclocked, because it passes no edge
-through an ICG whose SE is held at 1. `make place-check` prints them as
-WAIVE and fails on any other finding, and `signoff` times those registers
-itself. The block is flat, so flat timing across a hierarchy does not
-apply. `signoff run --release` was not run, because items are open.
+In shift mode `make place-check` waives the registers behind a clock gate,
+which OpenSTA leaves unclocked, and `signoff` times them itself
+(Bonny-JTA Physical Design, section 8). The block is flat, so flat timing
+across a hierarchy does not apply.
 
-The hand-off views (GDS, abstract LEF, netlists, SPEF at SS, TT and FF,
-SDC of func and shift, and Liberty models of func at SS, TT and FF) were
-built by `make handoff` from the final database of release-1.0 and passed
-every view check, and each bad case of `make handoff-bad` failed as it
-must (Closure and Release Runs, section 11.2). The netlists, SDC and
-Liberty models are byte for byte those of closure-9. The integration notes
-(Bonny-JTA Integration Notes) give their use, the latencies of each tree
-and the known misses.
+The histories behind these figures are kept in the run records and the
+physical design notes: the three clk_core trees (Bonny-JTA Physical Design,
+sections 7.5 and 11), the four runs that closed setup at SS (Closure and
+Release Runs, sections 7 to 10), and the flow and CI times (Closure and
+Release Runs, section 12).
 
 ## Tools
 
@@ -143,41 +110,13 @@ This runs `make ci`: the model's self-test and a check that the committed
 cases are current, the four-state reset check and its failing case,
 `signoff` on lock, design, bench, coverage and mutants, the flow through
 global placement with its checks, the floorplan and scan check and its
-failing case, and `signoff run --early` on the placed database. From a
-clean checkout of commit 18392ef, with an empty HOME and a single-threaded
-proof run beside it, it passed in 2,360 s (39 minutes). The sign-off
-groups took about 11 minutes of that (bench 74 s, coverage 124 s,
-mutants 614 s) beside the flow, whose synthesis (714 s, of it 662 s in
-Yosys, whose ABC pass maps the 96 modules one after another), floorplan
-(156 s) and placement (1,171 s, of it 812 s in the routability- and
-timing-driven global placement step) set the total, and the checks on
-the placed database took about 5 minutes more. Its placement databases
-carry the same sha1 as those of run release-1.0 (the first 20 digits, as
-the flow's log prints them). The scan stitch inside
-placement took 214 s in release-1.0 and takes about 3 s since commit
-5447b1d, with the same result (Closure and Release Runs, section 11.3).
-Earlier runs took 2,674 s on commit e270d30, beside a `make signoff` of
-the same flow files at twelve threads, and 2,143 s on commit d3577e7,
-beside lighter jobs. CI misses the requirements' aim of 20 minutes:
-synthesis and placement alone take about 1,900 s at twelve threads.
-Neither was shortened further: a faster ABC script or a placement without
-its timing passes would give another netlist or placement than the one
-that release 1.0 signs off, and no such run was made. The flow stages of CI run with one job
-slot of their own, because the ORFS steps of synthesis once ran side by
-side under `make -j 2` and 1_synth read a netlist not yet written.
+failing case, and `signoff run --early` on the placed database.
 
 `make signoff` (outside CI) rebuilds the layout to GDS, runs `signoff run
 signoff/bonny_jta.toml --record` and then the project's own checks: the
 clock tree and cell reports with their bad cases, the scan shift
-simulation of the routed netlist with its broken chain, and the four-state
-reset check with its fault, and `make handoff` with its bad cases. At
-twelve threads the flow took 12,194 s from synthesis to the final stage
-in run closure-5 (with other jobs on the machine; 4,834 s in run
-closure-3 on an idle one). In run release-1.0, from an empty build
-folder with no other run on the machine, the flow took 12,693 s
-(synthesis 497 s, floorplan 130, placement 1,378, clock tree 1,304,
-global route 1,467, detailed route 2,994, ECO 4,051, final 872) and the
-sign-off run 2,897 s.
+simulation of the routed netlist with its broken chain, the four-state
+reset check with its fault, and `make handoff` with its bad cases.
 
 ## Layout of the repository
 
@@ -190,7 +129,7 @@ sign-off run 2,897 s.
 | tests/formal/ | miter proofs of the surviving mutants and their known non-equivalent mutants |
 | constraints/ | SDC for the func and shift modes and for the flow |
 | flow/ | ORFS configuration and Tcl hooks (floorplan, pins, macros, power grid, scan, clock trees, repair) |
-| scripts/ | checks on the placed database, clock tree and cell reports, scan shift simulation, layout pictures |
+| scripts/ | checks on the placed database, clock tree, region and cell reports, scan shift simulation, layout pictures |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | specification, interface, physical design, verification, review and integration notes |
 | runs/ | run table and run records |
