@@ -64,7 +64,7 @@ DR-10  Port registers under the NE tap       serious   The N-band port registers
 -----------------
 
 The cases of the second review are listed below. Case R2-4 is fixed in the
-RTL (sections 1.3 and 1.4) and stays open until the runs that cover it pass.
+RTL (sections 1.3 and 1.4), and the runs that cover it pass.
 
 ====  ===================================  ========  ==========================================  ==============================
 ID    Failing case                         Severity  Fix                                         Covered by
@@ -80,10 +80,11 @@ R2-3  The read side cannot tell a frame's  serious   Bit 48 of each word marks t
       end from a gap, so a following                 word. The reader ends a frame only there    frames), test=backpressure
       frame plays early or a gap ends a              and outputs zeros with dac_valid low in an  (gaps in tx_valid)
       frame.                                         underrun (4.2).
-R2-4  The first sample may leave anywhere  serious   The read side starts at a counted clk_tx    open, listed in
-      in one clk_tx cycle, two samples,              edge that the core chooses from time        signoff/pending until
-      which defeats the integer-sample               stamps of clk_tx, with a shift of one       test=frame_phase and the SDF
-      delay.                                         sample (specification 4.3, 5.1).            sweep pass
+R2-4  The first sample may leave anywhere  serious   The read side starts at a counted clk_tx    test=frame_phase (bench check
+      in one clk_tx cycle, two samples,              edge that the core chooses from time        of run release-1.0, passed),
+      which defeats the integer-sample               stamps of clk_tx, with a shift of one       SDF sweep at SS and FF on the
+      delay.                                         sample (specification 4.3, 5.1).            routed netlist of closure-3
+                                                                                                 (16 of 16 frames)
 R2-5  Beats of a refused frame block the   serious   The block takes and discards every beat of  test=starts (refused frames
       port or enter the next frame.                  a refused frame through tx_last and takes   followed by a taken one)
                                                      the next start only after it (3.3).
