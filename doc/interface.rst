@@ -114,11 +114,96 @@ with pslverr high, prdata 0 and no effect. An access already in flight when
 the core enters reset completes the same way. It is never reported done
 without its effect (design-review finding DR-6).
 
+ERRORS_RC and TX_ERRORS_RC are read-and-clear aliases of ERRORS and
+TX_ERRORS on clk_core. A read of an alias returns the fields of its
+register and clears both counts of that register in the clk_core cycle in
+which the core takes the read data for the APB, so the value read and the
+clear are one event. An error event in that cycle is counted after the
+clear, and the count then reads 1. An event in an earlier cycle is part of
+the value read. A saturated count restarts from 0 when it is cleared. A
+write to an alias completes without an error, returns prdata 0 and is
+ignored. Both addresses answered differently before release 1.1, as listed
+below.
+
+=======  ======================================  ==============================================
+Access   Release 1.0                             Release 1.1
+=======  ======================================  ==============================================
+Read     completes in the first access cycle     completes four to eight pclk cycles after its
+         with pslverr high and prdata 0          access phase begins, with pslverr low and the
+                                                 counts in prdata, and clears the counts
+Write    completes in the first access cycle     completes four to eight pclk cycles after its
+         with pslverr high, no effect            access phase begins, with pslverr low and
+                                                 prdata 0, no effect
+=======  ======================================  ==============================================
+
+The cycles of an alias read are named as follows. P0 is the pclk edge that
+ends the setup phase, P1 to P4 are the pclk edges of the access phase, and
+P-1 and P-2 are the two edges before P0. C1 is the first clk_core edge after
+P0. The core's request synchroniser takes the toggle at C1, the core starts
+the access at C3, and at C4 it takes the read data and clears the counts.
+The acknowledge is seen on pclk at P2, pready rises after P3 and the
+transfer completes at P4. Because C1 lies 0 to 1 ns after P0, C3 lies 2 to 3
+ns and C4 3 to 4 ns after it. In silicon a toggle that reaches the
+synchroniser inside the capture window of C1 can be taken at C2, and the
+start and the clear then move to C4 and C5. The transfer still completes at
+P4. In RTL simulation the toggle is always taken at C1.
+
+A reset asserts asynchronously, so a reset asserted before an edge is seen
+at that edge. The effect of presetn alone on an alias read is listed below,
+by the time at which presetn is asserted.
+
+===================================  ==================================  ====================================
+presetn                              Counts                              APB transfer
+===================================  ==================================  ====================================
+released between P-2 and P0          kept until the read, which clears   taken at the first edge after the
+                                     them                                pclk side leaves reset, completes at
+                                                                         P5 or P6 with the counts
+low at P0                            kept                                not taken, pready stays 0
+asserted after P0, before C3         kept                                abandoned, pready stays 0
+asserted from C3 to C4               cleared at C4 and lost; in silicon  abandoned
+                                     the outcome is free (1 ns)
+asserted from C4 to P4               cleared at C4 and lost              abandoned
+asserted after P4                    cleared at C4                       completed at P4 with the counts
+===================================  ==================================  ====================================
+
+Thus presetn asserted within 2 ns of P0 keeps the counts, and presetn
+asserted from 4 ns after P0 until P4 loses them. A count lost this way is
+the whole interval up to the clear. Events after the clear are counted as
+usual and returned by the next alias read. presetn never clears the counts
+itself. The 40 ns minimum of presetn clears the request toggle at the first
+pclk edge of the reset and passes the cleared value through the core's
+synchroniser at least 28 ns before the core half leaves reset, so an
+interrupted read never clears the counts a second time.
+
+The effect of rst_core_n alone is listed below. The pclk side sees the core
+reset from its assertion until the second pclk edge after rst_core_n rises.
+
+===================================  ==================================  ====================================
+rst_core_n                           Counts                              APB transfer
+===================================  ==================================  ====================================
+low at P0, or released between P-2   restart from 0 with the reset       pslverr high and prdata 0,
+and P0                                                                   completes at P2
+asserted after P0 and first seen     restart from 0 with the reset, and  pslverr high and prdata 0,
+at P1, P2 or P3                      the counts before it are lost,      completes at P3, P4 or P5
+                                     whether or not C4 has passed
+asserted after P3                    cleared at C4 and returned, then    completed at P4 with the counts
+                                     restart from 0 with the reset
+===================================  ==================================  ====================================
+
+An alias read that completes with pslverr has therefore lost the counts of
+its interval, while one that presetn abandons may have lost them, and no
+register shows which. A reset asserted inside the capture window of a pclk
+edge can be seen at that edge or the next, so near P3 the last two rows of
+the rst_core_n table are free, and a release near P-2 can be seen one edge
+later. These two windows are as wide as a flop's setup and hold window, not
+a clock cycle.
+
 3 Registers
 ===========
 
 The registers are listed below. Addresses are byte offsets. Reset values
-apply after rst_core_n, except ID. Unused bits read 0.
+apply after rst_core_n, except ID. Unused bits read 0. Type RC is a
+read-and-clear alias (section 2.4).
 
 =======  =============  ====  ==========  =================================================
 Offset   Name           Type  Reset       Fields
@@ -128,7 +213,8 @@ Offset   Name           Type  Reset       Fields
                                           [16] BUSY, an update or prediction in progress
 0x008    ERRORS         RO    0           [15:0] SEQUENCE, soundings abandoned;
                                           [31:16] REFUSED, transmit starts refused;
-                                          both saturate
+                                          both saturate and count from the last core
+                                          reset or ERRORS_RC read
 0x00C    LEADER         RW    0           [3:0] peer used for transmit prediction
 0x010    PEER_SEL       RW    0           [3:0] peer for readback; a write takes a snapshot
 0x014    RX_LATENCY     RW    0           [15:0] receive latency in clk_core cycles
@@ -145,6 +231,8 @@ Offset   Name           Type  Reset       Fields
 0x03C    TX_ERRORS      RO    0           [15:0] LATE, frames not started at their start
                                           count; [31:16] UNDERRUN, frames whose delay
                                           line ran empty inside them; both saturate
+                                          and count from the last core reset or
+                                          TX_ERRORS_RC read
 0x040    SNAP_PHASE     RO    0           phase of the snapshot peer
 0x044    SNAP_FREQ      RO    0           freq
 0x048    SNAP_TIMING    RO    0           timing
@@ -161,6 +249,8 @@ Offset   Name           Type  Reset       Fields
 0x078    PRED_DELAY     RO    0           [7:0] D, [8] refused
 0x07C    PRED_TIME      RO    0           R[31:0], due time of stream position 0 at the
                                           DAC pins
+0x080    ERRORS_RC      RC    0           fields of ERRORS; a read clears both counts
+0x084    TX_ERRORS_RC   RC    0           fields of TX_ERRORS; a read clears both counts
 0x400    SIGN0..SIGN63  WO    none        bit b of SIGNw is s_k for tone k = 32w + b;
 ..0x4FC                                   reads return 0
 =======  =============  ====  ==========  =================================================
@@ -192,13 +282,29 @@ SIGN write during a sounding         A tone uses the table as it stood when its 
                                      was fetched. A write to the word in use causes a refetch.
 Core register write and core reset   The write completes with pslverr and has no effect.
 APB access and presetn               The access is abandoned. Both halves of the handshake
-                                     are cleared.
+                                     are cleared. An alias read loses its counts when presetn
+                                     asserts from C3 to P4 (section 2.4).
 Two starts in one frame              Impossible: tx_start_ready stays low until tx_last.
 Start count reached while a frame    The next frame's first word leaves two clk_tx cycles
 plays                                after the current frame's last word taken from the
                                      line, and TX_ERRORS.LATE counts it.
 TX_ERRORS read and a count           The read returns the value before or after the
                                      increment; the order is free.
+ERRORS_RC read and a SEQUENCE or     An event in the clk_core cycle that ends at C4 is
+REFUSED event                        counted after the clear, so the count reads 1. An
+                                     earlier event is in the value read. No event is lost
+                                     or counted twice.
+TX_ERRORS_RC read and a late or      The frame is counted in the value read or after the
+underrun frame                       clear; the order is free. It is counted once.
+ERRORS read and ERRORS_RC read       The bus orders them. ERRORS returns the counts since
+(TX_ERRORS and TX_ERRORS_RC alike)   the last alias read before it. A driver that reads
+                                     only ERRORS sees its count fall after another agent's
+                                     alias read (ERRORS 5, ERRORS_RC 7, then ERRORS 1), so
+                                     a difference of two reads wraps, and a count
+                                     saturated at 0xFFFF restarts from 0. Software that
+                                     reads an alias must be the only reader of those counts.
+Alias read and rst_core_n            The counts restart from 0. The read returns them only
+                                     if rst_core_n asserts after P3 (section 2.4).
 rst_tx_n and a TX_ERRORS count       A late frame is counted at most 1 ns after its first
                                      word leaves, and an underrun at most 7 ns after its
                                      first missing word was due. If rst_tx_n asserts from

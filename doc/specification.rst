@@ -688,7 +688,9 @@ rst_tx_n    12.5 ns  Clears tx_count, tx_parity, the read side of every delay li
                      through tx_last. tx_ready and tx_start_ready are 0 while the clk_tx
                      side is in reset. Core registers, TX_ERRORS included, keep their values.
 presetn     40 ns    Clears the pclk half of the APB handshake, and through a reset crossing
-                     the core half. Core registers keep their values. pready is 0 in reset.
+                     the core half. Core registers keep their values, but a read-and-clear
+                     that it interrupts may already have cleared its counts (below). pready
+                     is 0 in reset.
 ==========  =======  ===========================================================================
 
 Each minimum is four cycles of the slowest clock that the reset reaches. The
@@ -719,6 +721,21 @@ once the first clk_tx reference is ready, at most 50 clk_core cycles after
 the later of rst_core_n and rst_tx_n ends. A core register access over APB
 takes effect only once the core side has left reset, which takes three
 clk_core cycles.
+
+A read of ERRORS_RC or TX_ERRORS_RC clears its two counts in the clk_core
+cycle in which the core takes the read data, three clk_core cycles after
+the request toggle reaches the core, and the transfer completes later, on
+pclk. A reset of either domain that falls between the two can lose the
+counts of that interval, and no register shows the loss. presetn alone
+loses them when it asserts after the core has started the access and
+before the transfer completes, and keeps them when it asserts earlier.
+rst_core_n alone restarts the counts in every case, and the read returns
+them only if the reset asserts after pready has been set. The outcome in
+each cycle of the read is given in the interface (Bonny-JTA Interface
+Specification, section 2.4). The 40 ns of presetn are also what keeps an
+interrupted read from clearing the counts a second time, because the
+cleared request toggle passes the core's synchroniser long before the core
+half leaves reset.
 
 6.3 Crossings
 -------------
@@ -876,3 +893,59 @@ The CORDIC angle stages stay on the free clock   cordic_vector       The RTL equ
                                                                      one value after the first clock are tied off
                                                                      by synthesis.
 ===============================================  ==================  ==============================================
+
+9.2 Release 1.1, ECO-1
+----------------------
+
+Release 1.1 is release 1.0 with ECO-1, the interval error counts. Firmware
+reads the four error counts (SEQUENCE and REFUSED in ERRORS, LATE and
+UNDERRUN in TX_ERRORS) once per measurement interval and must restart them
+without a block reset, because a core reset also restarts the time base and
+the tracker. Release 1.0 stays frozen and make still rebuilds it. The
+change is a patch to a copy of apb_regs, built into release 1.0's final
+database as an ECO. The changes are listed below.
+
+===============================================  ==================  ==============================================
+Change                                           Files               Reason
+===============================================  ==================  ==============================================
+Read-and-clear aliases ERRORS_RC (0x080) and     apb_regs            Change request ECO-1: the counts must restart
+TX_ERRORS_RC (0x084). A read clears both counts                      once per measurement interval without a core
+of its register in the cycle in which the read                       reset. ERRORS and TX_ERRORS now count from the
+data is taken, and an event in that cycle is                         last core reset or alias read, so software
+counted after the clear (Bonny-JTA Interface                         that never reads an alias sees no change
+Specification, sections 2.4 and 3)                                   (review finding E1-4).
+Words 0x020 and 0x021 listed in the pclk         apb_regs            Review finding E1-1: release 1.0 answered both
+address decode                                                       addresses with pslverr in the access phase, so
+                                                                     no request reached the core.
+===============================================  ==================  ==============================================
+
+The registers whose next state the patch changes are listed below. Their
+fan-in cones are the targets of the ECO. No register is added or removed,
+so the scan chains are those of release 1.0.
+
+==============  ========  ====  ==================================================
+Register        Clock     Bits  Cause
+==============  ========  ====  ==================================================
+sequence_count  clk_core  16    cleared by a read of ERRORS_RC
+refused_count   clk_core  16    cleared by a read of ERRORS_RC
+late_count      clk_core  16    cleared by a read of TX_ERRORS_RC
+underrun_count  clk_core  16    cleared by a read of TX_ERRORS_RC
+read_data_core  clk_core  32    its read multiplexer gains the two aliases
+request_toggle  pclk      1     toggled for the two new words
+waiting         pclk      1     set for them in place of an error response
+access_refused  pclk      1     loaded for them from the core reset
+pready          pclk      1     no longer set for them in the access phase
+pslverr         pclk      1     no longer set for them in the access phase
+==============  ========  ====  ==================================================
+
+That is 101 register bits, 96 on clk_core and 5 on pclk, and pready and
+pslverr drive ports, so their new paths are held to the APB port budgets.
+No other register's next state changes. prdata still loads BLOCK_ID for ID
+in the access phase and read_data_core after the acknowledge. request_addr,
+request_write and request_data load on every new transfer whatever the
+decode. The configuration registers, peer_sel and snap_req decode only
+their own words, execute, ack_toggle and the access registers do not
+depend on the address, and update_count is never cleared. A yosys
+comparison of the next-state function of every register in apb_regs before
+and after the patch, with all registers cut open, finds exactly these 101
+bits.
