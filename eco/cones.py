@@ -4,8 +4,9 @@
 # ----------------------------------------------------------------------
 
 import argparse
-import hashlib
+import os
 import re
+import subprocess
 import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
@@ -131,6 +132,13 @@ class Netlist:
 
     def drivers(self, module):
         """net bit -> (cell, pin) for every driven net of a module"""
+        if not hasattr(self, "driver_tables"):
+            self.driver_tables = {}
+        if module.name not in self.driver_tables:
+            self.driver_tables[module.name] = self.module_drivers(module)
+        return self.driver_tables[module.name]
+
+    def module_drivers(self, module):
         table = {}
         for name, (type_name, pins) in module.cells.items():
             child = self.module_of(type_name)
@@ -146,42 +154,118 @@ class Netlist:
         return table
 
 
-def register_cones(netlist, module):
-    """Structural hash of the next-state cone of every register"""
+def leaf_key(netlist, module, drivers, net):
+    """A name for a cone input that is the same in both netlists"""
+    if net.startswith("1'h"):
+        return None
+    if net not in drivers:
+        return f"in:{net}"
+    cell, pin = drivers[net]
+    type_name = module.cells[cell][0]
+    if netlist.module_of(type_name) is not None:
+        return f"sub:{clean(cell)}:{pin}"
+    if SEQUENTIAL.match(type_name):
+        return f"reg:{base_name(clean(cell))}:{pin}"
+    return ""
+
+
+def combinational_model(netlist, module, name, keys):
+    """The module's gates as a Verilog module whose inputs are the cone inputs
+    and whose outputs are the registers' next states and the module's outputs"""
     drivers = netlist.drivers(module)
-    memo = {}
+    nets = {}
 
-    def signature(net, depth=0):
-        if net in memo:
-            return memo[net]
+    def net_name(net):
         if net.startswith("1'h"):
-            result = net
-        elif net not in drivers:
-            result = f"in:{net}"
-        else:
-            cell, pin = drivers[net]
-            type_name, pins = module.cells[cell]
-            if netlist.module_of(type_name) is not None:
-                result = f"sub:{clean(cell)}:{pin}"
-            elif SEQUENTIAL.match(type_name):
-                result = f"reg:{base_name(clean(cell))}:{pin}"
-            else:
-                inputs = [f"{name}={signature(clean(pins[name]), depth + 1)}"
-                          for name in sorted(pins) if name not in OUTPUT_PINS]
-                result = hashlib.sha1(f"{type_name}:{pin}:{','.join(inputs)}".encode()).hexdigest()
-        memo[net] = result
-        return result
+            return "1'b" + net[-1]
+        key = leaf_key(netlist, module, drivers, net)
+        if key:
+            keys["inputs"].setdefault(key, f"i{len(keys['inputs'])}")
+            return keys["inputs"][key]
+        nets.setdefault(net, f"{name}_net{len(nets)}")
+        return nets[net]
 
-    cones = {}
-    for name, (type_name, pins) in module.cells.items():
-        if SEQUENTIAL.match(type_name) and not type_name.startswith(("ICG", "fake")):
-            cones[base_name(clean(name))] = (clean(name), signature(clean(pins["D"])))
+    body = []
     outputs = {}
+    for cell, (type_name, pins) in module.cells.items():
+        if netlist.module_of(type_name) is not None:
+            continue
+        if SEQUENTIAL.match(type_name):
+            if not type_name.startswith(("ICG", "fake")):
+                register = base_name(clean(cell))
+                keys["registers"].setdefault(register, f"r{len(keys['registers'])}")
+                outputs[keys["registers"][register]] = net_name(clean(pins["D"]))
+            continue
+        connections = ", ".join(f".{pin}({net_name(clean(value))})" for pin, value in pins.items() if clean(value))
+        body.append(f"  {type_name} {name}_cell{len(body)} ({connections});")
     for port in module.ports:
         if module.directions[port] == "output":
             for bit in bits_of(module, port):
-                outputs[clean(bit)] = signature(clean(bit))
-    return cones, outputs
+                keys["outputs"].setdefault(clean(bit), f"o{len(keys['outputs'])}")
+                outputs[keys["outputs"][clean(bit)]] = net_name(clean(bit))
+    return body, outputs, sorted(set(nets.values()))
+
+
+def changed_registers(base, patched, module_name, work, library_dir):
+    """Registers whose next state differs, and outputs that differ, proved by Yosys"""
+    keys = {"inputs": {}, "registers": {}, "outputs": {}}
+    models = {}
+    for label, netlist in (("base", base), ("patched", patched)):
+        models[label] = combinational_model(netlist, netlist.modules[module_name], label, keys)
+    inputs = sorted(keys["inputs"].values())
+    text = []
+    for label, (body, outputs, wires) in models.items():
+        ports = inputs + sorted(outputs)
+        text.append(f"module cones_{label} ({', '.join(ports)});")
+        text += [f"  input {name};" for name in inputs]
+        text += [f"  output {name};" for name in sorted(outputs)]
+        text += [f"  wire {name};" for name in wires]
+        text += body
+        text += [f"  assign {name} = {net};" for name, net in sorted(outputs.items())]
+        text.append("endmodule")
+    os.makedirs(work, exist_ok=True)
+    with open(f"{work}/cones_models.v", "w") as out:
+        out.write("\n".join(text) + "\n")
+
+    libraries = " ".join(f"{library_dir}/asap7sc7p5t_{group}_{vt}_TT_nldm_{date}.lib.gz"
+                         for group, date in (("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"),
+                                             ("SIMPLE", "211120"))
+                         for vt in ("LVT", "SLVT"))
+    script = "\n".join([
+        *[f"read_liberty -overwrite {library}" for library in libraries.split()],
+        f"read_verilog {work}/cones_models.v",
+        "hierarchy -check",
+        "flatten",
+        "opt_clean",
+        "equiv_make cones_base cones_patched equiv",
+        "hierarchy -top equiv",
+        "equiv_simple",
+        "equiv_status",
+    ])
+    with open(f"{work}/cones_equiv.ys", "w") as out:
+        out.write(script + "\n")
+    result = subprocess.run(["yosys", "-q", "-l", f"{work}/cones_equiv.log", "-s", f"{work}/cones_equiv.ys"],
+                            capture_output=True, text=True)
+    log = open(f"{work}/cones_equiv.log").read()
+    summary = re.search(r"Found (\d+) \$equiv cells in equiv:.*?Of those cells (\d+) are proven and (\d+) are unproven",
+                        log, re.S)
+    if result.returncode != 0 or summary is None:
+        raise SystemExit(f"cones.py: the Yosys comparison did not finish, see {work}/cones_equiv.log")
+    unproven = set(re.findall(r"Unproven \$equiv \S+: \\?(\w+)_gold \\?\w+_gate", log))
+    total = int(summary.group(1))
+    if total < len(keys["registers"]) + len(keys["outputs"]):
+        raise SystemExit(f"cones.py: {total} compared points for {len(keys['registers'])} registers "
+                         f"and {len(keys['outputs'])} outputs")
+    if int(summary.group(3)) != len(unproven):
+        raise SystemExit("cones.py: unproven points not all read from the Yosys log")
+    registers = {value: name for name, value in keys["registers"].items()}
+    outputs = {value: name for name, value in keys["outputs"].items()}
+    changed = sorted(registers[name] for name in unproven if name in registers)
+    changed_outputs = sorted(outputs[name] for name in unproven if name in outputs)
+    strays = sorted(name for name in unproven if name not in registers and name not in outputs)
+    if strays:
+        raise SystemExit(f"cones.py: unproven points that are neither register nor output: {strays}")
+    return changed, changed_outputs, total
 
 
 def main():
@@ -191,6 +275,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--top", default="bonny_jta")
+    parser.add_argument("--libraries", required=True, help="the kit's NLDM Liberty folder")
     arguments = parser.parse_args()
 
     base = Netlist(arguments.base, arguments.top)
@@ -211,18 +296,20 @@ def main():
 
     report = [f"changed modules: {' '.join(clean(name) for name in changed_modules)}"]
     commands = []
+    work = os.path.dirname(os.path.abspath(arguments.out))
     for module_name in changed_modules:
-        old_cones, old_outputs = register_cones(base, base.modules[module_name])
-        new_cones, new_outputs = register_cones(patched, patched.modules[module_name])
-        if set(old_cones) != set(new_cones):
+        old_registers = registers_of(base, base.modules[module_name])
+        new_registers = registers_of(patched, patched.modules[module_name])
+        if old_registers != new_registers:
             raise SystemExit(f"cones.py: registers added or removed in {module_name}: "
-                             f"{sorted(set(old_cones) ^ set(new_cones))}")
-        for port, value in new_outputs.items():
-            if old_outputs.get(port) != value:
-                raise SystemExit(f"cones.py: output {port} of {module_name} changed; only register inputs are handled")
-        changed = sorted(name for name in new_cones if new_cones[name][1] != old_cones[name][1])
-        report.append(f"{clean(module_name)}: {len(new_cones)} registers, {len(changed)} with a new next state")
-        commands += module_commands(patched, module_name, changed, new_cones, report)
+                             f"{sorted(old_registers ^ new_registers)}")
+        changed, changed_outputs, total = changed_registers(base, patched, module_name, work, arguments.libraries)
+        if changed_outputs:
+            raise SystemExit(f"cones.py: outputs {changed_outputs} of {module_name} changed; "
+                             "only register inputs are handled")
+        report.append(f"{clean(module_name)}: {len(new_registers)} registers, {total} points compared, "
+                      f"{len(changed)} registers with a new next state")
+        commands += module_commands(patched, module_name, changed, report)
 
     with open(arguments.out, "w") as out:
         out.write("# Generated by eco/cones.py from the base and patched netlists\n")
@@ -291,7 +378,12 @@ def leaf_reference(netlist, path, module, net):
     return leaf_reference(netlist, parent_path, parent, parent_bits[port_bits.index(index)])
 
 
-def module_commands(netlist, module_name, changed, cones, report):
+def registers_of(netlist, module):
+    return {base_name(clean(name)) for name, (type_name, _) in module.cells.items()
+            if SEQUENTIAL.match(type_name) and not type_name.startswith(("ICG", "fake"))}
+
+
+def module_commands(netlist, module_name, changed, report):
     module = netlist.modules[module_name]
     path = instance_path(netlist, module_name)
     prefix = "/".join(path)

@@ -136,10 +136,10 @@ proc is_sequential { master } {
 }
 
 # Registers by their RTL name, without the suffix that synthesis gives
-# the flop type
+# the flop type. The database escapes the brackets of bus bits.
 set registers [dict create]
 foreach instance [$block getInsts] {
-  set name [$instance getName]
+  set name [string map {\\ ""} [$instance getName]]
   set cut [string first {$} $name]
   if { $cut > 0 && [is_sequential [$instance getMaster]] } {
     dict set registers [string range $name 0 [expr {$cut - 1}]] $instance
@@ -180,7 +180,7 @@ proc eco_leaf { net kind args } {
     }
     cell {
       lassign $args name pin
-      set instance [$::block findInst $name]
+      set instance [$::block findInst [string map {[ \\[ ] \\]} $name]]
       if { $instance eq "NULL" } {
         utl::error FLW 974 "cone input: no cell $name"
       }

@@ -10,12 +10,16 @@ ECO1_RESULTS = $(FLOW_WORK)/results/asap7/bonny_jta/eco1
 ECO1_PATCHES = eco/eco1-rtl.patch $(wildcard eco/eco1-tb.patch)
 ECO1_CONFIG  = signoff/bonny_jta-eco1.toml
 
+# The ECO runs at a thread count of its own, so that its results do not
+# follow FLOW_CORES
+ECO1_CORES   = 8
+
 ECO1_RTL = $(addprefix $(ECO1_SOURCE)/,$(FLOW_RTL))
 
 # The ECO stages run the ORFS steps as a variant beside the base results
-ECO1_MAKE = $(ORFS_MAKE) FLOW_VARIANT=eco1
+ECO1_MAKE = $(ORFS_MAKE) NUM_CORES=$(ECO1_CORES) FLOW_VARIANT=eco1
 
-.PHONY: eco1-source eco1-synth eco1-cones eco1-route eco1-final eco1 eco1-function
+.PHONY: eco1-source eco1-synth eco1-cones eco1-route eco1-final eco1 eco1-signoff eco1-own eco1-function
 
 # ----------------------------------------------------------------------
 # Patched sources
@@ -43,7 +47,7 @@ eco1-synth: eco1-source
 	@mkdir -p $(ECO1_FLOW)
 	FLOW_WORK=$(ECO1_FLOW) \
 	ORFS_MAKE="$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	  WORK_HOME=$(ECO1_FLOW) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	  WORK_HOME=$(ECO1_FLOW) NUM_CORES=$(ECO1_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	  VERILOG_FILES='$(abspath $(ECO1_RTL))'" \
 	  flow/stage.sh synth $(ECO1_DIR)/design.json flow/canonicalize.tcl $(ECO1_RTL)
 
@@ -55,7 +59,8 @@ eco1-synth: eco1-source
 # the base and patched netlists
 eco1-cones: eco1-synth synth
 	$(PYTHON) eco/cones.py --base $(FLOW_WORK)/synth.v --patched $(ECO1_FLOW)/synth.v \
-	  --out $(ECO1_DIR)/cones.tcl --report $(ECO1_DIR)/cones.txt
+	  --out $(ECO1_DIR)/cones.tcl --report $(ECO1_DIR)/cones.txt \
+	  --libraries $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # The cones go into the final database of release 1.0, followed by the
 # flow's own detailed-route and fill steps
@@ -70,4 +75,43 @@ eco1-final: eco1-route
 	eco/step.sh final $(ECO1_DIR)/final.hash "$(ECO1_MAKE)" "do-finish do-gds" \
 	  $(ECO1_DIR)/route.hash eco/step.sh
 
+# ----------------------------------------------------------------------
+# Sign-off and own checks of the ECO database
+# ----------------------------------------------------------------------
+
+ECO1_SIGNOFF_OUT = $(ECO1_DIR)/signoff
+
+# The own checks of the base, pointed at the ECO database and the
+# patched sources. The scan chains are release 1.0's, since the ECO adds
+# and moves no register.
+ECO1_OWN_VARS = REPORT_DB=$(ECO1_RESULTS)/6_final.odb REPORT_SPEF=$(ECO1_RESULTS)/6_final.spef \
+                REPORT_DIR=$(ECO1_DIR)/reports \
+                SCAN_DB=$(ECO1_RESULTS)/6_final.odb SCAN_CHAINS=$(FLOW_WORK)/results/asap7/bonny_jta/base/scan_chains.txt \
+                SCAN_OUT=$(ECO1_DIR)/scan \
+                XCHECK_DESIGN=$(ECO1_DIR)/design.json XCHECK_TB=$(ECO1_SOURCE)/tb/xcheck_tb.v XCHECK_OUT=$(ECO1_DIR)/xcheck \
+                HANDOFF_RESULTS=$(ECO1_RESULTS) HANDOFF_DIR=$(ECO1_DIR)/handoff \
+                FRAME_DB=$(ECO1_RESULTS)/6_final.odb FRAME_DIR=$(ECO1_DIR)/frame_sdf
+
+eco1-signoff: eco1-final
+	signoff run $(ECO1_CONFIG) -j $(FLOW_CORES) --record --out $(ECO1_SIGNOFF_OUT)
+
+eco1-own: eco1-final
+	@status=0; \
+	for target in reports reports-bad scan-shift scan-shift-bad xcheck xcheck-fault handoff handoff-bad \
+	              frame-start-sdf; do \
+	  $(MAKE) --no-print-directory $$target $(ECO1_OWN_VARS) > $(ECO1_DIR)/$$target.log 2>&1 \
+	    && echo "PASS  $$target" || { echo "FAIL  $$target ($(ECO1_DIR)/$$target.log)"; status=1; }; \
+	done; \
+	exit $$status
+
+# The base to its final stage, the ECO, sign-off and the own checks. Both
+# verdicts are printed before the target fails on either.
 eco1: eco1-final
+	@status=0; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory eco1-own || status=1; \
+	exit $$status
+
+# Sources only, for CI
+eco1-function: eco1-source
+	signoff run $(ECO1_CONFIG) --only lock,design,bench -j 6 --out $(ECO1_DIR)/signoff-function

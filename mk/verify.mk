@@ -21,8 +21,10 @@ cases-check:
 	for case in $$(ls build/cases-check); do diff -r -q tests/cases/$$case build/cases-check/$$case || exit 1; done
 
 # Four-state reset check
+XCHECK_OUT ?= build/xcheck
+
 xcheck:
-	scripts/xcheck.sh build/xcheck
+	scripts/xcheck.sh $(XCHECK_OUT)
 
 # Sign-off groups that need only the sources
 function:
@@ -34,4 +36,4 @@ early: place
 
 # The reset check must fail when no reset is applied
 xcheck-fault:
-	! XCHECK_DEFINES=-DSKIP_RESET scripts/xcheck.sh build/xcheck-fault
+	! XCHECK_DEFINES=-DSKIP_RESET scripts/xcheck.sh $(XCHECK_OUT)-fault

@@ -16,7 +16,7 @@ done
 
 # Elaborate with Yosys, since Icarus reads only part of SystemVerilog
 # Macro and kit-cell models are elaborated with the design
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${XCHECK_DESIGN:-design.json}")
 models=$(ls rtl/models/*.sv | tr '\n' ' ')
 yosys -q -l "$out/yosys.log" -p "read_slang $models $files --top bonny_jta --ignore-assertions; hierarchy -top bonny_jta; proc; flatten; opt_clean; write_verilog -noattr $out/bonny_jta_elab.v" \
     || { echo "XCHECK FAIL elaboration"; exit 1; }
