@@ -122,8 +122,10 @@ clear are one event. An error event in that cycle is counted after the
 clear, and the count then reads 1. An event in an earlier cycle is part of
 the value read. A saturated count restarts from 0 when it is cleared. A
 write to an alias completes without an error, returns prdata 0 and is
-ignored. Both addresses answered differently before release 1.1, as listed
-below.
+ignored. The two low address bits are not decoded, so byte offsets 0x080
+to 0x083 reach ERRORS_RC and 0x084 to 0x087 reach TX_ERRORS_RC, and a read
+of any of them clears. Both addresses answered differently before release
+1.1, as listed below.
 
 =======  ======================================  ==============================================
 Access   Release 1.0                             Release 1.1
@@ -143,10 +145,13 @@ P0. The core's request synchroniser takes the toggle at C1, the core starts
 the access at C3, and at C4 it takes the read data and clears the counts.
 The acknowledge is seen on pclk at P2, pready rises after P3 and the
 transfer completes at P4. Because C1 lies 0 to 1 ns after P0, C3 lies 2 to 3
-ns and C4 3 to 4 ns after it. In silicon a toggle that reaches the
-synchroniser inside the capture window of C1 can be taken at C2, and the
-start and the clear then move to C4 and C5. The transfer still completes at
-P4. In RTL simulation the toggle is always taken at C1.
+ns and C4 3 to 4 ns after it. The toggle's path into the synchroniser may
+take up to 1.0 ns (Bonny-JTA Specification, section 6.3), so in silicon, and
+in a simulation with delays, the toggle is taken at C2 whenever it reaches
+the synchroniser after the capture window of C1. The start and the clear
+then move to C4 and C5. The clear edge is C4, or C5 after such a late
+capture, and it decides which events are in the value read. The transfer
+still completes at P4. In RTL simulation the toggle is always taken at C1.
 
 A reset asserts asynchronously, so a reset asserted before an edge is seen
 at that edge. The effect of presetn alone on an alias read is listed below,
@@ -162,18 +167,27 @@ low at P0                            kept                                not tak
 asserted after P0, before C3         kept                                abandoned, pready stays 0
 asserted from C3 to C4               cleared at C4 and lost; in silicon  abandoned
                                      the outcome is free (1 ns)
-asserted from C4 to P4               cleared at C4 and lost              abandoned
-asserted after P4                    cleared at C4                       completed at P4 with the counts
+asserted from C4 until P3           cleared at C4 and lost              abandoned
+asserted after P3                    cleared at C4 and returned          completed at P4 with the counts;
+                                                                         pready falls at the first pclk
+                                                                         edge of the reset
 ===================================  ==================================  ====================================
 
 Thus presetn asserted within 2 ns of P0 keeps the counts, and presetn
-asserted from 4 ns after P0 until P4 loses them. A count lost this way is
+asserted from 4 ns after P0 until P3 loses them. A count lost this way is
 the whole interval up to the clear. Events after the clear are counted as
 usual and returned by the next alias read. presetn never clears the counts
 itself. The 40 ns minimum of presetn clears the request toggle at the first
 pclk edge of the reset and passes the cleared value through the core's
 synchroniser at least 28 ns before the core half leaves reset, so an
-interrupted read never clears the counts a second time.
+interrupted read never clears the counts a second time on its own.
+
+The master must hold psel low while presetn is asserted, as APB requires
+of a bus in reset. If psel and penable stay high through the reset, the
+block takes the held access phase again at the first pclk edge after its
+pclk side leaves reset (the first row of the table). The read is then
+executed again, clears the counts a second time, and completes with
+pslverr low and only the events counted since the first clear.
 
 The effect of rst_core_n alone is listed below. The pclk side sees the core
 reset from its assertion until the second pclk edge after rst_core_n rises.
@@ -283,15 +297,17 @@ SIGN write during a sounding         A tone uses the table as it stood when its 
 Core register write and core reset   The write completes with pslverr and has no effect.
 APB access and presetn               The access is abandoned. Both halves of the handshake
                                      are cleared. An alias read loses its counts when presetn
-                                     asserts from C3 to P4 (section 2.4).
+                                     asserts from C3 until P3; from C3 to C4 the outcome is
+                                     free in silicon (section 2.4).
 Two starts in one frame              Impossible: tx_start_ready stays low until tx_last.
 Start count reached while a frame    The next frame's first word leaves two clk_tx cycles
 plays                                after the current frame's last word taken from the
                                      line, and TX_ERRORS.LATE counts it.
 TX_ERRORS read and a count           The read returns the value before or after the
                                      increment; the order is free.
-ERRORS_RC read and a SEQUENCE or     An event in the clk_core cycle that ends at C4 is
-REFUSED event                        counted after the clear, so the count reads 1. An
+ERRORS_RC read and a SEQUENCE or     An event in the clk_core cycle that ends at the clear
+REFUSED event                        edge (C4, or C5 after a late capture of the toggle) is
+                                     counted after the clear, so the count reads 1. An
                                      earlier event is in the value read. No event is lost
                                      or counted twice.
 TX_ERRORS_RC read and a late or      The frame is counted in the value read or after the

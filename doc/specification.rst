@@ -728,7 +728,7 @@ the request toggle reaches the core, and the transfer completes later, on
 pclk. A reset of either domain that falls between the two can lose the
 counts of that interval, and no register shows the loss. presetn alone
 loses them when it asserts after the core has started the access and
-before the transfer completes, and keeps them when it asserts earlier.
+before pready is set, and keeps them when it asserts earlier.
 rst_core_n alone restarts the counts in every case, and the read returns
 them only if the reset asserts after pready has been set. The outcome in
 each cycle of the read is given in the interface (Bonny-JTA Interface
