@@ -106,7 +106,7 @@ ID     Failing case                          Severity  Fix                      
 DC-1   The farthest taps lie about 390 um    serious   The 230 ps budget stands. Each quadrant     make tree-estimate before each
        from the SW pin. A five-level tree              and the spine get a repeated feed of their  attempt, make tree-levels and
        comes to about 325 ps derated, and              own on the shortest route, early quadrants  make reports on the routed run,
-       ideally repeated wire alone to                  are padded, bank gates stand in place of    the lower bound in the
+       ideally repeated wire alone to                  are padded, bank gates stand in place of    the estimate in the
        about 225 ps, so taking out levels              leaves, and the input delay cells are       physical design notes (11),
        gains little.                                   sized from each input's own hold need       sign-off setup at SS on the
                                                        (physical design notes, 7).                 tone and transmit inputs
@@ -228,8 +228,9 @@ DC-1   second tree built on shortest-route feeds and         missed on
        resized at the ends by the ECO: 438.7 ps at SS        insertion
        (468.6 before), skew 73.7 ps (85.3 before); a
        third tree of another kind came out about 100 ps
-       later; the bound is about 370 ps (physical design
-       notes, 11)
+       later; an estimate from measured stage delays
+       gives about 370 ps for the farthest sinks
+       (physical design notes, 11)
 DC-4   sign-off's static IR drop on the routed grid at the   holds
        workload's power (73.7 mW): 1.15% on VDD and 1.07%
        on VSS against 2%

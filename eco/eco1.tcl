@@ -253,9 +253,16 @@ utl::info FLW 979 "[llength $rewired] registers rewired, [llength $new_cells] co
 # Gates of the old cones that drive nothing now are removed, back to the
 # first gate that still has a load
 set removed 0
-set queue $rewired
+set queue {}
+foreach net $rewired {
+  lappend queue [$net getName]
+}
 while { [llength $queue] > 0 } {
-  set queue [lassign $queue net]
+  set queue [lassign $queue name]
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
   if { [$net isDoNotTouch] || [llength [$net getBTerms]] > 0 } {
     continue
   }
@@ -284,7 +291,7 @@ while { [llength $queue] > 0 } {
   set inputs {}
   foreach iterm [$cell getITerms] {
     if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
-      lappend inputs [$iterm getNet]
+      lappend inputs [[$iterm getNet] getName]
     }
   }
   odb::dbInst_destroy $cell
