@@ -190,6 +190,76 @@ FS-8   clk_tx stops for 20 ns inside a       minor     A stamp gap of 5 cycles m
        count.
 =====  ====================================  ========  ==========================================  ==============================
 
+1.5 Review of change request ECO-1
+-----------------------------------
+
+Change request ECO-1 (read-and-clear aliases of the error counts, release
+1.1) was reviewed twice by reviewers who had no part in it. The first
+review read the requirements, the plan of the change and the project as
+built, and its findings E1-1 to E1-5 shaped the plan. The second read only
+the requirements, the specification text of the change and the planned RTL
+patch, and worked each case cycle by cycle in a simulation of the patched
+register block. Its findings E1-6 to E1-9 changed the specification text
+only. Bench runs are those of the patched bench (``eco/eco1-tb.patch``).
+
+=====  ====================================  ========  ==========================================  ==============================
+ID     Failing case                          Severity  Fix                                         Covered by
+=====  ====================================  ========  ==========================================  ==============================
+E1-1   A read of 0x080 on the release 1.0    serious   The decode is part of the patch, so the     equiv and rtl of
+       decode completes in its access                  cones of the request toggle, waiting,       bonny_jta-eco1 on the ECO
+       phase with pslverr and nothing is               access_refused, pready and pslverr are      netlist; test=registers (read
+       cleared. The decode lives in pclk               copied with the clk_core ones and named in  and write of each alias);
+       and drives two ports.                           the ECO's exceptions. The new paths to      sign-off port timing of the
+                                                       pready and pslverr meet the 4.0 ns APB      APB outputs on the ECO
+                                                       budgets.                                    database
+E1-2   The closure ECO stage routes every    serious   ECO-1 destroys the wires of only the nets   ECO run record (nets routed
+       signal net again, clock nets                    whose pins change and lets the flow's       again, the router's lines);
+       included, so insertion delay, skew              detailed router route them. The clock       make reports and sign-off's
+       and the stamped clk_tx window would             figures and the stamped window are          bounds of the stamped path on
+       move.                                           measured again on the ECO database.         the ECO database
+E1-3   presetn falls after the core has      moderate  The request accepts that a reset which      test=apb_reset (presetn alone
+       cleared {REFUSED, SEQUENCE} = {3,               interrupts a read-and-clear may lose that   and rst_core_n alone at 21
+       5} and before PRDATA is returned.               interval. The interface states exactly      points of an alias read, each
+       Eight events are gone.                          when, for each reset alone (section 2.4).   followed by an alias read in
+                                                                                                   the first cycle after it)
+E1-4   A driver reads ERRORS = 5, firmware   moderate  ERRORS and TX_ERRORS read the counts        test=registers (60 mixed
+       reads ERRORS_RC = 7, the driver                 since the last core reset or alias read,    reads of ERRORS and
+       then reads 1 and its difference                 and the interface says that a reader of     ERRORS_RC under events),
+       wraps.                                          an alias must be the only reader.           test=late_start (TX_ERRORS
+                                                                                                   and TX_ERRORS_RC mixed)
+E1-5   0x080 and 0x084 answered with         minor     The interface lists both registers and      test=registers (the register
+       pslverr before the change and                   their response before and after, writes     map: every other unlisted
+       complete without it after.                      included.                                   address still answers with
+                                                                                                   pslverr and prdata 0)
+E1-6   presetn during an alias read while    moderate  The interface requires psel low while       test=apb_reset (presetn with
+       the master holds psel and penable               presetn is asserted, as APB does, and       psel held high)
+       high: the held access phase is                  states the outcome when it is not.
+       taken again after the reset, the
+       counts are cleared twice, and the
+       read completes without an error.
+E1-7   presetn asserted between P3 and P4:   minor     The loss window ends at P3, and a read      test=apb_reset (presetn
+       pready was set at P3, so the read               whose pready was set completes with its     between P3 and P4)
+       completes with the counts, while                counts (interface 2.4, specification 6.2).
+       the text said it was abandoned.
+E1-8   The toggle path may take up to 1.0    minor     The interface names the clear edge, C4 or   not tested: RTL simulation
+       ns, so in silicon the request can               C5 after a late capture, and states the     always takes the toggle at
+       be taken at C2 whenever it arrives              contention row against it.                  C1, and no netlist simulation
+       after C1's capture window, and the                                                          with delays was run for it
+       clear moves to C5.
+E1-9   paddr[1:0] is not decoded, so a read  minor     The interface says that 0x080 to 0x083      test=registers (reads of
+       of 0x082 clears ERRORS, which the               reach ERRORS_RC and 0x084 to 0x087 reach    0x082 and 0x086)
+       text did not say.                               TX_ERRORS_RC.
+=====  ====================================  ========  ==========================================  ==============================
+
+The second review also worked the cases that hold: events in the cycles
+around the clear, a saturated count, back-to-back alias reads, writes to
+the aliases, rst_core_n alone in each phase, the crossing of the clear
+(only clk_core flops) and the list of registers whose next state changes
+(the 101 bits of specification section 9.2, found again by its own
+comparison). It could not decide from an unplaced netlist whether the count
+registers' new next-state logic meets 1.0 GHz, so the sign-off setup check
+on the ECO database covers it.
+
 2 Changes after review
 ======================
 

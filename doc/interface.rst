@@ -167,7 +167,7 @@ low at P0                            kept                                not tak
 asserted after P0, before C3         kept                                abandoned, pready stays 0
 asserted from C3 to C4               cleared at C4 and lost; in silicon  abandoned
                                      the outcome is free (1 ns)
-asserted from C4 until P3           cleared at C4 and lost              abandoned
+asserted from C4 until P3            cleared at C4 and lost              abandoned
 asserted after P3                    cleared at C4 and returned          completed at P4 with the counts;
                                                                          pready falls at the first pclk
                                                                          edge of the reset
