@@ -716,6 +716,24 @@ The reasons come from reading the RTL and the tracker's program, and the
 sign-off's own proof left each undecided. Section 9.1 gives what the
 project's own proof of each showed.
 
+The ECO-1 bench of commit dfd3508 (section 10) left the same five
+survivors. Mutants 90,
+95, 101 and 103 were examined again for a test at the ports, and none was
+found. The reason for each is listed below.
+
+======  =========================================================================
+Number  Reason no port test exists
+======  =========================================================================
+90      Equivalent. pred_valid differs only while the core reset holds
+        pred_ready low.
+95      Equivalent. The decouple step reads the flag only after Ppp's own
+        result.
+101     Unreachable at the specified clocks. The next sign write arrives after
+        sign_wr_ready is high again.
+103     Equivalent. Every update and snapshot reloads the covariance registers
+        first.
+======  =========================================================================
+
 The bench's tasks are not inlined (section 1.1). The build times are
 listed below, measured with ``signoff run --only lock,design,bench`` at
 three threads for the inlined bench and two for the other, while a flow
@@ -845,3 +863,188 @@ seen to refute a bad mutant. Mutant 101 needs a miter of apb_regs with the
 tracker, the pclk to clk_core relation and the APB handshake, which was
 not built. The tracker miter alone shows only that sign_wr_ready is read
 while a sign write is pending when sign_wr_req is left free.
+
+10 ECO-1 bench (release 1.1)
+============================
+
+Release 1.1 adds the read-and-clear aliases ERRORS_RC (0x080) and
+TX_ERRORS_RC (0x084) of the Bonny-JTA Interface Specification, section 2.4.
+The bench of release 1.0 stays as it is in ``tb/``. Its ECO-1 version is
+the patch ``eco/eco1-tb.patch``, which ``make eco1-source`` applies with
+the RTL patch to a copy under ``build/eco1/source``, and
+``signoff/bonny_jta-eco1.toml`` runs it. No run is added. Four of the
+twelve runs are extended, and the other eight are unchanged.
+
+10.1 Extended runs
+------------------
+
+The checks of the two aliases are listed below by run. C1 and C4 are the
+clk_core edges of an alias read and P0 to P4 its pclk edges, as the
+specification names them.
+
+==================  ==============================================  ===================================
+Run                 ERRORS_RC                                       TX_ERRORS_RC
+==================  ==============================================  ===================================
+test=registers      reset value 0. Every word address of the map    reset value 0. Writes at 0x084 and
+                    that is not listed is read, and written below   0x087 complete with pslverr low and
+                    0x100 and at every sixteenth word above, so     prdata 0 and leave ERRORS as it
+                    that no other address reaches an alias. A       was.
+                    breaking tone is placed in each clk_core cycle
+                    from 9 before to 4 after C1 of an ERRORS_RC
+                    read and of an ERRORS read. Each such event is
+                    counted exactly once, and the cycle at which
+                    it moves from the value read to after the
+                    clear gives the delay from tone to count. Then
+                    60 alias reads, plain reads and alias writes
+                    meet random SEQUENCE and REFUSED events, each
+                    read lies between the events sure to be and
+                    those that may be in its interval, and the
+                    alias reads add up to every event. Writes at
+                    0x080 and 0x083 keep the counts, and a read of
+                    0x082 returns them and clears them.
+test=late_start     a write keeps the counts.                       four in ten accesses of the
+                                                                    TX_ERRORS poll during late frames
+                                                                    and underruns are alias reads and
+                                                                    one in ten an alias write, some
+                                                                    back to back. Each read is checked
+                                                                    against the frames of its interval
+                                                                    and the counts cleared before it,
+                                                                    and the alias reads add up to every
+                                                                    frame. After the clk_tx stop frames
+                                                                    the writes keep the counts, a read of
+                                                                    0x086 returns them and clears them,
+                                                                    and TX_ERRORS then reads 0.
+test=frame_phase    65,538 abandoned soundings in the background    none
+                    of the phase sweep take SEQUENCE past 0xFFFF.
+                    ERRORS holds 0xFFFF, ERRORS_RC returns it and
+                    clears it, and one more event reads 1.
+test=apb_reset      reads across presetn alone and rst_core_n       none
+                    alone, and across presetn with psel and
+                    penable held, as listed below.
+==================  ==============================================  ===================================
+
+In test=apb_reset each ERRORS_RC read follows one to three SEQUENCE events.
+Under presetn two more events are made inside the reset after C4, where a
+second clear would lose them. A reset pulse of the minimum length starts at
+an offset from P0, and the outcome is checked against the tables of the
+specification as listed below. Every episode ends with one or two events
+and a read that must return exactly those.
+
+==================================  ========================  ==================================================
+Reset and offset from P0            Specification row         Checked
+==================================  ========================  ==================================================
+presetn, -15, -5 and -1 ns          low at P0                 read not taken, the read after the reset
+                                                              returns every event
+presetn, 0, 1 and 2 ns              after P0, before C3       read abandoned, counts kept
+presetn, 3 ns                       from C3 to C4             read abandoned, counts lost, as RTL gives it
+presetn, 4 to 29 ns (9 offsets)     from C4 until P3          read abandoned, counts lost, the read after the
+                                                              reset returns only the events inside it
+presetn, 30, 35 and 39 ns           after P3, before P4       pready high, pslverr low and the counts in prdata
+                                                              0.1 ns before P4, pready low from P4
+presetn, 40 and 45 ns               after P3                  read completes at P4 with the counts
+each presetn offset                 released between P-2      a read set up at the first pclk edge after the
+                                    and P0                    reset completes at P5 or P6 with pslverr low
+presetn with psel and penable       held access phase         the held read is taken again after the reset and
+held, 1, 4 and 29 ns                                          completes at P5 or P6 from the first pclk edge
+                                                              after it, with pslverr low and only the events
+                                                              since the first clear (all of them at 1 ns)
+rst_core_n, -10, -5 and -1 ns       low at P0                 pslverr and prdata 0 at P2
+rst_core_n, 0 to 29 ns              seen at P1, P2 or P3      pslverr and prdata 0 at P3, P4 or P5
+rst_core_n, 30 to 45 ns             after P3                  read completes at P4 with the counts
+each rst_core_n offset              core seen in reset        the read after the reset answers pslverr at P2
+==================================  ========================  ==================================================
+
+The bench's master takes a transfer as complete only when presetn is high
+at the edge, so for presetn between P3 and P4 it samples the port itself
+just before P4.
+
+10.2 Run times
+--------------
+
+The simulated time of the extended runs is listed below for the release 1.0
+bench, the first ECO-1 bench patch (commit dfd3508) and the present one.
+The other eight runs take the same time in all three. The wall times are
+those of ``signoff run --only lock,design,bench`` at three threads, on a
+machine shared with flow runs.
+
+==================  ============  ============  ============  ==========
+Run                 Release 1.0   dfd3508       Present       Present
+                    (us)          (us)          (us)          wall (s)
+==================  ============  ============  ============  ==========
+test=registers      25.1          54.7          53.6          0.47
+test=apb_reset      328.4         337.8         337.5         2.94
+test=frame_phase    248.4         284.7         284.7         2.75
+test=late_start     124.1         124.3         124.3         1.20
+All twelve runs     3,069.2       3,144.7       3,143.4       31.6
+==================  ============  ============  ============  ==========
+
+The twelve runs took 37.7 s on the release 1.0 bench and 39.4 s on commit
+dfd3508 in earlier runs of the same command. The present patch took
+31.6 s (the column above) and 39.8 s in two runs a few minutes apart, while
+flow runs loaded the machine (load average 8 to 10). Wall times move with
+the load by more than the ECO-1 parts add, so only the simulated times
+compare between the columns.
+
+The three episodes with psel held add about 0.7 us to test=apb_reset.
+A planned read now begins 20 ns rather than 30 ns after the current pclk
+edge, and the waits for a count to settle are halved, which saves about
+1 us there. The same change, with the idle waits of the clear-cycle sweep
+removed, saves 1.1 us in test=registers. Most of the ECO-1 time is the
+saturation of SEQUENCE, about 262 us of tone traffic at four cycles per
+event, of which 36 us lies past the end of the release 1.0 run. The sweep
+of unlisted addresses, about 1,000 accesses of two pclk cycles, takes
+about 20 us.
+
+10.3 Faults
+-----------
+
+Each patch in ``tests/faults/eco1-*.patch`` applies with ``patch -p1`` in
+``build/eco1/source`` after ``make eco1-source``. The runs that fail on
+each are listed below. All twelve runs were made on each patch, in a
+Verilator build with the sign-off's options, and the runs not listed
+pass.
+
+================================  ===========================================  ==========================
+Patch                             Change                                       Runs that fail
+================================  ===========================================  ==========================
+eco1-clear-on-write               the ERRORS_RC clear is also taken on a       test=registers
+                                  write
+eco1-clear-cycle-event-lost       an event in the clear cycle is dropped       test=registers
+eco1-tx-alias-decode-lost         0x084 is no longer listed                    test=registers,
+                                                                               test=late_start
+eco1-alias-byte-offset-decoded    the aliases answer only at 0x080 and         test=registers,
+                                  0x084                                        test=late_start
+eco1-pready-cleared-in-reset      presetn clears pready at once                test=apb_reset
+================================  ===========================================  ==========================
+
+The bench of commit dfd3508 passes eco1-pready-cleared-in-reset, because
+it expected the read with presetn between P3 and P4 to be abandoned. The
+patches are not entered as faults in the sign-off configuration, so its
+faults check does not plant them.
+
+10.4 Limits
+-----------
+
+The ECO-1 bench has these limits.
+
+* Only SEQUENCE is taken to saturation. REFUSED goes past 255 in
+  test=registers, and LATE and UNDERRUN stay small.
+* Two outcomes are free in silicon, the toggle taken at C2 instead of C1
+  and presetn asserted between C3 and C4. They are checked only as RTL
+  simulation gives them, the toggle always at C1 and the counts lost.
+* The delay from a port event to its count is not specified. The bench
+  measures it for a breaking tone in the clear-cycle sweep (2 cycles on
+  the present RTL) and uses that figure in the interval checks. A refused
+  start may be counted up to 8 cycles after its beat, and a late or
+  underrun frame up to 5.25 ns after its first word, as in the TX_ERRORS
+  poll of release 1.0.
+* TX_ERRORS_RC is not read across a reset, and its clear cycle is not
+  swept. Its clear is checked only through the interval reads of
+  test=late_start.
+* The read with psel held is checked only with presetn asserted before P3.
+* Coverage and mutants were run on the bench of commit dfd3508, and both
+  passed with the survivors of section 9 and mutant 105 (refused_count)
+  caught by test=registers. They were not run again on the present patch.
+* A restart of SEQUENCE by repeated symbol 0 tones would halve the
+  saturation time, but whether a restart counts is an open question
+  (section 6), so abandoned soundings are made with a wrong tone.

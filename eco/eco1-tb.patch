@@ -1,5 +1,5 @@
---- a/tb/bonny_jta_tb_pkg.sv	2026-12-25 05:13:05.057075375 +0000
-+++ b/tb/bonny_jta_tb_pkg.sv	2026-12-25 05:13:05.045992334 +0000
+--- a/tb/bonny_jta_tb_pkg.sv
++++ b/tb/bonny_jta_tb_pkg.sv
 @@ -34,6 +34,8 @@
    localparam logic [11:0] REG_PRED_PHASE    = 12'h074;
    localparam logic [11:0] REG_PRED_DELAY    = 12'h078;
@@ -9,27 +9,28 @@
    localparam logic [11:0] REG_SIGN          = 12'h400;
  
    localparam logic [31:0] ID_VALUE = 32'h4A54_4131;
-@@ -74,6 +76,8 @@
-       return 1;
-     if (address >= REG_PRED_STEP && address <= REG_PRED_TIME)
-       return 1;
-+    if (address == REG_ERRORS_RC || address == REG_TX_ERRORS_RC)
+@@ -66,6 +68,8 @@
+   endfunction
+ 
+   function automatic bit listed_address(logic [11:0] address);
++    if (address[11:2] == REG_ERRORS_RC[11:2] || address[11:2] == REG_TX_ERRORS_RC[11:2])
 +      return 1;
-     if (address >= REG_SIGN && address <= 12'h4FC)
-       return 1;
-     return 0;
---- a/tb/bonny_jta_tb.sv	2026-12-25 05:13:05.056880770 +0000
-+++ b/tb/bonny_jta_tb.sv	2026-12-25 05:13:05.045558200 +0000
-@@ -810,6 +810,8 @@
+     if (address[1:0] != 2'b00)
+       return 0;
+     if (address <= REG_TX_ERRORS)
+--- a/tb/bonny_jta_tb.sv
++++ b/tb/bonny_jta_tb.sv
+@@ -810,6 +810,9 @@
        fail($sformatf("APB %s 0x%03h: pslverr %0b", write ? "write" : "read", address, error));
      if (error && !write && rdata != 0)
        fail($sformatf("APB read of unlisted 0x%03h returned 0x%08h", address, rdata));
-+    if (write && !error && (address == REG_ERRORS_RC || address == REG_TX_ERRORS_RC) && rdata != 0)
++    if (write && !error && (address[11:2] == REG_ERRORS_RC[11:2] || address[11:2] == REG_TX_ERRORS_RC[11:2])
++        && rdata != 0)
 +      fail($sformatf("APB write of alias 0x%03h returned prdata 0x%08h", address, rdata));
      if (reset_activity < setup_edge - 200.0 && listed_address(address)) begin
        if (address == REG_ID) begin
          if (edges > 2)
-@@ -1058,8 +1060,12 @@
+@@ -1058,8 +1061,12 @@
      return delay % 2 == 1 ? 3'b011 : 3'b110;
    endfunction
  
@@ -43,7 +44,7 @@
    endfunction
  
    function automatic int frame_words(frame_record_t frame);
-@@ -2431,6 +2437,522 @@
+@@ -2431,6 +2438,597 @@
    endtask
  
    // ======================================================================
@@ -291,23 +292,19 @@
 +      realtime     tone_edge;
 +
 +      @(pclk_tick);
-+      planned = pclk_edge_time + 30.0;
++      planned = pclk_edge_time + 20.0;
 +      fork
 +        count_access(0, REG_ERRORS_RC, planned, read_clear);
 +        sequence_event(core_sample_edge(planned) + real'(offset - 3) * core_period, tone_edge);
 +      join
-+      repeat (20)
-+        @(core_tick);
 +      count_access(0, REG_ERRORS, -1.0, read_after);
 +
 +      @(pclk_tick);
-+      planned = pclk_edge_time + 30.0;
++      planned = pclk_edge_time + 20.0;
 +      fork
 +        count_access(0, REG_ERRORS, planned, read_plain);
 +        sequence_event(core_sample_edge(planned) + real'(offset - 3) * core_period, tone_edge);
 +      join
-+      repeat (20)
-+        @(core_tick);
 +      count_access(0, REG_ERRORS_RC, -1.0, read_last);
 +
 +      if ({read_clear[31:16], read_after[31:16], read_plain[31:16], read_last[31:16]} != 0)
@@ -377,7 +374,7 @@
 +        event_stop = 1;
 +      end
 +    join
-+    repeat (300)
++    repeat (50)
 +      @(core_tick);
 +    count_access(0, REG_ERRORS_RC, -1.0, value);
 +    check_interval_reads("ERRORS.SEQUENCE", 0, sequence_windows);
@@ -396,11 +393,13 @@
 +    repeat (20)
 +      @(core_tick);
 +    apb_expect(REG_ERRORS, 32'h0001_0003, "ERRORS before the alias writes");
-+    apb_write(REG_ERRORS_RC, 32'hFFFF_FFFF);
-+    apb_write(REG_TX_ERRORS_RC, 32'hFFFF_FFFF);
++    apb_write(REG_ERRORS_RC + 12'h003, 32'hFFFF_FFFF);
++    apb_write(REG_TX_ERRORS_RC + 12'h003, 32'hFFFF_FFFF);
 +    apb_expect(REG_ERRORS, 32'h0001_0003, "ERRORS after the alias writes");
-+    apb_expect(REG_ERRORS_RC, 32'h0001_0003, "ERRORS_RC after the alias writes");
-+    apb_expect(REG_ERRORS, 0, "ERRORS after ERRORS_RC");
++
++    // The two low address bits are not decoded
++    apb_expect(REG_ERRORS_RC + 12'h002, 32'h0001_0003, "ERRORS_RC at 0x082 after the alias writes");
++    apb_expect(REG_ERRORS, 0, "ERRORS after a read of 0x082");
 +    sequence_windows.delete();
 +    refused_windows.delete();
 +  endtask
@@ -445,15 +444,20 @@
 +  // after its setup edge, for the minimum length, and a second alias read
 +  // from the first pclk cycle after the reset. SEQUENCE events are made
 +  // before the read, and for presetn also after C4 inside the reset, where
-+  // a second clear would lose them.
-+  task automatic alias_reset_episode(bit core, int offset_ns); /*verilator no_inline_task*/
++  // a second clear would lose them. With hold set, the master keeps psel
++  // and penable high through presetn and makes no second read, so the
++  // block must take the held access phase again after the reset.
++  task automatic alias_reset_episode(bit core, bit hold, int offset_ns); /*verilator no_inline_task*/
 +    logic [31:0] first_data;
 +    logic [31:0] next_data;
 +    logic [31:0] last_data;
++    logic [31:0] p4_data;
 +    bit          first_error;
 +    bit          first_abandoned;
 +    bit          next_error;
 +    bit          next_abandoned;
++    bit          p4_ready;
++    bit          p4_error;
 +    realtime     first_setup;
 +    realtime     first_done;
 +    realtime     next_setup;
@@ -471,27 +475,33 @@
 +    int          expected;
 +    string       what;
 +
-+    what   = $sformatf("ERRORS_RC read with %s from %0d ns after its setup edge", core ? "rst_core_n" : "presetn",
-+                       offset_ns);
++    what   = $sformatf("ERRORS_RC read with %s from %0d ns after its setup edge",
++                       core ? "rst_core_n" : hold ? "presetn, psel held," : "presetn", offset_ns);
 +    events_before = random_range(1, 3);
 +    events_during = core ? 0 : 2;
 +    events_after  = core ? 2 : 1;
 +    for (int i = 0; i < events_before; i++)
 +      sequence_event(-1.0, tone_edge);
-+    repeat (12)
++    repeat (6)
 +      @(core_tick);
 +
 +    @(pclk_tick);
-+    planned    = pclk_edge_time + 30.0;
++    planned    = pclk_edge_time + 20.0;
 +    clear_edge = core_sample_edge(planned);
 +    fall       = next_reset_time(planned + real'(offset_ns));
 +    rise       = fall + 40.0;
++    next_setup = 0.0;
 +    fork
 +      begin
 +        while (pclk_tick_time + 9.9 < planned - 0.5)
 +          @(pclk_tick);
-+        apb_access(0, REG_ERRORS_RC, 0, APB_IMMEDIATE, first_data, first_error, first_abandoned, first_setup,
-+                   first_done, first_edges);
++        if (hold) begin
++          held_read(REG_ERRORS_RC, first_data, first_error, first_setup, first_done, first_edges);
++          first_abandoned = 0;
++        end else begin
++          apb_access(0, REG_ERRORS_RC, 0, APB_IMMEDIATE, first_data, first_error, first_abandoned, first_setup,
++                     first_done, first_edges);
++        end
 +      end
 +      begin
 +        delay_until(fall - 0.5);
@@ -504,36 +514,63 @@
 +            sequence_event(-1.0, tone_edge);
 +        end
 +      end
++
++      // The port as the master samples it at P4
 +      begin
-+        wait_last_pclk_tick_before(rise);
-+        apb_access(0, REG_ERRORS_RC, 0, APB_IMMEDIATE, next_data, next_error, next_abandoned, next_setup,
-+                   next_done, next_edges);
++        delay_until(planned + 39.9);
++        p4_ready = pready;
++        p4_error = pslverr;
++        p4_data  = prdata;
++      end
++
++      begin
++        if (!hold) begin
++          wait_last_pclk_tick_before(rise);
++          apb_access(0, REG_ERRORS_RC, 0, APB_IMMEDIATE, next_data, next_error, next_abandoned, next_setup,
++                     next_done, next_edges);
++        end
 +      end
 +    join
 +    if (first_setup < planned - 0.01 || first_setup > planned + 0.01 || next_setup > rise + 10.0)
 +      fail($sformatf("%s: accesses began at %0.3f and %0.3f ns, planned for %0.3f and the first edge after %0.3f ns",
 +                     what, first_setup, next_setup, planned, rise));
 +
-+    note($sformatf("%s: first read abandoned %0b pslverr %0b after %0d cycles with 0x%08h, %s %0b %0d 0x%08h", what,
-+                   first_abandoned, first_error, first_edges, first_data, "next read pslverr, cycles and data",
-+                   next_error, next_edges, next_data));
++    if (hold)
++      note($sformatf("%s: read completed %0d pclk cycles after its setup edge, pslverr %0b, with 0x%08h", what,
++                     first_edges, first_error, first_data));
++    else
++      note($sformatf("%s: first read abandoned %0b pslverr %0b after %0d cycles with 0x%08h, %s %0b %0b 0x%08h, %s %0b %0d 0x%08h",
++                     what, first_abandoned, first_error, first_edges, first_data, "pready, pslverr and prdata at P4",
++                     p4_ready, p4_error, p4_data, "next read pslverr, cycles and data", next_error, next_edges,
++                     next_data));
 +
-+    // Interrupted read and the read after the reset
++    // Interrupted read and the read after the reset. pready set at P3
++    // completes the transfer at P4 even when presetn is low there, which
++    // the master's own view reports as abandoned.
++    if (hold && fall > planned + 30.0)
++      fail($sformatf("%s: a held read is checked only with presetn from before P3", what));
 +    if (!core) begin
-+      if (fall > planned + 40.0) begin
-+        if (first_abandoned || first_error || first_edges != 4 || first_data != 32'(events_before))
-+          fail($sformatf("%s: abandoned %0b pslverr %0b after %0d cycles with 0x%08h, expected 0x%08h at P4", what,
-+                         first_abandoned, first_error, first_edges, first_data, events_before));
-+        expected = events_during;
-+      end else begin
-+        if (!first_abandoned)
-+          fail($sformatf("%s: completed (pslverr %0b, 0x%08h) although presetn came before P4", what, first_error,
-+                         first_data));
-+        expected = fall > clear_edge - core_period ? events_during : events_before + events_during;
++      if (fall > planned + 30.0 && !hold) begin
++        if (!p4_ready || p4_error || p4_data != 32'(events_before) || first_edges != 4
++            || first_abandoned != (fall < planned + 40.0))
++          fail($sformatf("%s: pready %0b pslverr %0b prdata 0x%08h at P4, %0d cycles, expected 0x%08h at P4", what,
++                         p4_ready, p4_error, p4_data, first_edges, events_before));
++      end else if (p4_ready || (!hold && !first_abandoned)) begin
++        fail($sformatf("%s: completed (pready %0b pslverr %0b prdata 0x%08h at P4) although presetn came before P3",
++                       what, p4_ready, p4_error, p4_data));
 +      end
-+      if (next_abandoned || next_error || (next_edges != 5 && next_edges != 6) || next_data != 32'(expected))
++      expected = fall > clear_edge - core_period ? events_during : events_before + events_during;
++      if (hold) begin
++        int after_reset;
++        after_reset = int'($ceil((first_done - rise) / 10.0)) - 1;
++        if (first_error || (after_reset != 5 && after_reset != 6) || first_data != 32'(expected))
++          fail($sformatf("%s: pslverr %0b with 0x%08h at P%0d from the first edge after presetn, %s 0x%08h", what,
++                         first_error, first_data, after_reset, "expected P5 or P6 and", expected));
++      end else if (next_abandoned || next_error || (next_edges != 5 && next_edges != 6)
++                   || next_data != 32'(expected)) begin
 +        fail($sformatf("%s: read after presetn abandoned %0b pslverr %0b after %0d cycles with 0x%08h, %s 0x%08h",
 +                       what, next_abandoned, next_error, next_edges, next_data, "expected P5 or P6 and", expected));
++      end
 +    end else begin
 +      int seen;
 +      seen = fall < planned ? 0 : int'($ceil((fall - planned) / 10.0));
@@ -553,7 +590,7 @@
 +    // Counts from here on
 +    for (int i = 0; i < events_after; i++)
 +      sequence_event(-1.0, tone_edge);
-+    repeat (12)
++    repeat (6)
 +      @(core_tick);
 +    count_access(0, REG_ERRORS_RC, -1.0, last_data);
 +    if (last_data != 32'(events_after))
@@ -562,11 +599,50 @@
 +    interval_reads.delete();
 +  endtask
 +
++  // A read whose master keeps psel and penable high until the block
++  // completes it, through any reset, which APB does not allow
++  task automatic held_read(input logic [11:0] address, output logic [31:0] rdata, output bit error,
++                           output realtime setup_edge, output realtime done_edge, output int edges); /*verilator no_inline_task*/
++    while (apb_busy)
++      @(pclk_tick);
++    apb_busy = 1;
++    if ($realtime != pclk_tick_time)
++      @(pclk_tick);
++    psel    = 1;
++    penable = 0;
++    pwrite  = 0;
++    paddr   = address;
++    pwdata  = random_word();
++    rdata   = 0;
++    error   = 0;
++    edges   = 0;
++    @(pclk_tick);
++    setup_edge = pclk_edge_time;
++
++    penable = 1;
++    forever begin
++      @(pclk_tick);
++      edges++;
++      if (apb_complete) begin
++        rdata = apb_rdata;
++        error = apb_error;
++        break;
++      end
++      if (edges > 24) begin
++        fail($sformatf("held read of 0x%03h did not complete in 24 pclk cycles", address));
++        break;
++      end
++    end
++    done_edge = pclk_edge_time;
++    apb_idle_inputs();
++    apb_busy = 0;
++  endtask
++
 +  // ======================================================================
    // Tests
    // ======================================================================
  
-@@ -2475,6 +2997,8 @@
+@@ -2475,6 +3073,8 @@
      check_config("reset values");
      apb_expect(REG_LAST_LATENCY, 0, "LAST_LATENCY after reset");
      apb_expect(REG_TX_ERRORS, 0, "TX_ERRORS after reset");
@@ -575,7 +651,7 @@
      for (logic [11:0] address = REG_SNAP_PHASE; address <= REG_SNAP_PFT; address += 4)
        apb_expect(address, 0, "snapshot after reset");
      for (logic [11:0] address = REG_PRED_STEP; address <= REG_PRED_TIME; address += 4)
-@@ -2510,11 +3034,20 @@
+@@ -2510,11 +3110,20 @@
      end
  
      // Addresses outside the map
@@ -597,7 +673,7 @@
      check_config("after unlisted writes");
  
      // Snapshot of a peer that was never sounded
-@@ -2540,6 +3073,10 @@
+@@ -2540,6 +3149,10 @@
      apb_gap_percent = 0;
      check_config("after gapped accesses");
  
@@ -608,7 +684,7 @@
      refused_starts(300);
      scan_clock_check();
    endtask
-@@ -2919,6 +3456,7 @@
+@@ -2919,6 +3532,7 @@
    task automatic test_apb_reset(); /*verilator no_inline_task*/
      logic [31:0] data;
      realtime     fall;
@@ -616,22 +692,27 @@
  
      initial_reset();
      apb_episodes = 0;
-@@ -2935,6 +3473,14 @@
+@@ -2935,6 +3549,19 @@
        apb_reset_episode(1, 1, 0, offset);
      end
  
 +    // ERRORS_RC read across presetn alone and rst_core_n alone
 +    offsets = '{-15, -5, -1, 0, 1, 2, 3, 4, 6, 9, 10, 15, 19, 20, 25, 29, 30, 35, 39, 40, 45};
 +    foreach (offsets[i])
-+      alias_reset_episode(0, offsets[i]);
++      alias_reset_episode(0, 0, offsets[i]);
 +    offsets[0] = -10;
 +    foreach (offsets[i])
-+      alias_reset_episode(1, offsets[i]);
++      alias_reset_episode(1, 0, offsets[i]);
++
++    // ERRORS_RC read with psel and penable held through presetn
++    alias_reset_episode(0, 1, 1);
++    alias_reset_episode(0, 1, 4);
++    alias_reset_episode(0, 1, 29);
 +
      // Access in the first pclk cycle after a converter reset
      @(pclk_tick);
      fall = next_reset_time($realtime + 20.0);
-@@ -3410,6 +3956,9 @@
+@@ -3410,6 +4037,9 @@
      note($sformatf("clk_tx moved %0.3f ns in reset", phase_step));
      find_init_soundings();
      sound_phase_leaders(leaders);
@@ -641,7 +722,7 @@
  
      phase_bins_on = 1;
      for (int half = 0; half < 2; half++) begin
-@@ -3470,6 +4019,7 @@
+@@ -3470,6 +4100,7 @@
        if (frames_timed != 64)
          fail($sformatf("%0d of the 64 phase frames were timed on time", frames_timed));
      end
@@ -649,7 +730,7 @@
      final_case_checks(0, 0);
    endtask
  
-@@ -3920,32 +4470,51 @@
+@@ -3920,32 +4551,51 @@
    // left before the read began and those of the first words that left at
    // most 5.25 ns after it ended (a late frame is decided two clk_tx cycles
    // before its first word and counted through a two-flop synchroniser).
@@ -704,7 +785,7 @@
      foreach (count_reads[i]) begin
        int late_low;
        int late_high;
-@@ -3967,11 +4536,19 @@
+@@ -3967,11 +4617,19 @@
          if (underrun_log[k] - 5250 < count_reads[i].end_ps)
            underrun_high++;
        end
@@ -729,7 +810,7 @@
      end
    endfunction
  
-@@ -3982,6 +4559,9 @@
+@@ -3982,6 +4640,9 @@
      int sounding_events [$];
      int late_base;
      int underrun_base;
@@ -739,7 +820,7 @@
      bit taken;
  
      start_case("delays", 1);
-@@ -4041,6 +4621,7 @@
+@@ -4041,6 +4702,7 @@
      underrun_log.delete();
      count_reads.delete();
      count_reads_stop = 0;
@@ -747,7 +828,7 @@
      fork
        poll_tx_errors();
        begin
-@@ -4049,12 +4630,33 @@
+@@ -4049,12 +4711,40 @@
          count_reads_stop = 1;
        end
      join
@@ -777,13 +858,20 @@
 +
 +    // Alias writes keep the counts
 +    apb_expect(REG_TX_ERRORS, tx_errors_expected(), "TX_ERRORS before the alias writes");
++    if (tx_errors_expected() == 0)
++      fail("no late or underrun frame left to clear after the clock stops");
 +    apb_write(REG_TX_ERRORS_RC, 32'hFFFF_FFFF);
 +    apb_write(REG_ERRORS_RC, 32'hFFFF_FFFF);
-+    apb_expect(REG_TX_ERRORS, tx_errors_expected(), "TX_ERRORS after the alias writes");
++
++    // A read of 0x086 reaches TX_ERRORS_RC, and final_case_checks then
++    // expects TX_ERRORS at 0
++    apb_expect(REG_TX_ERRORS_RC + 12'h002, tx_errors_expected(), "TX_ERRORS_RC at 0x086 after the alias writes");
++    late_expected     = 0;
++    underrun_expected = 0;
      final_case_checks(0, 0);
    endtask
  
-@@ -4179,7 +4781,7 @@
+@@ -4179,7 +4869,7 @@
        "wrong_sign":   watchdog_us = 60.0;
        "delays":       watchdog_us = 1500.0;
        "starts":       watchdog_us = 450.0;
@@ -792,7 +880,7 @@
        "apb_reset":    watchdog_us = 1200.0;
        "resets":       watchdog_us = 1200.0;
        "reset_min":    watchdog_us = 900.0;
-@@ -4236,6 +4838,12 @@
+@@ -4236,6 +4926,12 @@
      snapshot_lock   = 0;
      updates_running = 0;
      poll_active     = 0;
