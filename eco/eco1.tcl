@@ -419,37 +419,51 @@ foreach object $held {
 report_scenes after
 
 # ----------------------------------------------------------------------
-# Incremental route
+# Route
 # ----------------------------------------------------------------------
 
-# Only the nets whose pins changed lose their wires. The flow's own
-# detailed-route step then routes them in a session of its own.
+# Every signal net is routed again, clock nets included, by the flow's own
+# detailed-route step in a session of its own. Destroying only the wires
+# of the nets whose pins changed (2,580) was tried first: the router took
+# every net's guides again and its first iteration stood at 1,196,716
+# violations at 30%, with 20 GB, so that run was stopped (run eco1-route-1).
 global_route -end_incremental
+set changed_nets 0
 set unrouted 0
-set added_cells 0
-foreach instance [$block getInsts] {
-  if { ![dict exists $start_cells [$instance getName]] } {
-    incr added_cells
-  }
-}
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} } {
     continue
   }
   set name [$net getName]
   if { ![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net] } {
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
+    incr changed_nets
+  }
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
     incr unrouted
   }
 }
+
+# The added cells, with their boxes in um, for the run record's picture
+set added_cells 0
+set marks [open $results/eco1_cells.txt w]
+foreach instance [$block getInsts] {
+  if { ![dict exists $start_cells [$instance getName]] } {
+    incr added_cells
+    set box [$instance getBBox]
+    puts $marks [format "%s %.3f %.3f %.3f %.3f" [$instance getName] \
+      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  }
+}
+close $marks
 set kept 0
 foreach name [dict keys $start_cells] {
   if { [$block findInst $name] ne "NULL" } {
     incr kept
   }
 }
-utl::info FLW 983 "$added_cells cells added, [expr {[dict size $start_cells] - $kept}] removed, $unrouted nets left for detailed routing"
+utl::info FLW 983 "$added_cells cells added, [expr {[dict size $start_cells] - $kept}] removed, $changed_nets nets with changed pins"
+utl::info FLW 985 "$unrouted nets left for detailed routing"
 write_db $results/5_1_grt.odb
 file copy -force constraints/bonny_jta.flow.sdc $results/5_1_grt.sdc

@@ -804,6 +804,26 @@ for byte those of release-1.0, and its GDS differs only in the time stamps
 of its 219 structures. Its sign-off run had not ended when this record
 was written, and its result is not recorded.
 
+11.4 Frame start with SDF on the release netlist
+------------------------------------------------
+
+The frame-start sweep of the routed netlist with SDF had run on the netlist
+of closure-3, which the later ECO stages changed. ``make frame-start-sdf``
+in the build folder of commit 8add259 above, whose final netlist is
+release-1.0's, ran it again at SS and FF (one Icarus process a corner,
+about 55 minutes each). Every frame passed at both corners:
+
+.. code-block:: text
+
+   SS: frames 16, worst first-sample error 727 ps against 1015 ps
+       output delays: tx_time 470 ps after clk_core, dac_valid 316 ps after clk_tx
+   FF: frames 16, worst first-sample error 727 ps against 1015 ps
+       output delays: tx_time 308 ps after clk_core, dac_valid 172 ps after clk_tx
+   FRAME START PASS
+
+The worst error is the 727 ps that closure-3's netlist gave. The log of
+each corner is kept with the run's files, not in the repository.
+
 12 Flow and CI times
 ====================
 

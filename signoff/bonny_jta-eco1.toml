@@ -22,3 +22,34 @@ gds   = "build/flow/results/asap7/bonny_jta/eco1/6_final.gds"
 start  = "build/flow/results/asap7/bonny_jta/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.0 is frozen, and ECO-1 changes only the next state of registers in u_apb_regs"
+
+# ----------------------------------------------------------------------
+# Faults of the patched register block
+# ----------------------------------------------------------------------
+
+# Each is a deliberate bug in the patched copy of apb_regs, which the
+# bench must catch
+[[fault]]
+name  = "eco1_clear_on_write"
+build = "patch -s -p1 -d build/eco1/source < tests/faults/eco1-clear-on-write.patch"
+fails = "bench"
+
+[[fault]]
+name  = "eco1_clear_cycle_event_lost"
+build = "patch -s -p1 -d build/eco1/source < tests/faults/eco1-clear-cycle-event-lost.patch"
+fails = "bench"
+
+[[fault]]
+name  = "eco1_tx_alias_decode_lost"
+build = "patch -s -p1 -d build/eco1/source < tests/faults/eco1-tx-alias-decode-lost.patch"
+fails = "bench"
+
+[[fault]]
+name  = "eco1_alias_byte_offset_decoded"
+build = "patch -s -p1 -d build/eco1/source < tests/faults/eco1-alias-byte-offset-decoded.patch"
+fails = "bench"
+
+[[fault]]
+name  = "eco1_pready_cleared_in_reset"
+build = "patch -s -p1 -d build/eco1/source < tests/faults/eco1-pready-cleared-in-reset.patch"
+fails = "bench"

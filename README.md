@@ -42,7 +42,7 @@ check of that run. Run `closure-9` gave every one of these figures too.
 | Tone interval | at most 2.0 cycles | 2.000 | release-1.0 | met |
 | DAC rate per chain | at least 640 Msample/s | 640.0 | release-1.0 | met |
 | Update latency | at most 600 cycles | 407 | release-1.0 | met |
-| First DAC sample against its due time | within 1.015 ns | 762 ps on the workload, 868 ps worst over the runs on RTL; 727 ps at SS and at FF with SDF on the routed netlist (16 of 16 frames) | release-1.0; make frame-start-sdf on closure-3 | met |
+| First DAC sample against its due time | within 1.015 ns | 762 ps on the workload, 868 ps worst over the runs on RTL; 727 ps at SS and at FF with SDF on the routed netlist (16 of 16 frames) | release-1.0; make frame-start-sdf on release-1.0's netlist | met |
 | Setup, func, 5% OCV | slack at least 0 | +17.1 ps SS, +115.3 ps TT, +158.9 ps FF | release-1.0 | met |
 | Setup, shift | slack at least 0 | +842.1 ps SS (recovery) | release-1.0 | met |
 | Hold, func | slack at least 0 | +33.1 ps SS, +20.2 ps TT, +7.8 ps FF | release-1.0 | met |
