@@ -83,8 +83,9 @@ R2-3  The read side cannot tell a frame's  serious   Bit 48 of each word marks t
 R2-4  The first sample may leave anywhere  serious   The read side starts at a counted clk_tx    test=frame_phase (bench check
       in one clk_tx cycle, two samples,              edge that the core chooses from time        of run release-1.0, passed),
       which defeats the integer-sample               stamps of clk_tx, with a shift of one       SDF sweep at SS and FF on the
-      delay.                                         sample (specification 4.3, 5.1).            routed netlist of closure-3
-                                                                                                 (16 of 16 frames)
+      delay.                                         sample (specification 4.3, 5.1).            routed netlists of closure-3
+                                                                                                 and release-1.0 (16 of 16
+                                                                                                 frames each)
 R2-5  Beats of a refused frame block the   serious   The block takes and discards every beat of  test=starts (refused frames
       port or enter the next frame.                  a refused frame through tx_last and takes   followed by a taken one)
                                                      the next start only after it (3.3).
