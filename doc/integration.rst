@@ -456,3 +456,16 @@ time base from tx_time and gives each transmit start the air time of its
 first sample in the same time base. A refused start is counted in
 ERRORS.REFUSED, and its frame must still be sent through tx_last, because
 the block takes and discards it.
+
+From release 1.1 (change request ECO-1), firmware that reads the error
+counts once per measurement interval reads ERRORS_RC (0x080) and
+TX_ERRORS_RC (0x084) instead of ERRORS and TX_ERRORS. Each alias read
+returns the counts of its register since the last core reset or alias
+read and clears them in the same clk_core cycle, so no event is lost or
+counted twice between intervals. An agent that reads an alias must be the
+only reader of those counts, and psel must be low while presetn is
+asserted. A reset that interrupts an alias read can lose that interval's
+counts, as the interface states for each reset (Bonny-JTA Interface
+Specification, section 2.4). Software that never reads an alias sees the
+counts of release 1.0, and both addresses answered with pslverr before
+release 1.1.
