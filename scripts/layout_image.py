@@ -3,7 +3,7 @@
 # PNG of a DEF over the kit and macro LEFs
 # ----------------------------------------------------------------------
 #
-# klayout -zz -rd design=FILE -rd png=FILE [-rd layers=M4,M5] -r scripts/layout_image.py
+# klayout -zz -rd design=FILE -rd png=FILE [-rd layers=M4,M5] [-rd marks=FILE] -r scripts/layout_image.py
 
 import glob
 import os
@@ -33,6 +33,24 @@ for layer in view.each_layer():
     name = layer.source.split("@")[0].split(" ")[0]
     keep = not shown or any(name.startswith(item) for item in shown) or "OUTLINE" in layer.source.upper()
     layer.visible = keep
+
+# Cells to mark, one per line: name and box in um
+marks_file = globals().get("marks", "")
+if marks_file:
+    layout = view.cellview(0).layout()
+    top = view.cellview(0).cell
+    index = layout.layer(pya.LayerInfo(255, 0, "marks"))
+    for line in open(marks_file):
+        fields = line.split()
+        if len(fields) == 5:
+            top.shapes(index).insert(pya.DBox(*[float(value) for value in fields[1:]]))
+    view.add_missing_layers()
+    for layer in view.each_layer():
+        if layer.layer_index() == index:
+            layer.fill_color = 0xE00000
+            layer.frame_color = 0xE00000
+            layer.dither_pattern = 0
+            layer.visible = True
 
 view.zoom_fit()
 view.save_image(png, 1200, 930)
