@@ -93,24 +93,27 @@ ECO1_OWN_VARS = REPORT_DB=$(ECO1_RESULTS)/6_final.odb REPORT_SPEF=$(ECO1_RESULTS
                 FRAME_DB=$(ECO1_RESULTS)/6_final.odb FRAME_DIR=$(ECO1_DIR)/frame_sdf
 
 eco1-signoff: eco1-final
-	signoff run $(ECO1_CONFIG) -j $(FLOW_CORES) --record --out $(ECO1_SIGNOFF_OUT)
+	signoff run $(ECO1_CONFIG) -j $(ECO1_CORES) --record --out $(ECO1_SIGNOFF_OUT)
+
+# The frame-start sweep takes about an hour on one thread a corner, so it
+# runs beside the other checks
+ECO1_OWN_CHECKS = reports reports-bad scan-shift scan-shift-bad xcheck xcheck-fault handoff handoff-bad
 
 eco1-own: eco1-final
-	@status=0; \
-	for target in reports reports-bad scan-shift scan-shift-bad xcheck xcheck-fault handoff handoff-bad \
-	              frame-start-sdf; do \
+	@$(MAKE) --no-print-directory frame-start-sdf $(ECO1_OWN_VARS) > $(ECO1_DIR)/frame-start-sdf.log 2>&1 & \
+	sweep=$$!; \
+	status=0; \
+	for target in $(ECO1_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target $(ECO1_OWN_VARS) > $(ECO1_DIR)/$$target.log 2>&1 \
 	    && echo "PASS  $$target" || { echo "FAIL  $$target ($(ECO1_DIR)/$$target.log)"; status=1; }; \
 	done; \
+	wait $$sweep && echo "PASS  frame-start-sdf" || { echo "FAIL  frame-start-sdf ($(ECO1_DIR)/frame-start-sdf.log)"; status=1; }; \
 	exit $$status
 
-# The base to its final stage, the ECO, sign-off and the own checks. Both
-# verdicts are printed before the target fails on either.
+# The base to its final stage, the ECO, then sign-off beside the own
+# checks. Both verdicts are printed before the target fails on either.
 eco1: eco1-final
-	@status=0; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
-	$(MAKE) --no-print-directory eco1-own || status=1; \
-	exit $$status
+	@$(MAKE) --no-print-directory -j 2 --keep-going --output-sync=target eco1-signoff eco1-own
 
 # Sources only, for CI
 eco1-function: eco1-source
