@@ -949,3 +949,14 @@ depend on the address, and update_count is never cleared. A yosys
 comparison of the next-state function of every register in apb_regs before
 and after the patch, with all registers cut open, finds exactly these 101
 bits.
+
+The ECO's targets follow from the cones. In the patched netlist the
+next-state cones of the 101 registers hold 1,464 cells with 859 inputs,
+and the same registers' cones in release 1.0's netlist hold 1,669 cells,
+some of them shared with registers that keep their next state. The ECO
+therefore adds at most the 1,464 cone cells and a tenth more for repair
+buffers (1,611), and removes at most the 1,669 cells of the old cones. The
+router could not route the changed nets alone on the routed block, so
+every signal net is routed again, and the clock figures and the stamped
+clk_tx window are measured again on the ECO database. These are the goals
+of the ECO's sign-off configuration.
