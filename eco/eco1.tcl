@@ -365,6 +365,13 @@ proc unlock_start_cells {} {
   }
   set ::locked {}
 }
+# The cone cells gather around the APB block, where legalisation alone
+# packed them into the fill gaps to 99% of a 5 um bin against at most
+# 79% elsewhere, and the router still had 9,515 violations after its
+# fourth iteration (run eco1-route-2). Two free sites on each side of
+# every new cell spread them over about twice the area.
+set_placement_padding -instances [get_cells [lmap cell $new_cells {$cell getName}]] -left 2 -right 2
+
 set locked {}
 lock_start_cells
 detailed_placement
