@@ -1,0 +1,198 @@
+.. ----------------------------------------------------------------------
+.. eco1.rst
+.. Change request ECO-1 on the release 1.0 database
+.. ----------------------------------------------------------------------
+
+=========================
+ECO-1 Runs
+=========================
+
+Change request ECO-1 adds the read-and-clear aliases ERRORS_RC and
+TX_ERRORS_RC (Bonny-JTA Specification, section 9.2) to release 1.0 as an
+ECO on its final database. ``make eco1`` applies ``eco/eco1-rtl.patch`` and
+``eco/eco1-tb.patch`` to a copy of the frozen sources, synthesizes the
+patched RTL with the base flow's settings, copies the cones of the
+registers whose next state changes into the final database of release 1.0
+(``eco/eco1.tcl``), routes, finishes, and runs ``signoff run
+signoff/bonny_jta-eco1.toml --record`` beside the project's own checks on
+the ECO database. The runs below were made in the build folder of commit
+8add259 (section 11.3 of Closure and Release Runs), whose final database is
+release-1.0's, with the ECO at eight threads.
+
+The picture shows M4 to M7 of release-1.0's final DEF with the 1,464 cone
+cells of run ``eco1-route-3`` marked in red at their legalised places,
+drawn by ``scripts/layout_image.py`` with its ``marks`` option.
+
+.. image:: eco1.png
+   :width: 480
+
+1 Cones
+=======
+
+``eco/cones.py`` compares every register of the changed module in the base
+and patched netlists. Each netlist is turned into one combinational model
+whose inputs are the register outputs and module inputs, and Yosys
+(``equiv_make``, ``equiv_simple``) proves the next state of each register
+and each module output equal or finds an input where they differ:
+
+.. code-block:: text
+
+   changed modules: apb_regs$bonny_jta.u_apb_regs
+   apb_regs$bonny_jta.u_apb_regs: 590 registers, 910 points compared, 101 registers with a new next state
+   u_apb_regs: 1464 cone cells, 859 cone inputs
+   apb_regs$bonny_jta.u_apb_regs: the same registers' cones in the base netlist have 1669 cells and 859 inputs
+
+The 101 registers are those that the specification lists. A first
+structural comparison of the cones, by cell function, flagged outputs
+whose logic ABC had mapped differently (sign_wr_req), so the comparison is
+made by proof. With ``equiv_simple -undef`` the proof also flagged
+ack_toggle, whose next state is the same. Without that option it gives
+the 101.
+
+2 The database change
+=====================
+
+``eco/eco1.tcl`` reads release-1.0's final database, takes out the fill
+cells, finds each changed register by its RTL name, makes the cone's
+cells and nets, moves the register's D pin onto the new cone, and removes
+the gates of the old cone that then drive nothing. Each cone input is
+taken from the register, cell or port that drives it in the base netlist
+(a port through its input buffer and delay cells, so that a new load keeps
+the input's hold delay). New cells start at the mean of the cells that
+they connect to, and legalisation moves them alone, every start cell
+being locked. Start cells and the nets that the change does not touch are
+held (dont_touch) through the repair, which ran on the flow's extracted
+parasitics in both modes at SS, TT and FF:
+
+.. code-block:: text
+
+   [INFO FLW-0970] start: 123355 cells, 117576 signal nets
+   [INFO FLW-0979] 101 registers rewired, 1464 cone cells, 859 cone inputs
+   [INFO FLW-0980] 1314 dead gates removed
+   max displacement            5.3 u
+   [INFO FLW-0982] 2580 nets open to repair
+   [INFO RSZ-0094] Found 31 endpoints with setup violations.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0033] No hold violations found.
+   [INFO FLW-0983] 1464 cells added, 1314 removed, 2580 nets with changed pins
+   [INFO FLW-0985] 114745 nets left for detailed routing
+
+The 31 setup endpoints are those below the stage's 30 ps margin. The
+repair added no buffer, and the worst slack of every scene was the same
+before and after the change (func SS setup +17.1 ps, hold +7.9 ps at FF in
+both modes, the stage's own figures). The new nets carry no wire parasitics in this session.
+
+3 Routing
+=========
+
+The first run (``eco1-route-1``) destroyed the wires of the 2,580 nets
+whose pins had changed and left every other wire in place, then ran the
+flow's detailed-route step. The router took the guides of every net
+again, and its first iteration stood at over a million violations at 30%
+with 20 GB, where the full route of the next run stood at 8,775 at the same point:
+
+.. code-block:: text
+
+   [INFO DRT-0184] Done with 482744 vertical wires in 10 frboxes and 333432 horizontal wires in 7 frboxes.
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 20% with 0 violations.
+       elapsed time = 00:02:54, memory = 15994.75 (MB).
+       Completing 30% with 1196716 violations.
+       elapsed time = 00:03:49, memory = 20379.24 (MB).
+
+That run was stopped. The router does not keep the wires of unchanged
+nets here (the closure ECO stage met the same in run eco-trial), so
+ECO-1 routes every signal net again, clock nets included, as that stage
+does, and its targets say so. The clock figures and the stamped clk_tx
+window are therefore measured again on the ECO database (sections 5 and
+6).
+
+The second run (``eco1-route-2``) destroyed every signal wire after the
+incremental global route and ran the same step. Its first four
+iterations ended as below, against 31,623, 3,410, 2,269 and 77 in the
+closure ECO stage's route of release-1.0, and each took 15 to 20 minutes
+at eight threads:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 43336.
+   [INFO DRT-0199]   Number of violations = 13522.
+   [INFO DRT-0199]   Number of violations = 12389.
+   [INFO DRT-0199]   Number of violations = 9515.
+
+The cell area in 5 um bins of its input database shows the cause. The
+cone cells had been placed at the mean of the cells that they connect to,
+which gathers them around the APB block south of the core's centre, and
+legalisation, with every start cell locked, packed them into the nearest
+fill gaps:
+
+==================  ============  ================
+Bin (um)            Cell area     of it cone cells
+==================  ============  ================
+140-145, 35-40      99%           51%
+135-140, 30-35      87%           35%
+140-145, 30-35      83%           34%
+135-140, 35-40      81%           37%
+145-150, 35-40      80%           31%
+busiest bin         79%           0%
+without new cells
+==================  ============  ================
+
+That run was stopped in its fifth iteration. The third run
+(``eco1-route-3``) keeps two free sites beside every new cell in both
+legalisations (``set_placement_padding``), which spreads them over about
+twice the area.
+
+The same bins after the third run's legalisation (``make eco1`` of commit
+77d92e7) are below. The largest displacement rose from 5.3 to 8.5 um.
+
+==================  ============  ================
+Bin (um)            Cell area     of it cone cells
+==================  ============  ================
+140-145, 35-40      78%           30%
+busiest bin         79%           0%
+without new cells
+==================  ============  ================
+
+No bin that holds new cells is now above 85%. The ECO stage's own lines
+were those of the second run (1,464 cells added, 1,314 removed, 2,580 nets
+with changed pins, 114,745 nets left for detailed routing), and its
+detailed routing was still running when this record was written.
+
+4 Checks of the patched sources
+===============================
+
+``signoff run signoff/bonny_jta-eco1.toml --only
+lock,design,bench,coverage,mutants,faults`` on the patched sources of
+commit 77d92e7 gave:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        18 of 18 items passed, 144 s
+   PASS  coverage     3 of 3 items passed, 145 s
+   PASS  mutants      2 of 2 items passed, 651 s
+   PASS  faults       5 of 5 items passed, 301 s
+
+Lines 99.2% and branches 98.7% were covered, 29 of 30 mutants and 16 of 20
+in control logic were caught, and the twelve bench runs took 38.6 s.
+
+The survivors of the mutant draw are those of release 1.0 (21, 90, 95,
+101 and 103). No mutant of the draw falls on the lines that the RTL patch
+adds, so the five deliberate faults of ``tests/faults/eco1-*.patch``,
+listed as faults of the configuration, stand in for them (verification
+plan, section 10). The four-state reset check (``make xcheck`` with the
+patched sources) printed XCHECK PASS.
+
+5 Not run yet
+=============
+
+The sign-off of the ECO database (``signoff run
+signoff/bonny_jta-eco1.toml --record``), its frozen figures, the timing
+and clock figures after the ECO, the own checks on it (clock and cell
+reports, scan shift, four-state check, hand-off views with their bad
+cases) and the frame-start sweep with SDF on the ECO netlist follow the
+routing of run ``eco1-route-3`` and have not been run. Release 1.1 is
+therefore not signed off, and ``make eco1`` has not yet been run from a
+clean checkout.
