@@ -53,3 +53,23 @@ fails = "bench"
 name  = "eco1_pready_cleared_in_reset"
 build = "patch -s -p1 -d build/eco1/source < tests/faults/eco1-pready-cleared-in-reset.patch"
 fails = "bench"
+
+# ----------------------------------------------------------------------
+# Goals of the ECO
+# ----------------------------------------------------------------------
+
+# The patched netlist's cones of the 101 changed registers hold 1,464
+# cells, plus a tenth for repair buffers; the old cones hold 1,669
+# (specification, section 9.2)
+[[goal]]
+figure = "cells_added"
+max    = 1611
+
+[[goal]]
+figure = "cells_removed"
+max    = 1669
+
+# The router cannot route the changed nets alone on the routed block, so
+# every signal net is routed again and the figure is only recorded
+[[goal]]
+figure = "nets_rerouted"

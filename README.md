@@ -95,7 +95,9 @@ The items that stay open are listed below.
 | clk_core insertion delay | 438.7 ps SS, 383.2 TT, 356.3 FF against 350 ps | release-1.0, make reports | three trees missed it; an estimate from measured stage delays puts the farthest sinks at about 370 ps for the SW pin, and the latest sinks of the release are the west end of the N-band spine (Bonny-JTA Physical Design, section 11) |
 | Refutation of precompensator mutant 91 | not refuted in 1,202 s, so `make mutant-proofs-bad` fails | make mutant-proofs-bad | the two-copy miter is too large for the solver within the limit (verification plan, section 9.1) |
 | Proofs of survivors 90, 95, 101 and 103 | undecided | make mutant-proofs | limits reached, or a miter that was not built (verification plan, section 9.1) |
-| CI time | 2,360 s against the aim of 20 minutes | CI on a clean clone of 18392ef | synthesis and placement take about 1,900 s (Closure and Release Runs, section 12) |
+| Release 1.1 (ECO-1) sign-off | the ECO database was still being routed at this record; sign-off, own checks and the clean-checkout run of `make eco1` not run | eco1-route-3 | two routing runs stopped on the router's violations (ECO-1 Runs, section 3) |
+| ECO-1 review finding E1-8 | not tested | | RTL simulation always takes the request toggle at its first clk_core edge, and no netlist simulation with delays was run for the late capture |
+| CI time | 2,160 s against the aim of 20 minutes | CI on a clean clone of e2e2d3e | synthesis and placement take about 1,900 s (Closure and Release Runs, section 12) |
 
 In shift mode `make place-check` waives the registers behind a clock gate,
 which OpenSTA leaves unclocked, and `signoff` times them itself
