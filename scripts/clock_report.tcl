@@ -31,25 +31,7 @@ if { $mode eq "shift" } {
 # Sinks
 # ----------------------------------------------------------------------
 
-set registers [dict create]
-foreach cell [all_registers -cells] {
-  dict set registers [get_full_name $cell] 1
-}
-
-proc is_macro { cell } {
-  return [[[sta::sta_to_db_inst $cell] getMaster] isBlock]
-}
-
-proc is_sink { pin cell } {
-  if { [get_property $pin is_register_clock] } {
-    return 1
-  }
-  if { ![is_macro $cell] } {
-    return 0
-  }
-  set port [get_lib_pins -quiet */[get_property $cell ref_name]/[get_property $pin lib_pin_name]]
-  return [expr {$port ne "" && [get_property $port is_clock]}]
-}
+source scripts/clock_sinks.tcl
 
 # Walk from the root through every cell that is not a register or macro.
 # A register or macro reached on a data pin ends the walk there.

@@ -35,25 +35,7 @@ report_line [format "INFO clk_core pin at (%.1f, %.1f) um" $pin_x $pin_y]
 # Sinks by region
 # ----------------------------------------------------------------------
 
-set registers [dict create]
-foreach cell [all_registers -cells] {
-  dict set registers [get_full_name $cell] 1
-}
-
-proc is_macro { cell } {
-  return [[[sta::sta_to_db_inst $cell] getMaster] isBlock]
-}
-
-proc is_sink { pin cell } {
-  if { [get_property $pin is_register_clock] } {
-    return 1
-  }
-  if { ![is_macro $cell] } {
-    return 0
-  }
-  set port [get_lib_pins -quiet */[get_property $cell ref_name]/[get_property $pin lib_pin_name]]
-  return [expr {$port ne "" && [get_property $port is_clock]}]
-}
+source scripts/clock_sinks.tcl
 
 proc output_pins { cell } {
   return [get_pins -of_objects $cell -filter "direction == output"]
