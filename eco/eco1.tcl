@@ -125,7 +125,6 @@ proc report_scenes {title} {
 }
 report_scenes before
 
-global_route -start_incremental
 
 # ----------------------------------------------------------------------
 # Cones
@@ -433,8 +432,13 @@ report_scenes after
 # detailed-route step in a session of its own. Destroying only the wires
 # of the nets whose pins changed (2,580) was tried first: the router took
 # every net's guides again and its first iteration stood at 1,196,716
-# violations at 30%, with 20 GB, so that run was stopped (run eco1-route-1).
-global_route -end_incremental
+# violations at 30%, with 20 GB (run eco1-route-1). With every wire
+# destroyed but the guides of release 1.0 kept for the unchanged nets, it
+# still stood at 8,818 violations in its third iteration, over every
+# layer, with 5.6% more wire than release 1.0 and 2.6 times as much on M7
+# (run eco1-route-3). The global route is therefore made again for every
+# net, with the platform's layer settings, as the flow's global-route
+# stage makes it.
 set changed_nets 0
 set unrouted 0
 foreach net [$block getNets] {
@@ -464,6 +468,11 @@ foreach instance [$block getInsts] {
   }
 }
 close $marks
+
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $results/eco1_congestion.rpt -verbose
+
 set kept 0
 foreach name [dict keys $start_cells] {
   if { [$block findInst $name] ne "NULL" } {

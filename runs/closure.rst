@@ -851,6 +851,7 @@ e270d30    2,674     ``make signoff`` of the same flow files at twelve threads
 18392ef    2,360     a single-threaded proof run
 e2e2d3e    2,160     the ECO-1 detailed route at eight threads; CI now also runs
                      lock, design and bench of bonny_jta-eco1
+8a56753    2,190     the ECO-1 detailed route at eight threads
 =========  ========  ==========================================================
 
 In the run of 18392ef the sign-off groups took about 11 minutes (bench

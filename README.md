@@ -97,7 +97,7 @@ The items that stay open are listed below.
 | Proofs of survivors 90, 95, 101 and 103 | undecided | make mutant-proofs | limits reached, or a miter that was not built (verification plan, section 9.1) |
 | Release 1.1 (ECO-1) sign-off | the ECO database was still being routed at this record; sign-off, own checks and the clean-checkout run of `make eco1` not run | eco1-route-3 | two routing runs stopped on the router's violations (ECO-1 Runs, section 3) |
 | ECO-1 review finding E1-8 | not tested | | RTL simulation always takes the request toggle at its first clk_core edge, and no netlist simulation with delays was run for the late capture |
-| CI time | 2,160 s against the aim of 20 minutes | CI on a clean clone of e2e2d3e | synthesis and placement take about 1,900 s (Closure and Release Runs, section 12) |
+| CI time | 2,190 s against the aim of 20 minutes | CI on a clean clone of 8a56753 | synthesis and placement take about 1,900 s (Closure and Release Runs, section 12) |
 
 In shift mode `make place-check` waives the registers behind a clock gate,
 which OpenSTA leaves unclocked, and `signoff` times them itself
