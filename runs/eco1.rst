@@ -156,8 +156,25 @@ without new cells
 
 No bin that holds new cells is now above 85%. The ECO stage's own lines
 were those of the second run (1,464 cells added, 1,314 removed, 2,580 nets
-with changed pins, 114,745 nets left for detailed routing), and its
-detailed routing was still running when this record was written.
+with changed pins, 114,745 nets left for detailed routing). The router
+did better, but not well enough:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 38713.
+   [INFO DRT-0199]   Number of violations = 9522.
+   [INFO DRT-0199]   Number of violations = 8818.
+
+After its second iteration the violations lay on every layer from M1 to
+M7 (eolKeepOut 4,579, short 1,808, metal spacing 1,242, end of line
+1,046, cut spacing 412), not only around the new cells, and the wire came
+to 628,782 um, 5.6% more than release-1.0's 595,275 um, with 10,375 um on
+M7 against 3,949. The guides that it followed were release 1.0's for
+every net but the 2,580 that the incremental global route had routed
+again. That run was stopped in its fourth iteration. The fourth run
+(``eco1-route-4``, commit 32a2f58) makes the global route again for every
+net with the platform's layer settings, as the flow's global-route stage
+makes it, and was running when this record was written.
 
 4 Checks of the patched sources
 ===============================
@@ -193,6 +210,6 @@ signoff/bonny_jta-eco1.toml --record``), its frozen figures, the timing
 and clock figures after the ECO, the own checks on it (clock and cell
 reports, scan shift, four-state check, hand-off views with their bad
 cases) and the frame-start sweep with SDF on the ECO netlist follow the
-routing of run ``eco1-route-3`` and have not been run. Release 1.1 is
+routing of run ``eco1-route-4`` and have not been run. Release 1.1 is
 therefore not signed off, and ``make eco1`` has not yet been run from a
 clean checkout.

@@ -22,3 +22,4 @@ closure-9,2026-12-24,c4d9212 = 1ac53da (ECO and final on the routing of closure-
 release-1.0,2026-12-24,f1e2de4 (clean checkout; empty build folder),final and sign-off,0.017,0.000,0.005,0,0,15272
 eco1-route-1,2026-12-25,fb6ed0f (ECO-1 on the database of release-1.0),route (stopped: 1196716 violations at 30% of the first iteration),not read,not read,not read,not run,1196716 (stopped),not read
 eco1-route-2,2026-12-25,59bd1df (ECO-1 on the database of release-1.0),route (stopped in the fifth iteration),not read,not read,not read,not run,9515 after the fourth iteration (stopped),not read
+eco1-route-3,2026-12-25,77d92e7 (ECO-1 on the database of release-1.0),route (stopped in the fourth iteration),not read,not read,not read,not run,8818 after the third iteration (stopped),not read

@@ -22,10 +22,10 @@ stays as it was built, and `make signoff` still rebuilds it.
 
 | Item | Result | Run |
 |---|---|---|
-| Registers whose next state changes | 101, proved by `eco/cones.py` against release 1.0's netlist; their cones hold 1,464 cells | eco1-route-3 |
+| Registers whose next state changes | 101, proved by `eco/cones.py` against release 1.0's netlist; their cones hold 1,464 cells | eco1-route-4 |
 | Patched sources, `signoff run signoff/bonny_jta-eco1.toml --only lock,design,bench,coverage,mutants,faults` | PASS: lines 99.2%, branches 98.7%, mutants 29 of 30 and 16 of 20, five deliberate faults of the new logic caught | 77d92e7 (ECO-1 Runs, section 4) |
 | Four-state reset check on the patched RTL | XCHECK PASS | make xcheck on the patched sources of 77d92e7 |
-| ECO routing | routing every signal net again; two earlier runs stopped (ECO-1 Runs, section 3) | eco1-route-3, running |
+| ECO routing | every signal net routed again after a new global route; three earlier runs stopped (ECO-1 Runs, section 3) | eco1-route-4, running |
 | `signoff run signoff/bonny_jta-eco1.toml` on the ECO database, own checks, frame-start sweep | not yet run | |
 
 The review of the change (findings E1-1 to E1-9) is kept in the design
@@ -95,7 +95,7 @@ The items that stay open are listed below.
 | clk_core insertion delay | 438.7 ps SS, 383.2 TT, 356.3 FF against 350 ps | release-1.0, make reports | three trees missed it; an estimate from measured stage delays puts the farthest sinks at about 370 ps for the SW pin, and the latest sinks of the release are the west end of the N-band spine (Bonny-JTA Physical Design, section 11) |
 | Refutation of precompensator mutant 91 | not refuted in 1,202 s, so `make mutant-proofs-bad` fails | make mutant-proofs-bad | the two-copy miter is too large for the solver within the limit (verification plan, section 9.1) |
 | Proofs of survivors 90, 95, 101 and 103 | undecided | make mutant-proofs | limits reached, or a miter that was not built (verification plan, section 9.1) |
-| Release 1.1 (ECO-1) sign-off | the ECO database was still being routed at this record; sign-off, own checks and the clean-checkout run of `make eco1` not run | eco1-route-3 | two routing runs stopped on the router's violations (ECO-1 Runs, section 3) |
+| Release 1.1 (ECO-1) sign-off | the ECO database was still being routed at this record; sign-off, own checks and the clean-checkout run of `make eco1` not run | eco1-route-4 | three routing runs stopped on the router's violations (ECO-1 Runs, section 3) |
 | ECO-1 review finding E1-8 | not tested | | RTL simulation always takes the request toggle at its first clk_core edge, and no netlist simulation with delays was run for the late capture |
 | CI time | 2,190 s against the aim of 20 minutes | CI on a clean clone of 8a56753 | synthesis and placement take about 1,900 s (Closure and Release Runs, section 12) |
 
