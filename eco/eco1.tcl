@@ -349,6 +349,105 @@ if { [llength $unplaced] > 0 } {
   utl::error FLW 981 "[llength $unplaced] cone cells connect to nothing placed"
 }
 
+# Half-perimeter wire length, in um, of the signal nets that touch a new
+# cell, for the stage's log
+proc new_net_hpwl {} {
+  set nets [dict create]
+  foreach cell $::new_cells {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} } {
+        dict set nets $net 1
+      }
+    }
+  }
+  set total 0
+  foreach net [dict keys $nets] {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set total [expr {$total + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  }
+  return [format "%.0f um over %d nets" [ord::dbu_to_microns $total] [dict size $nets]]
+}
+utl::info FLW 986 "cone cells at the mean of their neighbours: wire (HPWL) [new_net_hpwl]"
+
+# The mean of the neighbours places each cell once, from neighbours that
+# are themselves new and not yet in place. Placed so and legalised, the
+# nets of the new cells came to 40,195 um (HPWL), the whole block to 4.8%
+# more than release 1.0, and the router's violations lay over every layer
+# (run eco1-route-3). The cells are therefore moved to the least squared
+# wire length with the start cells and ports fixed: each pass puts every
+# new cell at the weighted mean of the other pins of its nets (each net
+# weighted by one over its other pins), until no cell moves. Nets with
+# more than 16 other pins (resets, enables) are left out, as they pull
+# every cell to the middle of the die. On run eco1-route-3's database this
+# took those nets to 26,485 um after legalisation with the padding below.
+set positions [dict create]
+foreach cell $new_cells {
+  dict set positions $cell [$cell getLocation]
+}
+for {set pass 0} {$pass < 200} {incr pass} {
+  set moved 0.0
+  foreach cell $new_cells {
+    set sum_x 0.0
+    set sum_y 0.0
+    set sum_w 0.0
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
+        continue
+      }
+      set others {}
+      foreach other [$net getITerms] {
+        if { [$other getInst] ne $cell } {
+          lappend others [$other getInst]
+        }
+      }
+      set count [llength $others]
+      if { $count == 0 || $count > 16 } {
+        continue
+      }
+      set weight [expr {1.0 / $count}]
+      foreach other $others {
+        if { [dict exists $positions $other] } {
+          lassign [dict get $positions $other] x y
+        } else {
+          lassign [$other getLocation] x y
+        }
+        set sum_x [expr {$sum_x + $weight * $x}]
+        set sum_y [expr {$sum_y + $weight * $y}]
+        set sum_w [expr {$sum_w + $weight}]
+      }
+    }
+    if { $sum_w > 0 } {
+      lassign [dict get $positions $cell] old_x old_y
+      set x [expr {$sum_x / $sum_w}]
+      set y [expr {$sum_y / $sum_w}]
+      set moved [expr {$moved + abs($x - $old_x) + abs($y - $old_y)}]
+      dict set positions $cell [list $x $y]
+    }
+  }
+  if { [ord::dbu_to_microns [expr {int($moved)}]] < 1.0 } {
+    break
+  }
+}
+foreach cell $new_cells {
+  lassign [dict get $positions $cell] x y
+  $cell setLocation [expr {int($x)}] [expr {int($y)}]
+}
+utl::info FLW 987 "cone cells at the least squared wire length after $pass passes: wire (HPWL) [new_net_hpwl]"
+
 # Every start cell is locked, so that legalisation moves only new cells
 proc lock_start_cells {} {
   foreach instance [$::block getInsts] {
@@ -368,13 +467,16 @@ proc unlock_start_cells {} {
 # packed them into the fill gaps to 99% of a 5 um bin against at most
 # 79% elsewhere, and the router still had 9,515 violations after its
 # fourth iteration (run eco1-route-2). Two free sites on each side of
-# every new cell spread them over about twice the area.
+# every new cell spread them over about twice the area. After the passes
+# above, on run eco1-route-3's database, the padding kept the busiest 5 um
+# bin with new cells at 81%, where it was 97% without it.
 set_placement_padding -instances [get_cells [lmap cell $new_cells {$cell getName}]] -left 2 -right 2
 
 set locked {}
 lock_start_cells
 detailed_placement
 unlock_start_cells
+utl::info FLW 988 "cone cells legalised: wire (HPWL) [new_net_hpwl]"
 
 # ----------------------------------------------------------------------
 # Repair
