@@ -21,7 +21,8 @@ gds   = "build/flow/results/asap7/bonny_jta/eco1/6_final.gds"
 [frozen]
 start  = "build/flow/results/asap7/bonny_jta/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.0 is frozen, and ECO-1 changes only the next state of registers in u_apb_regs"
+except = ["u_apb_regs._*_", "u_apb_regs.place*"]
+reason = "release 1.0 is frozen, and ECO-1 changes only the next state of registers in u_apb_regs; the gates of the old cones that drive nothing after the change (1,314 cells: 1,288 gates named u_apb_regs._N_ by synthesis and 26 buffers named u_apb_regs.placeN by placement repair) are removed by the ECO, and the goals below hold every start cell that remains at its place and size"
 
 # ----------------------------------------------------------------------
 # Faults of the patched register block
@@ -73,3 +74,13 @@ max    = 1669
 # every signal net is routed again and the figure is only recorded
 [[goal]]
 figure = "nets_rerouted"
+
+# Start cells stay where they were, at their size: only cone cells are
+# placed, sized or added
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
