@@ -392,7 +392,7 @@ utl::info FLW 986 "cone cells at the mean of their neighbours: wire (HPWL) [new_
 # weighted by one over its other pins), until no cell moves. Nets with
 # more than 16 other pins (resets, enables) are left out, as they pull
 # every cell to the middle of the die. On run eco1-route-3's database this
-# took those nets to 26,485 um after legalisation with the padding below.
+# took those nets to 23,105 um before legalisation.
 set positions [dict create]
 foreach cell $new_cells {
   dict set positions $cell [$cell getLocation]
@@ -467,10 +467,13 @@ proc unlock_start_cells {} {
 # packed them into the fill gaps to 99% of a 5 um bin against at most
 # 79% elsewhere, and the router still had 9,515 violations after its
 # fourth iteration (run eco1-route-2). Two free sites on each side of
-# every new cell spread them over about twice the area. After the passes
-# above, on run eco1-route-3's database, the padding kept the busiest 5 um
-# bin with new cells at 81%, where it was 97% without it.
-set_placement_padding -instances [get_cells [lmap cell $new_cells {$cell getName}]] -left 2 -right 2
+# every new cell spread them over about twice the area. With the passes
+# above and two sites, the router still stood at 281 violations after ten
+# iterations, every one of them in the 30 x 10 um where the new cells
+# gather (run eco1-route-5). Those 5 um bins held up to 678 signal pins,
+# where no other bin of the block holds more than 531. Six free sites on
+# each side bring every bin with new cells to 511 pins or fewer.
+set_placement_padding -instances [get_cells [lmap cell $new_cells {$cell getName}]] -left 6 -right 6
 
 set locked {}
 lock_start_cells
