@@ -59,23 +59,29 @@ the gates of the old cone that then drive nothing. Each cone input is
 taken from the register, cell or port that drives it in the base netlist
 (a port through its input buffer and delay cells, so that a new load keeps
 the input's hold delay). New cells start at the mean of the cells that
-they connect to, and legalisation moves them alone, every start cell
-being locked. Start cells and the nets that the change does not touch are
-held (dont_touch) through the repair, which ran on the flow's extracted
-parasitics in both modes at SS, TT and FF:
+they connect to and are then moved in passes to the least squared wire
+length, with start cells and ports fixed. Legalisation moves them alone,
+every start cell being locked, and keeps six free sites beside each
+(section 3 gives the runs that led to both). Start cells and the nets
+that the change does not touch are held (dont_touch) through the repair,
+which ran on the flow's extracted parasitics in both modes at SS, TT and
+FF. The lines below are those of run ``eco1-route-6``:
 
 .. code-block:: text
 
    [INFO FLW-0970] start: 123355 cells, 117576 signal nets
    [INFO FLW-0979] 101 registers rewired, 1464 cone cells, 859 cone inputs
    [INFO FLW-0980] 1314 dead gates removed
-   max displacement            5.3 u
+   [INFO FLW-0986] cone cells at the mean of their neighbours: wire (HPWL) 37152 um over 2323 nets
+   [INFO FLW-0987] cone cells at the least squared wire length after 33 passes: wire (HPWL) 23105 um over 2323 nets
+   max displacement           19.7 u
+   [INFO FLW-0988] cone cells legalised: wire (HPWL) 34914 um over 2323 nets
    [INFO FLW-0982] 2580 nets open to repair
    [INFO RSZ-0094] Found 31 endpoints with setup violations.
    [WARNING RSZ-0062] Unable to repair all setup violations.
    [INFO RSZ-0033] No hold violations found.
    [INFO FLW-0983] 1464 cells added, 1314 removed, 2580 nets with changed pins
-   [INFO FLW-0985] 114745 nets left for detailed routing
+   [INFO FLW-0985] 115861 nets left for detailed routing
 
 The 31 setup endpoints are those below the stage's 30 ps margin. The
 repair added no buffer, and the worst slack of every scene was the same
@@ -171,10 +177,72 @@ M7 (eolKeepOut 4,579, short 1,808, metal spacing 1,242, end of line
 to 628,782 um, 5.6% more than release-1.0's 595,275 um, with 10,375 um on
 M7 against 3,949. The guides that it followed were release 1.0's for
 every net but the 2,580 that the incremental global route had routed
-again. That run was stopped in its fourth iteration. The fourth run
-(``eco1-route-4``, commit 32a2f58) makes the global route again for every
-net with the platform's layer settings, as the flow's global-route stage
-makes it, and was running when this record was written.
+again. That run was stopped in its fourth iteration.
+
+The fourth run (``eco1-route-4``, commit 32a2f58) made the global route
+again for every net, with the platform's layer settings, as the flow's
+global-route stage makes it. It ended twice in its ECO session, with the
+stop of the machine and then by hand, once the cause below was found. It
+has no router lines.
+
+The wire of the third run pointed at the placement of the new cells. The
+half-perimeter wire length (HPWL) of every signal net, measured on the
+databases by a scratch script, was 552,816 um for release 1.0 and 579,424
+um for the third run, and the 2,323 nets that touch a new cell held 40,195
+um of it. A cell placed once at the mean of its neighbours sits where its
+first neighbours were, not where its nets are shortest, because many
+neighbours are other new cells that were not yet placed. The fifth run
+(``eco1-route-5``, commit 0fa8a7f) moves the new cells in passes to the
+least squared wire length, with start cells and ports fixed, before
+legalisation with the same two free sites:
+
+.. code-block:: text
+
+   [INFO FLW-0986] cone cells at the mean of their neighbours: wire (HPWL) 37152 um over 2323 nets
+   [INFO FLW-0987] cone cells at the least squared wire length after 33 passes: wire (HPWL) 23105 um over 2323 nets
+   [INFO FLW-0988] cone cells legalised: wire (HPWL) 26493 um over 2323 nets
+   [INFO GRT-0018] Total wirelength: 794236 um
+
+The global route had no overflow on any layer (release 1.0: 777,750 um).
+The router's iterations then ran as below, against release 1.0's route:
+
+==========  ===========  =================
+Iteration   Release 1.0  eco1-route-5
+==========  ===========  =================
+0           31,623       34,812
+1           3,410        6,113
+2           2,269        4,810
+3           77           1,395
+4           9            819
+5           9            573
+6           0            439
+7                        378
+8                        302
+9                        299
+10                       281
+==========  ===========  =================
+
+The wire after the first iteration was 615,118 um, 2.7% above release
+1.0's 598,878 at the same point (the third run: 631,803). From the fourth
+iteration on, each took about seven minutes on one thread, and every
+violation of the fifth iteration's report (573) lay between x = 140 and
+170 um and y = 30 and 60 um, 556 of them in x = 150 to 170, y = 40 to 50,
+where the new cells gather. Signal pins in 5 um bins, counted on the
+run's global-route database, give the cause:
+
+==========================  ==============  ================
+5 um bins                   Most cell area  Most signal pins
+==========================  ==============  ================
+with new cells (52)         81%             678
+without new cells           79%             531
+==========================  ==============  ================
+
+The run was stopped after its eleventh iteration. The sixth run
+(``eco1-route-6``, commit f2ddd36) keeps six free sites beside each new
+cell. On the fifth run's database, legalisation with six sites left every
+bin with new cells at 511 signal pins or fewer, for 34,878 um of HPWL on
+their nets and a largest displacement of 19.7 um (four sites: 567 pins,
+29,754 um).
 
 4 Checks of the patched sources
 ===============================
