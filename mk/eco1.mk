@@ -90,6 +90,7 @@ ECO1_OWN_VARS = REPORT_DB=$(ECO1_RESULTS)/6_final.odb REPORT_SPEF=$(ECO1_RESULTS
                 SCAN_OUT=$(ECO1_DIR)/scan \
                 XCHECK_DESIGN=$(ECO1_DIR)/design.json XCHECK_TB=$(ECO1_SOURCE)/tb/xcheck_tb.v XCHECK_OUT=$(ECO1_DIR)/xcheck \
                 HANDOFF_RESULTS=$(ECO1_RESULTS) HANDOFF_DIR=$(ECO1_DIR)/handoff \
+                HANDOFF_SCAN_CHAINS=$(FLOW_WORK)/results/asap7/bonny_jta/base/scan_chains.txt \
                 FRAME_DB=$(ECO1_RESULTS)/6_final.odb FRAME_DIR=$(ECO1_DIR)/frame_sdf
 
 eco1-signoff: eco1-final

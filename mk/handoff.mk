@@ -5,6 +5,7 @@
 
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_RESULTS ?= $(FLOW_WORK)/results/asap7/bonny_jta/base
+HANDOFF_SCAN_CHAINS ?= $(HANDOFF_RESULTS)/scan_chains.txt
 HANDOFF_JOBS    ?= 3
 HANDOFF_TIMEOUT ?= 3600
 HANDOFF_CORNERS  = SS TT FF
@@ -76,7 +77,7 @@ $(HANDOFF_DIR)/bonny_jta.SS.spef:
 	cp $(HANDOFF_RESULTS)/6_final.spef $@
 
 $(HANDOFF_DIR)/bonny_jta.scan_chains.txt:
-	cp $(HANDOFF_RESULTS)/scan_chains.txt $@
+	cp $(HANDOFF_SCAN_CHAINS) $@
 
 $(HANDOFF_DIR)/bonny_jta.TT.spef $(HANDOFF_DIR)/bonny_jta.FF.spef: $(HANDOFF_DIR)/bonny_jta.SS.spef
 	ln -f $< $@
