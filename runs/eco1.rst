@@ -19,9 +19,10 @@ the ECO database. The runs below were made in the build folder of commit
 8add259 (section 11.3 of Closure and Release Runs), whose final database is
 release-1.0's, with the ECO at eight threads.
 
-The picture shows M4 to M7 of release-1.0's final DEF with the 1,464 cone
-cells of run ``eco1-route-3`` marked in red at their legalised places,
-drawn by ``scripts/layout_image.py`` with its ``marks`` option.
+The picture shows M4 to M7 of the final DEF of run ``eco1-route-6`` with
+its 1,464 cone cells marked in red, drawn by ``scripts/layout_image.py``
+with its ``marks`` option. Most lie in one group south of the core's
+centre, and a few near the south edge.
 
 .. image:: eco1.png
    :width: 480
@@ -244,6 +245,25 @@ bin with new cells at 511 signal pins or fewer, for 34,878 um of HPWL on
 their nets and a largest displacement of 19.7 um (four sites: 567 pins,
 29,754 um).
 
+In the sixth run the ECO stage gave 34,914 um on those nets, and the
+global route 808,881 um with no overflow on any layer. The router ended
+with no violation after its sixth iteration, in 1 h 22 min at eight
+threads and 20.0 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 33341.
+   [INFO DRT-0199]   Number of violations = 4802.
+   [INFO DRT-0199]   Number of violations = 3472.
+   [INFO DRT-0199]   Number of violations = 141.
+   [INFO DRT-0199]   Number of violations = 21.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 623705 um.
+   Elapsed time: 1:21:48[h:]min:sec. CPU time: user 34084.80 sys 628.67 (707%). Peak memory: 19959024KB.
+
+The routed wire is 4.8% above release-1.0's 595,275 um. All 115,861 signal nets, clock nets
+included, were routed again, and 2,580 of them have pins that changed.
+
 4 Checks of the patched sources
 ===============================
 
@@ -270,14 +290,107 @@ listed as faults of the configuration, stand in for them (verification
 plan, section 10). The four-state reset check (``make xcheck`` with the
 patched sources) printed XCHECK PASS.
 
-5 Not run yet
+5 Sign-off and own checks of run eco1-route-6
+=============================================
+
+``make eco1`` went on from the routed database to the flow's final stage
+(843 s), then ran ``signoff run signoff/bonny_jta-eco1.toml --record``
+beside the project's own checks. Sign-off was still in its layout checks
+(drc) at this record, so it has no verdict here. Its timing reports were
+read. They miss setup at SS in func and hold at FF in both modes, so the
+verdict cannot be a pass. The frozen figures of the same placement,
+measured by the frozen check on the ECO stage's database of run
+``eco1-route-3`` (section 2), are 1,464 cells added, 1,314 removed, none
+moved or resized, and ports, pins, pin order, outline and clock tree
+unchanged.
+
+The timing figures before and after the ECO are listed below, from
+release-1.0's sign-off and ``make reports`` and from the same on the ECO
+database (sign-off's timing reports, worst slack of each scene).
+
+==============================  ==================  ==================
+Figure                          release-1.0         eco1-route-6
+==============================  ==================  ==================
+Setup, func, SS                 +17.1 ps            -55.5 ps
+Setup, func, TT / FF            +115.3 / +158.9 ps  +115.6 / +161.0 ps
+Setup, shift, SS                +842.1 ps           +841.4 ps
+Hold, func, SS / TT / FF        +33.1 / +20.2 /     +20.0 / +8.4 /
+                                +7.8 ps             -8.8 ps
+Hold, shift, SS / TT / FF       +24.9 / +20.2 /     +20.0 / +8.4 /
+                                +5.5 ps             -8.8 ps
+clk_core insertion, SS/TT/FF    438.7 / 383.2 /     449.6 / 386.3 /
+                                356.3 ps            355.4 ps
+clk_core skew, SS/TT/FF         73.7 / 70.3 /       76.4 / 66.6 /
+                                70.6 ps             64.8 ps
+clk_tx skew, SS                 38.5 ps             40.2 ps
+pclk skew, SS                   5.0 ps              5.6 ps
+Hold-buffer area                5.80%               5.80%
+SLVT share                      17.06%              17.12%
+Routed wire                     595,275 um          623,705 um
+==============================  ==================  ==================
+
+The setup miss is in u_peer_tracker, which the change does not touch,
+from pc[2] to u_mac32/a0[24] and four more endpoints of the same start.
+One NAND2x1 on it drives 23.6 fF through its single load's net and takes
+240 ps with a 302 ps slew. Every net was routed again after a new global
+route, and that net now runs long. The port registers' spread and the
+stamped clk_tx window are judged by sign-off's clocks and timing checks,
+whose verdict is not read here.
+
+The five hold misses lie in u_precomp, which the change does not touch:
+three write-data inputs of the SRAM of delay line 3 and two registers.
+Their clocks and data were routed again with every other net. The SRAM's
+write clock is now clk_core's latest sink at SS (449.6 ps), where
+release-1.0's was a clock gate of the LTF buffer at 438.7 ps. The same
+hold misses are in the flow's own report of the final database (``make
+reports``, -8.8 ps at FF in func).
+
+Own checks on the ECO database, with release 1.0's scan chains:
+
+==================  ======  ==============================================
+Check               Result  Notes
+==================  ======  ==============================================
+reports             FAIL    clk_core insertion delay alone, 449.6 ps SS,
+                            386.3 TT, 355.4 FF against 350
+reports-bad         PASS    every bad case failed
+scan-shift          PASS    16 chains
+scan-shift-bad      PASS    the broken chain failed
+xcheck              PASS    patched sources
+xcheck-fault        PASS
+handoff             FAIL    stopped before its checks: it looked for the
+                            scan chains in the ECO results, which hold
+                            none (now taken from release 1.0's)
+handoff-bad         PASS    every bad case failed, on the views written
+                            before the stop
+frame-start-sdf     not     running at this record
+                    read
+==================  ======  ==============================================
+
+6 Hold repair
 =============
 
-The sign-off of the ECO database (``signoff run
-signoff/bonny_jta-eco1.toml --record``), its frozen figures, the timing
-and clock figures after the ECO, the own checks on it (clock and cell
-reports, scan shift, four-state check, hand-off views with their bad
-cases) and the frame-start sweep with SDF on the ECO netlist follow the
-routing of run ``eco1-route-4`` and have not been run. Release 1.1 is
-therefore not signed off, and ``make eco1`` has not yet been run from a
-clean checkout.
+``eco/eco1_hold.tcl`` is a second ECO on the routed database of the
+first. It adds delay buffers where hold misses (``repair_timing -hold``
+at the ECO stage's 5 ps margin in both modes at SS, TT and FF, with the
+HB delay cells freed), legalises them with every present cell locked, and
+takes out the wires of only the nets whose pins changed, for the flow's
+detailed-route step. It is not yet part of ``make eco1``, and it repairs
+no setup. Its first run, on the database of run ``eco1-route-6``, found
+17 endpoints below the margin in its own extraction and added 12 buffers,
+which left 24 nets to route, with the worst hold slack then +3.7 ps at FF
+in func and +6.0 ps in shift (the stage's figures, before routing):
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 17 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO FLW-0990] 12 hold buffers added, 24 nets left for detailed routing
+
+The detailed route of those nets was running at this record.
+
+7 Not run yet
+=============
+
+Release 1.1 is not signed off. ``make eco1`` has not been run from a
+clean checkout, and the hand-off views of the ECO database have not been
+built and checked in full.

@@ -14,19 +14,34 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with 22 SRAM macros, on a die of 258.228 x
 
 Release 1.1 is release 1.0 with change request ECO-1, the read-and-clear
 aliases ERRORS_RC and TX_ERRORS_RC (Bonny-JTA Specification, section 9.2).
-It is in progress and not signed off. The RTL and bench changes are
-patches in `eco/` that `make eco1` applies to a copy of the frozen
-sources, and the change is an ECO on release 1.0's final database with its
-own sign-off configuration, `signoff/bonny_jta-eco1.toml`. Release 1.0
-stays as it was built, and `make signoff` still rebuilds it.
+It is not signed off. The RTL and bench changes are patches in `eco/` that
+`make eco1` applies to a copy of the frozen sources, and the change is an
+ECO on release 1.0's final database with its own sign-off configuration,
+`signoff/bonny_jta-eco1.toml`. Release 1.0 stays as it was built, and
+`make signoff` still rebuilds it.
+
+Run `eco1-route-6` (`make eco1` of commit f2ddd36, in a build folder that
+held release 1.0) routed the ECO database with no violation. Its sign-off
+and own checks gave the results below (ECO-1 Runs, sections 3 and 5).
 
 | Item | Result | Run |
 |---|---|---|
-| Registers whose next state changes | 101, proved by `eco/cones.py` against release 1.0's netlist; their cones hold 1,464 cells | eco1-route-4 |
+| Registers whose next state changes | 101, proved by `eco/cones.py` against release 1.0's netlist; their cones hold 1,464 cells | eco1-route-6 |
 | Patched sources, `signoff run signoff/bonny_jta-eco1.toml --only lock,design,bench,coverage,mutants,faults` | PASS: lines 99.2%, branches 98.7%, mutants 29 of 30 and 16 of 20, five deliberate faults of the new logic caught | 77d92e7 (ECO-1 Runs, section 4) |
-| Four-state reset check on the patched RTL | XCHECK PASS | make xcheck on the patched sources of 77d92e7 |
-| ECO routing | every signal net routed again after a new global route; three earlier runs stopped (ECO-1 Runs, section 3) | eco1-route-4, running |
-| `signoff run signoff/bonny_jta-eco1.toml` on the ECO database, own checks, frame-start sweep | not yet run | |
+| Frozen figures | 1,464 cells added, 1,314 removed (the old cones' dead gates), none moved or resized; ports, pins, pin order, outline and clock tree unchanged | eco1-route-6 |
+| ECO routing | every signal net routed again, no violation after six iterations, 623,705 um of wire (release 1.0: 595,275) | eco1-route-6 |
+| `signoff run signoff/bonny_jta-eco1.toml --record` | no verdict at this record (still in its layout checks); its timing reports miss setup at SS in func by 55.5 ps (u_peer_tracker) and hold at FF by 8.8 ps (u_precomp), on paths that the change does not touch | eco1-route-6 |
+| Own checks on the ECO database | reports fail on the clk_core insertion delay alone (449.6 ps SS, 386.3 TT, 355.4 FF); reports-bad, scan-shift, scan-shift-bad, xcheck and xcheck-fault pass; handoff stopped on a missing scan-chain file (fixed since), handoff-bad passes; the frame-start sweep was running | eco1-route-6 |
+| Clean-checkout run of `make eco1` | not run | |
+
+Routing every net again after a new global route moved release 1.0's
+clock arrivals and wires. The clk_core skew is 76.4 ps at SS (release 1.0:
+73.7), five inputs of u_precomp miss hold at FF by up to 8.8 ps, and one
+net of u_peer_tracker now runs long enough to miss setup at SS by 55.5 ps.
+A hold-repair stage on the routed ECO database (`eco/eco1_hold.tcl`),
+which adds delay buffers and routes only their nets again, is written and
+its first run was not finished at this record. The setup miss has no fix
+yet.
 
 The review of the change (findings E1-1 to E1-9) is kept in the design
 review findings, section 1.5.
@@ -95,7 +110,7 @@ The items that stay open are listed below.
 | clk_core insertion delay | 438.7 ps SS, 383.2 TT, 356.3 FF against 350 ps | release-1.0, make reports | three trees missed it; an estimate from measured stage delays puts the farthest sinks at about 370 ps for the SW pin, and the latest sinks of the release are the west end of the N-band spine (Bonny-JTA Physical Design, section 11) |
 | Refutation of precompensator mutant 91 | not refuted in 1,202 s, so `make mutant-proofs-bad` fails | make mutant-proofs-bad | the two-copy miter is too large for the solver within the limit (verification plan, section 9.1) |
 | Proofs of survivors 90, 95, 101 and 103 | undecided | make mutant-proofs | limits reached, or a miter that was not built (verification plan, section 9.1) |
-| Release 1.1 (ECO-1) sign-off | the ECO database was still being routed at this record; sign-off, own checks and the clean-checkout run of `make eco1` not run | eco1-route-4 | three routing runs stopped on the router's violations (ECO-1 Runs, section 3) |
+| Release 1.1 (ECO-1) sign-off | setup -55.5 ps at SS (func), hold -8.8 ps at FF, on paths that the change does not touch; sign-off verdict not read; clean-checkout run of `make eco1` not run | eco1-route-6 | every net is routed again after a new global route, which moved clocks and lengthened a net (ECO-1 Runs, section 5); five earlier routing runs stopped or did not converge (section 3) |
 | ECO-1 review finding E1-8 | not tested | | RTL simulation always takes the request toggle at its first clk_core edge, and no netlist simulation with delays was run for the late capture |
 | CI time | 2,190 s against the aim of 20 minutes | CI on a clean clone of 8a56753 | synthesis and placement take about 1,900 s (Closure and Release Runs, section 12) |
 
