@@ -852,6 +852,8 @@ e270d30    2,674     ``make signoff`` of the same flow files at twelve threads
 e2e2d3e    2,160     the ECO-1 detailed route at eight threads; CI now also runs
                      lock, design and bench of bonny_jta-eco1
 8a56753    2,190     the ECO-1 detailed route at eight threads
+5fda582    2,790     two detailed routers (eight and twelve threads), CI run at
+                     nice 5
 =========  ========  ==========================================================
 
 In the run of 18392ef the sign-off groups took about 11 minutes (bench
