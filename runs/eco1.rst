@@ -386,7 +386,13 @@ in func and +6.0 ps in shift (the stage's figures, before routing):
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
    [INFO FLW-0990] 12 hold buffers added, 24 nets left for detailed routing
 
-The detailed route of those nets was running at this record.
+The flow's detailed-route step then read 1.03 million guides, those of
+every net, although only 24 nets had no wire, and stood at 1,311,736
+violations at 30% of its first iteration, as the first run of section 3
+did. It was stopped. The routed database keeps the global-route guides of
+every net, so the router routes every net again over the wires that are
+still in place. Taking out the guides of the nets that keep their wires
+is the next step to try.
 
 7 Not run yet
 =============

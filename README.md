@@ -39,9 +39,10 @@ clock arrivals and wires. The clk_core skew is 76.4 ps at SS (release 1.0:
 73.7), five inputs of u_precomp miss hold at FF by up to 8.8 ps, and one
 net of u_peer_tracker now runs long enough to miss setup at SS by 55.5 ps.
 A hold-repair stage on the routed ECO database (`eco/eco1_hold.tcl`),
-which adds delay buffers and routes only their nets again, is written and
-its first run was not finished at this record. The setup miss has no fix
-yet.
+which adds delay buffers and routes only their nets again, is written. Its
+first run added 12 buffers, but the router read the guides of every net
+and stood at 1.3 million violations at 30% of its first iteration, so it
+was stopped (ECO-1 Runs, section 6). The setup miss has no fix yet.
 
 The review of the change (findings E1-1 to E1-9) is kept in the design
 review findings, section 1.5.
