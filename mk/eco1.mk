@@ -7,6 +7,8 @@ ECO1_DIR     = build/eco1
 ECO1_SOURCE  = $(ECO1_DIR)/source
 ECO1_FLOW    = $(CURDIR)/$(ECO1_DIR)/flow
 ECO1_RESULTS = $(FLOW_WORK)/results/asap7/bonny_jta/eco1
+# The repair stage on the routed ECO database writes the final results
+ECO1_FINAL   = $(FLOW_WORK)/results/asap7/bonny_jta/eco1_fix
 ECO1_PATCHES = eco/eco1-rtl.patch $(wildcard eco/eco1-tb.patch)
 ECO1_CONFIG  = signoff/bonny_jta-eco1.toml
 
@@ -16,10 +18,17 @@ ECO1_CORES   = 8
 
 ECO1_RTL = $(addprefix $(ECO1_SOURCE)/,$(FLOW_RTL))
 
-# The ECO stages run the ORFS steps as a variant beside the base results
+# The ECO stages run the ORFS steps as variants beside the base results
 ECO1_MAKE = $(ORFS_MAKE) NUM_CORES=$(ECO1_CORES) FLOW_VARIANT=eco1
 
-.PHONY: eco1-source eco1-synth eco1-cones eco1-route eco1-final eco1 eco1-signoff eco1-own eco1-function
+# Margins of the repair stage: setup as the closure ECO stage's; hold
+# and slew for the change that routing every net again brings; the
+# buffer that drives the net of a start cell that repair_design sized up
+ECO1_FIX_MAKE = $(ORFS_MAKE) NUM_CORES=$(ECO1_CORES) FLOW_VARIANT=eco1_fix \
+                ECO1_ROUTED=$(ECO1_RESULTS) ECO1_FIX_SETUP_MARGIN=30 ECO1_FIX_HOLD_MARGIN=10 \
+                ECO1_FIX_SLEW_MARGIN=15 ECO1_FIX_CAP_MARGIN=10 ECO1_FIX_DRIVE_CELL=BUFx4f_ASAP7_75t_L
+
+.PHONY: eco1-source eco1-synth eco1-cones eco1-route eco1-fix eco1-final eco1 eco1-signoff eco1-own eco1-function
 
 # ----------------------------------------------------------------------
 # Patched sources
@@ -71,9 +80,16 @@ eco1-route: eco1-cones final
 	  "run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=5_4_eco1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
 	  $(FLOW_WORK)/final.hash $(ECO1_DIR)/cones.tcl eco/eco1.tcl eco/step.sh $(FLOW_SDC)
 
-eco1-final: eco1-route
-	eco/step.sh final $(ECO1_DIR)/final.hash "$(ECO1_MAKE)" "do-finish do-gds" \
-	  $(ECO1_DIR)/route.hash eco/step.sh
+# Setup, hold, slew and capacitance repaired on the routed database by
+# added buffers, and every signal net routed again on its guides
+eco1-fix: eco1-route
+	eco/step.sh fix $(ECO1_DIR)/fix.hash "$(ECO1_FIX_MAKE)" \
+	  "run RUN_SCRIPT=$(CURDIR)/eco/eco1_fix.tcl RUN_LOG_NAME_STEM=5_5_eco1_fix do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+	  $(ECO1_DIR)/route.hash eco/eco1_fix.tcl eco/step.sh $(FLOW_SDC)
+
+eco1-final: eco1-fix
+	eco/step.sh final $(ECO1_DIR)/final.hash "$(ECO1_FIX_MAKE)" "do-finish do-gds" \
+	  $(ECO1_DIR)/fix.hash eco/step.sh
 
 # ----------------------------------------------------------------------
 # Sign-off and own checks of the ECO database
@@ -84,14 +100,14 @@ ECO1_SIGNOFF_OUT = $(ECO1_DIR)/signoff
 # The own checks of the base, pointed at the ECO database and the
 # patched sources. The scan chains are release 1.0's, since the ECO adds
 # and moves no register.
-ECO1_OWN_VARS = REPORT_DB=$(ECO1_RESULTS)/6_final.odb REPORT_SPEF=$(ECO1_RESULTS)/6_final.spef \
+ECO1_OWN_VARS = REPORT_DB=$(ECO1_FINAL)/6_final.odb REPORT_SPEF=$(ECO1_FINAL)/6_final.spef \
                 REPORT_DIR=$(ECO1_DIR)/reports \
-                SCAN_DB=$(ECO1_RESULTS)/6_final.odb SCAN_CHAINS=$(FLOW_WORK)/results/asap7/bonny_jta/base/scan_chains.txt \
+                SCAN_DB=$(ECO1_FINAL)/6_final.odb SCAN_CHAINS=$(FLOW_WORK)/results/asap7/bonny_jta/base/scan_chains.txt \
                 SCAN_OUT=$(ECO1_DIR)/scan \
                 XCHECK_DESIGN=$(ECO1_DIR)/design.json XCHECK_TB=$(ECO1_SOURCE)/tb/xcheck_tb.v XCHECK_OUT=$(ECO1_DIR)/xcheck \
-                HANDOFF_RESULTS=$(ECO1_RESULTS) HANDOFF_DIR=$(ECO1_DIR)/handoff \
+                HANDOFF_RESULTS=$(ECO1_FINAL) HANDOFF_DIR=$(ECO1_DIR)/handoff \
                 HANDOFF_SCAN_CHAINS=$(FLOW_WORK)/results/asap7/bonny_jta/base/scan_chains.txt \
-                FRAME_DB=$(ECO1_RESULTS)/6_final.odb FRAME_DIR=$(ECO1_DIR)/frame_sdf
+                FRAME_DB=$(ECO1_FINAL)/6_final.odb FRAME_DIR=$(ECO1_DIR)/frame_sdf
 
 eco1-signoff: eco1-final
 	signoff run $(ECO1_CONFIG) -j $(ECO1_CORES) --record --out $(ECO1_SIGNOFF_OUT)

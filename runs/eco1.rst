@@ -295,10 +295,25 @@ patched sources) printed XCHECK PASS.
 
 ``make eco1`` went on from the routed database to the flow's final stage
 (843 s), then ran ``signoff run signoff/bonny_jta-eco1.toml --record``
-beside the project's own checks. Sign-off was still in its layout checks
-(drc) at this record, so it has no verdict here. Its timing reports were
-read. They miss setup at SS in func and hold at FF in both modes, so the
-verdict cannot be a pass. The frozen figures of the same placement,
+beside the project's own checks. Sign-off ended after the first record
+of this run, with the verdict below (its ``--record`` rows are those of
+bonny_jta-eco1 in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL bonny_jta-eco1 (28 passed)
+   slack       setup/func/SS -0.055517 ns, u_peer_tracker/pc[2] to u_mac32/a0[24];
+               11 of 26668 endpoints miss, by 0.256 ns in all
+               hold/func/FF -0.008777 ns, u_precomp/g_chain[3] sram_wr_word[45] to
+               the SRAM's wdata_in[45]; 5 of 26647 endpoints miss (shift: 7)
+   electrical  slew SS: 18 pins over, worst scan_in_buffer_14/A 0.415 ns and
+               input_hold_51_6/Y 0.398 ns (at most 0.32)
+               capacitance SS/TT/FF: input_hold_51_6/Y 24.07 to 24.15 fF (at most 23.04)
+               slew TT: 6 pins, FF: 12 pins over, worst u_peer_tracker/_13889_/B2
+               0.324 and 0.329 ns
+
+The other 28 checks passed, among them frozen (7 of 7), clocks (16 of
+16), routing, drc, lvs, equiv, rtl, gatesim and mutants. The frozen figures of the same placement,
 measured by the frozen check on the ECO stage's database of run
 ``eco1-route-3`` (section 2), are 1,464 cells added, 1,314 removed, none
 moved or resized, and ports, pins, pin order, outline and clock tree
@@ -335,7 +350,18 @@ One NAND2x1 on it drives 23.6 fF through its single load's net and takes
 240 ps with a 302 ps slew. Every net was routed again after a new global
 route, and that net now runs long. The port registers' spread and the
 stamped clk_tx window are judged by sign-off's clocks and timing checks,
-whose verdict is not read here.
+which passed.
+
+The slew and capacitance misses lie on nets that the change does not
+touch either, and their wires grew with the new route. Measured in
+sign-off's SS extraction of both databases, the net from the delay cell
+input_hold_51_6 (HB4xp67) to scan_in_buffer_14 carries 23.55 fF of wire
+against 14.87 fF in release 1.0, the net input_hold_292_7_Y 18.62 fF
+against 14.48, and u_peer_tracker/net9558 (a BUFx6f with 16 loads) 27.74
+fF against 21.85. Two of the drivers sit in the south of the core, at
+(144, 27) and (188, 20) um, next to the new cells' group, and the third,
+input_hold_292_7, at (221, 197) um, far from it: the new global route
+changed wires across the whole core.
 
 The five hold misses lie in u_precomp, which the change does not touch:
 three write-data inputs of the SRAM of delay line 3 and two registers.
@@ -362,15 +388,16 @@ handoff             FAIL    stopped before its checks: it looked for the
                             none (now taken from release 1.0's)
 handoff-bad         PASS    every bad case failed, on the views written
                             before the stop
-frame-start-sdf     not     running at this record
-                    read
+frame-start-sdf     PASS    16 frames, worst first-sample error 727 ps
+                            against 1015 ps
 ==================  ======  ==============================================
 
 6 Hold repair
 =============
 
-``eco/eco1_hold.tcl`` is a second ECO on the routed database of the
-first. It adds delay buffers where hold misses (``repair_timing -hold``
+The hold stage ``eco/eco1_hold.tcl`` (commit 66eb082, since replaced by
+the repair stage of section 7) was a second ECO on the routed database of
+the first. It adds delay buffers where hold misses (``repair_timing -hold``
 at the ECO stage's 5 ps margin in both modes at SS, TT and FF, with the
 HB delay cells freed), legalises them with every present cell locked, and
 takes out the wires of only the nets whose pins changed, for the flow's
@@ -391,10 +418,83 @@ every net, although only 24 nets had no wire, and stood at 1,311,736
 violations at 30% of its first iteration, as the first run of section 3
 did. It was stopped. The routed database keeps the global-route guides of
 every net, so the router routes every net again over the wires that are
-still in place. Taking out the guides of the nets that keep their wires
-is the next step to try.
+still in place. A second trial took out the guides of the 117,714 nets
+that keep their wires, so that only the 24 changed nets had guides:
 
-7 Not run yet
+.. code-block:: text
+
+   [INFO FLW-0991] 117714 nets keep their wires, without guides
+   [INFO FLW-0990] 12 hold buffers added, 24 nets left for detailed routing
+
+The flow's detailed-route step then stopped at its own check that global
+routing has run (it reads the database as not globally routed). A
+detailed_route session of its own on the same database, with the step's
+arguments at eight threads, read 155 guides, yet stood at 1,311,732
+violations at 30% of its first iteration and 3,365,623 at its end, and
+then reported breaks in connectivity with pins not visited on nets that
+the stage had not touched (u_peer_tracker/net9572, apb_rst_in_core_n
+among them). The router does not take the routed wires of this database
+as connected, with the guides of the kept nets or without them, as in
+the first run of section 3. It was stopped, and the hold stage is
+replaced by the repair stage of section 7.
+
+7 Repair stage
+==============
+
+``eco/eco1_fix.tcl`` (``make eco1-fix``, variant eco1_fix) is the second
+ECO of ``make eco1``, on the routed database of the first. It repairs
+slew and capacitance (``repair_design``), setup (``repair_timing
+-setup`` with buffers only) and hold (``repair_timing -hold`` with the HB
+delay cells freed) in both modes at SS, TT and FF, and only adds cells.
+``repair_design`` also sizes drivers up; a start cell that it sized gets
+its master back and a BUFx4f beside it that drives its net. Every start
+cell is locked through legalisation, and a start cell whose master
+changed stops the stage (FLW-0995). Every signal wire is then taken out,
+and the flow's detailed-route step routes every net again on the guides
+of the first ECO's global route, changed only for the nets that the
+repair touched.
+
+Nets that the repair leaves as they are keep the parasitics of their
+routed wires (the stage's own extraction). Nets that it makes or changes
+get them from their global route. Estimated from the global route
+alone, the database read -66.5 ps of setup at SS where its extraction
+reads -55.5, and -20.9 ps of hold at FF in shift where it reads -3.7, and
+the hold repair then found 252 endpoints under a 15 ps margin and added
+buffers until 373 new cells stood in the database (probe
+``eco1-fix-probe-2``), whose incremental global route then stopped with
+congestion (GRT-0116). The stage now lets the global route end with
+congestion (``-allow_congestion``) and leaves the judgement to the
+detailed router. The stage's lines on
+the database of run ``eco1-route-6``, with margins of 30 ps (setup), 10
+ps (hold), 15% (slew) and 10% (capacitance), are:
+
+.. code-block:: text
+
+   [INFO FLW-0971] before func_SS   max worst slack -55.5 ps
+   [INFO FLW-0971] before func_FF   min worst slack -9.9 ps
+   [INFO FLW-0971] before shift_FF  min worst slack -3.7 ps
+   [INFO FLW-0992] before slew and capacitance misses: 19
+   [INFO RSZ-0034] Found 26 slew violations.
+   [INFO RSZ-0039] Resized 6 instances.
+   [INFO RSZ-0038] Inserted 34 buffers in 23 nets.
+   [INFO FLW-0996] start cell input_hold_51_6 keeps HB4xp67_ASAP7_75t_SL, its net driven by eco1_fix_drive_1
+   (five more start cells: u_peer_tracker/freq[9], input_hold_288_7, 292_7, 294_7, 299_7)
+   [INFO RSZ-0094] Found 70 endpoints with setup violations.
+   [INFO RSZ-0040] Inserted 34 buffers.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 70 endpoints with hold violations.
+   [INFO FLW-0971] after  func_SS   max worst slack 20.4 ps
+   [INFO FLW-0971] after  func_FF   min worst slack 10.0 ps
+   [INFO FLW-0971] after  shift_FF  min worst slack 10.2 ps
+   [INFO FLW-0992] after slew and capacitance misses: 0
+   [INFO FLW-0990] 125 buffers added, 117221 nets left for detailed routing
+
+RSZ-0062 means that setup stayed under its 30 ps margin (+20.4 ps).
+With the first ECO's 1,464 cells, 1,589 cells are added, under the goal
+of 1,611. Legalisation moved the new buffers by 8.4 um at most. Run
+``eco1-fix-1`` (``make eco1`` with this stage) routes and signs it off.
+
+8 Not run yet
 =============
 
 Release 1.1 is not signed off. ``make eco1`` has not been run from a

@@ -11,8 +11,8 @@ patience = 4
 # database with it and rtl with the patched RTL
 [files]
 synth = "build/eco1/flow/synth.v"
-odb   = "build/flow/results/asap7/bonny_jta/eco1/6_final.odb"
-gds   = "build/flow/results/asap7/bonny_jta/eco1/6_final.gds"
+odb   = "build/flow/results/asap7/bonny_jta/eco1_fix/6_final.odb"
+gds   = "build/flow/results/asap7/bonny_jta/eco1_fix/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Frozen release 1.0

@@ -30,19 +30,25 @@ and own checks gave the results below (ECO-1 Runs, sections 3 and 5).
 | Patched sources, `signoff run signoff/bonny_jta-eco1.toml --only lock,design,bench,coverage,mutants,faults` | PASS: lines 99.2%, branches 98.7%, mutants 29 of 30 and 16 of 20, five deliberate faults of the new logic caught | 77d92e7 (ECO-1 Runs, section 4) |
 | Frozen figures | 1,464 cells added, 1,314 removed (the old cones' dead gates), none moved or resized; ports, pins, pin order, outline and clock tree unchanged | eco1-route-6 |
 | ECO routing | every signal net routed again, no violation after six iterations, 623,705 um of wire (release 1.0: 595,275) | eco1-route-6 |
-| `signoff run signoff/bonny_jta-eco1.toml --record` | no verdict at this record (still in its layout checks); its timing reports miss setup at SS in func by 55.5 ps (u_peer_tracker) and hold at FF by 8.8 ps (u_precomp), on paths that the change does not touch | eco1-route-6 |
-| Own checks on the ECO database | reports fail on the clk_core insertion delay alone (449.6 ps SS, 386.3 TT, 355.4 FF); reports-bad, scan-shift, scan-shift-bad, xcheck and xcheck-fault pass; handoff stopped on a missing scan-chain file (fixed since), handoff-bad passes; the frame-start sweep was running | eco1-route-6 |
+| `signoff run signoff/bonny_jta-eco1.toml --record` | **SIGNOFF FAIL** (28 passed, frozen 7 of 7 and clocks 16 of 16 among them): slack misses setup at SS in func by 55.5 ps (u_peer_tracker, 11 endpoints) and hold at FF by 8.8 ps (u_precomp, 5 endpoints in func, 7 in shift); electrical misses slew on 18 pins at SS (worst 415 ps against 320) and capacitance on input_hold_51_6/Y (24.1 fF against 23.04), all on nets that the change does not touch | eco1-route-6 |
+| Own checks on the ECO database | reports fail on the clk_core insertion delay alone (449.6 ps SS, 386.3 TT, 355.4 FF); reports-bad, scan-shift, scan-shift-bad, xcheck and xcheck-fault pass; handoff stopped on a missing scan-chain file (fixed since), handoff-bad passes; the frame-start sweep on the ECO netlist with delays passes (worst first-sample error 727 ps against 1015) | eco1-route-6 |
 | Clean-checkout run of `make eco1` | not run | |
 
 Routing every net again after a new global route moved release 1.0's
 clock arrivals and wires. The clk_core skew is 76.4 ps at SS (release 1.0:
-73.7), five inputs of u_precomp miss hold at FF by up to 8.8 ps, and one
-net of u_peer_tracker now runs long enough to miss setup at SS by 55.5 ps.
-A hold-repair stage on the routed ECO database (`eco/eco1_hold.tcl`),
-which adds delay buffers and routes only their nets again, is written. Its
-first run added 12 buffers, but the router read the guides of every net
-and stood at 1.3 million violations at 30% of its first iteration, so it
-was stopped (ECO-1 Runs, section 6). The setup miss has no fix yet.
+73.7), five inputs of u_precomp miss hold at FF by up to 8.8 ps, one net
+of u_peer_tracker now runs long enough to miss setup at SS by 55.5 ps, and
+nets of the input delay chains and of u_peer_tracker miss slew and
+capacitance. The detailed router does not take the routed wires of this
+database as connected, so a repair can't route only the nets that it
+changes (ECO-1 Runs, section 6). `make eco1` therefore has a repair stage
+(`eco/eco1_fix.tcl`, ECO-1 Runs, section 7) on the routed ECO database:
+it adds buffers for slew, capacitance, setup and hold, with every start
+cell kept at its place and master, and routes every net again on its
+guides. On the database of eco1-route-6 it added 125 buffers and read
++20.4 ps of setup at SS, +10.0 ps of hold at FF and no slew or
+capacitance miss in its own view; run `eco1-fix-1` routes and signs it
+off.
 
 The review of the change (findings E1-1 to E1-9) is kept in the design
 review findings, section 1.5.
@@ -111,7 +117,7 @@ The items that stay open are listed below.
 | clk_core insertion delay | 438.7 ps SS, 383.2 TT, 356.3 FF against 350 ps | release-1.0, make reports | three trees missed it; an estimate from measured stage delays puts the farthest sinks at about 370 ps for the SW pin, and the latest sinks of the release are the west end of the N-band spine (Bonny-JTA Physical Design, section 11) |
 | Refutation of precompensator mutant 91 | not refuted in 1,202 s, so `make mutant-proofs-bad` fails | make mutant-proofs-bad | the two-copy miter is too large for the solver within the limit (verification plan, section 9.1) |
 | Proofs of survivors 90, 95, 101 and 103 | undecided | make mutant-proofs | limits reached, or a miter that was not built (verification plan, section 9.1) |
-| Release 1.1 (ECO-1) sign-off | setup -55.5 ps at SS (func), hold -8.8 ps at FF, on paths that the change does not touch; sign-off verdict not read; clean-checkout run of `make eco1` not run | eco1-route-6 | every net is routed again after a new global route, which moved clocks and lengthened a net (ECO-1 Runs, section 5); five earlier routing runs stopped or did not converge (section 3) |
+| Release 1.1 (ECO-1) sign-off | SIGNOFF FAIL: setup -55.5 ps at SS (func), hold -8.8 ps at FF, slew on 18 pins and capacitance on one, all on nets that the change does not touch; the repair stage's run not yet signed off; clean-checkout run of `make eco1` not run | eco1-route-6 | every net is routed again after a new global route, which moved clocks and lengthened nets (ECO-1 Runs, section 5); five earlier routing runs stopped or did not converge (section 3); repair stage in section 7 |
 | ECO-1 review finding E1-8 | not tested | | RTL simulation always takes the request toggle at its first clk_core edge, and no netlist simulation with delays was run for the late capture |
 | CI time | 2,190 s against the aim of 20 minutes | CI on a clean clone of 8a56753 | synthesis and placement take about 1,900 s (Closure and Release Runs, section 12) |
 
