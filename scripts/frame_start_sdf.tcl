@@ -47,10 +47,15 @@ if { $spef eq "none" } {
 # Icarus reads a hierarchy divider in an SDF instance name as a level of
 # hierarchy even where it is escaped, so the flat netlist's instances are
 # renamed to plain names before both files are written.
+# The old names are kept in instances.txt for checks that find a cell.
 set count 0
+set names [open $out/instances.txt w]
 foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
   $inst rename "u[incr count]"
+  puts $names "u$count $name"
 }
+close $names
 
 write_sdf -divider . -digits 2 -no_timestamp $out/bonny_jta_$corner.sdf
 
