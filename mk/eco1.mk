@@ -107,14 +107,16 @@ ECO1_OWN_VARS = REPORT_DB=$(ECO1_FINAL)/6_final.odb REPORT_SPEF=$(ECO1_FINAL)/6_
                 XCHECK_DESIGN=$(ECO1_DIR)/design.json XCHECK_TB=$(ECO1_SOURCE)/tb/xcheck_tb.v XCHECK_OUT=$(ECO1_DIR)/xcheck \
                 HANDOFF_RESULTS=$(ECO1_FINAL) HANDOFF_DIR=$(ECO1_DIR)/handoff \
                 HANDOFF_SCAN_CHAINS=$(FLOW_WORK)/results/asap7/bonny_jta/base/scan_chains.txt \
-                FRAME_DB=$(ECO1_FINAL)/6_final.odb FRAME_DIR=$(ECO1_DIR)/frame_sdf
+                FRAME_DB=$(ECO1_FINAL)/6_final.odb FRAME_DIR=$(ECO1_DIR)/frame_sdf \
+                ALIAS_DB=$(ECO1_FINAL)/6_final.odb ALIAS_DIR=$(ECO1_DIR)/alias_sdf
 
 eco1-signoff: eco1-final
 	signoff run $(ECO1_CONFIG) -j $(ECO1_CORES) --record --out $(ECO1_SIGNOFF_OUT)
 
 # The frame-start sweep takes about an hour on one thread a corner, so it
 # runs beside the other checks
-ECO1_OWN_CHECKS = reports reports-bad scan-shift scan-shift-bad xcheck xcheck-fault handoff handoff-bad
+ECO1_OWN_CHECKS = reports reports-bad scan-shift scan-shift-bad xcheck xcheck-fault handoff handoff-bad \
+                  alias-sdf alias-sdf-bad
 
 eco1-own: eco1-final
 	@$(MAKE) --no-print-directory frame-start-sdf $(ECO1_OWN_VARS) > $(ECO1_DIR)/frame-start-sdf.log 2>&1 & \
