@@ -242,11 +242,11 @@ E1-7   presetn asserted between P3 and P4:   minor     The loss window ends at P
        pready was set at P3, so the read               whose pready was set completes with its     between P3 and P4)
        completes with the counts, while                counts (interface 2.4, specification 6.2).
        the text said it was abandoned.
-E1-8   The toggle path may take up to 1.0    minor     The interface names the clear edge, C4 or   not tested: RTL simulation
-       ns, so in silicon the request can               C5 after a late capture, and states the     always takes the toggle at
-       be taken at C2 whenever it arrives              contention row against it.                  C1, and no netlist simulation
-       after C1's capture window, and the                                                          with delays was run for it
-       clear moves to C5.
+E1-8   The toggle path may take up to 1.0    minor     The interface names the clear edge, C4 or   make alias-sdf (ERRORS_RC
+       ns, so in silicon the request can               C5 after a late capture, and states the     reads at 40 pclk phases with
+       be taken at C2 whenever it arrives              contention row against it.                  an event counted at C3 to C6,
+       after C1's capture window, and the                                                          on the ECO netlist with SDF
+       clear moves to C5.                                                                          at SS); make alias-sdf-bad
 E1-9   paddr[1:0] is not decoded, so a read  minor     The interface says that 0x080 to 0x083      test=registers (reads of
        of 0x082 clears ERRORS, which the               reach ERRORS_RC and 0x084 to 0x087 reach    0x082 and 0x086)
        text did not say.                               TX_ERRORS_RC.

@@ -1030,8 +1030,10 @@ The ECO-1 bench has these limits.
 * Only SEQUENCE is taken to saturation. REFUSED goes past 255 in
   test=registers, and LATE and UNDERRUN stay small.
 * Two outcomes are free in silicon, the toggle taken at C2 instead of C1
-  and presetn asserted between C3 and C4. They are checked only as RTL
-  simulation gives them, the toggle always at C1 and the counts lost.
+  and presetn asserted between C3 and C4. The bench checks them only as
+  RTL simulation gives them, the toggle always at C1 and the counts lost.
+  The toggle taken at C2 is checked on the ECO netlist with SDF by
+  ``make alias-sdf`` (section 10.5). presetn between C3 and C4 is not.
 * The delay from a port event to its count is not specified. The bench
   measures it for a breaking tone in the clear-cycle sweep (2 cycles on
   the present RTL) and uses that figure in the interval checks. A refused
@@ -1048,3 +1050,70 @@ The ECO-1 bench has these limits.
 * A restart of SEQUENCE by repeated symbol 0 tones would halve the
   saturation time, but whether a restart counts is an open question
   (section 6), so abandoned soundings are made with a wrong tone.
+
+10.5 Clear edge on the netlist
+------------------------------
+
+The request toggle of an alias read can reach the clk_core synchroniser
+after the capture window of C1, and the clear then moves from C4 to C5
+(Bonny-JTA Interface Specification, section 2.4). RTL simulation always
+takes the toggle at C1, so ``make alias-sdf`` simulates ERRORS_RC reads on
+the routed ECO netlist with SDF delays. ``scripts/alias_sdf.sh`` writes the
+netlist, the SDF and the models as the frame-start sweep does (section 8.4,
+``scripts/sdf_prepare.sh``) and runs ``tb/alias_sdf_tb.sv`` on them. SS and
+FF run side by side, each on one thread. ``ALIAS_DB`` selects the database
+(the final one of ``make eco1`` by default), ``ALIAS_DIR`` the output
+folder and ``ALIAS_CORNERS`` the corners. The script also lists the cells
+from the toggle flop to the D pin of the synchroniser's first stage, with
+their largest SDF arcs (``scripts/toggle_path.py``).
+
+The testbench drives only the block's ports. Before each read it stretches
+one low phase of pclk, so that P0 lies a chosen phase before C1. The 40
+phases run from 12 ps to 987 ps in steps of 25 ps, which spans one clk_core
+cycle. At each phase four ERRORS_RC reads are made, each with one SEQUENCE
+event. Symbol 0 tone 0 of peer 9 opens a sounding, and five cycles later
+symbol 1 tone 0 breaks it, taken at C1, C2, C3 or C4. A breaking tone is
+counted two cycles after it is taken (the input register, then the
+seq_error register), so the events are counted at C3 to C6. A second
+ERRORS_RC read follows each read. The criteria are listed below.
+
+==================  ==========================================================
+Item                Pass criterion
+==================  ==========================================================
+Read with an event  completes at P4 with pslverr low and REFUSED 0
+Following read      completes 4 to 8 pclk cycles after its access phase
+                    begins, pslverr low, REFUSED 0, and its SEQUENCE and that
+                    of the read before add up to 1
+Each phase          the clear edge is the first count edge whose event is not
+                    in the read. Every earlier event is in the read, every
+                    later one is not, and the clear edge is C4 or C5
+Run                 at least one phase with the clear at C5 (late capture),
+                    a line for each of the 40 phases, SDF delays seen at
+                    pready and tone_ready, no SDF error, no time-out (3,600 s)
+==================  ==========================================================
+
+A run without a late capture fails, because the C5 case would then not be
+exercised. ``make alias-sdf-bad`` runs the check at SS with 1.2 ns added
+to every arc of the cell that drives the synchroniser's D pin
+(``--toggle-delay 1.2``). The toggle is then taken at C3 at the early
+phases, the clear moves to C6, and the target passes only when the check
+fails on such a phase. The runs and their figures are kept in the ECO-1
+run record (ECO-1 Runs, section 8).
+
+Run on the patched RTL as the X check elaborates it (Yosys), the same
+testbench reads the clear at C4 at all 40 phases. It then fails only
+because no phase shows a late capture. That run confirms the delay of two
+cycles from the breaking tone to its count.
+
+The limits of the check are listed below.
+
+* Icarus evaluates no setup or hold check, so a flop takes the value at
+  its D pin at the clock edge, without a window and without
+  metastability. The phase at which the clear moves to C5 is found only
+  to within the 25 ps step.
+* Each corner takes the worst (SS) or best (FF) value of every arc, with
+  no OCV.
+* Only SEQUENCE events are placed around the clear. REFUSED events and
+  TX_ERRORS_RC are not swept.
+* The asynchronous set and reset arcs of the reset synchronisers' flops
+  are not annotated, as in section 8.4.

@@ -494,7 +494,67 @@ With the first ECO's 1,464 cells, 1,589 cells are added, under the goal
 of 1,611. Legalisation moved the new buffers by 8.4 um at most. Run
 ``eco1-fix-1`` (``make eco1`` with this stage) routes and signs it off.
 
-8 Not run yet
+8 Clear edge of ERRORS_RC with SDF
+==================================
+
+Design-review finding E1-8 (the request toggle taken at C2, so that the
+clear moves to C5) is checked by ``make alias-sdf`` (verification plan,
+section 10.5) on the database of run ``eco1-route-6``
+(``eco1/6_final.odb`` with its SPEF). The check writes the netlist and the
+SDF at each corner and makes 160 ERRORS_RC reads, at 40 phases of pclk
+against clk_core, each with one breaking tone counted at C3 to C6. It
+passed at both corners:
+
+.. code-block:: text
+
+   toggle path: 197 ps from the CLK pin of u_apb_regs/request_toggle$_SDFFE_PN0P_ to u_apb_regs/u_sync_request/stage1$_DFF_P_ D, largest arcs with wires
+   phase 162 ps: clear at C5 (late capture), SEQUENCE read with the event counted at C3 to C6: 1 1 0 0
+   phase 187 ps: clear at C4, SEQUENCE read with the event counted at C3 to C6: 1 0 0 0
+   phases 40 of 25 ps, rule misses 0, late capture at 7 phases
+   late capture from phase 12 ps to 162 ps
+   output delays: pready 475 ps after pclk, tone_ready 441 ps after clk_core
+   times: netlist and SDF 116 s, compile 35 s, simulation 1013 s
+   ALIAS SDF PASS
+
+The toggle path runs from the toggle flop through a hold buffer
+(HB4xp67) and an inverter to the first synchroniser stage. The results
+of the two corners are listed below. The phase is that of P0 before C1 at
+the pins.
+
+======  ============  =====================  ===========  ==========  ======
+Corner  Toggle path   Late capture (C5)      Clear at C4  Rule miss   Wall
+======  ============  =====================  ===========  ==========  ======
+SS      197 ps        7 phases, 12 to 162    33 phases    0           19 min
+FF      98 ps         3 phases, 12 to 62     37 phases    0           19 min
+======  ============  =====================  ===========  ==========  ======
+
+At both corners the toggle reaches the synchroniser after C1 only when
+P0 lies less than about 0.2 ns before C1, so the pclk tree and the toggle
+path together are later than the clk_core tree by that much. No phase
+cleared at C3 or C6, and no event was lost or counted twice.
+
+The bad case ``make alias-sdf-bad`` adds 1.2 ns to the inverter that
+drives the synchroniser. The check then failed, as it must, at the 15
+phases from 12 to 362 ps, where the toggle is taken at C3 and the clear
+moves to C6. The other 25 phases cleared at C5:
+
+.. code-block:: text
+
+   toggle path: 1.200 ns added to 1 arcs of u_apb_regs/_3647_ (INVx1_ASAP7_75t_L)
+   phase 362 ps: clear at C6, SEQUENCE read with the event counted at C3 to C6: 1 1 1 0 FAIL
+   phase 387 ps: clear at C5 (late capture), SEQUENCE read with the event counted at C3 to C6: 1 1 0 0
+   phases 40 of 25 ps, rule misses 15, late capture at 25 phases
+   times: netlist and SDF 124 s, compile 41 s, simulation 867 s
+   ALIAS SDF FAIL
+   alias-sdf-bad: the delayed toggle failed as expected
+
+The netlist and SDF steps now live in ``scripts/sdf_prepare.sh``, which the
+frame-start sweep shares. ``scripts/frame_start_sdf.sh`` with one frame
+(``FRAME_FRAMES=1``) on the same database passed at SS after the change
+(first-sample error -117 ps). The full sweep of 16 frames was not run
+again.
+
+9 Not run yet
 =============
 
 Release 1.1 is not signed off. ``make eco1`` has not been run from a

@@ -51,7 +51,11 @@ capacitance miss in its own view; run `eco1-fix-1` routes and signs it
 off.
 
 The review of the change (findings E1-1 to E1-9) is kept in the design
-review findings, section 1.5.
+review findings, section 1.5. Finding E1-8, the request toggle taken one
+clk_core edge late so that the ERRORS_RC clear moves from C4 to C5, is
+checked on the routed ECO netlist with SDF by `make alias-sdf`. On the
+database of eco1-route-6 it passed at SS and FF, with the late capture
+seen at 7 and 3 of its 40 pclk phases (ECO-1 Runs, section 8).
 
 ## Release 1.0
 
@@ -118,7 +122,6 @@ The items that stay open are listed below.
 | Refutation of precompensator mutant 91 | not refuted in 1,202 s, so `make mutant-proofs-bad` fails | make mutant-proofs-bad | the two-copy miter is too large for the solver within the limit (verification plan, section 9.1) |
 | Proofs of survivors 90, 95, 101 and 103 | undecided | make mutant-proofs | limits reached, or a miter that was not built (verification plan, section 9.1) |
 | Release 1.1 (ECO-1) sign-off | SIGNOFF FAIL: setup -55.5 ps at SS (func), hold -8.8 ps at FF, slew on 18 pins and capacitance on one, all on nets that the change does not touch; the repair stage's run not yet signed off; clean-checkout run of `make eco1` not run | eco1-route-6 | every net is routed again after a new global route, which moved clocks and lengthened nets (ECO-1 Runs, section 5); five earlier routing runs stopped or did not converge (section 3); repair stage in section 7 |
-| ECO-1 review finding E1-8 | not tested | | RTL simulation always takes the request toggle at its first clk_core edge, and no netlist simulation with delays was run for the late capture |
 | CI time | 2,190 s against the aim of 20 minutes | CI on a clean clone of 8a56753 | synthesis and placement take about 1,900 s (Closure and Release Runs, section 12) |
 
 In shift mode `make place-check` waives the registers behind a clock gate,
