@@ -499,60 +499,71 @@ of 1,611. Legalisation moved the new buffers by 8.4 um at most. Run
 
 Design-review finding E1-8 (the request toggle taken at C2, so that the
 clear moves to C5) is checked by ``make alias-sdf`` (verification plan,
-section 10.5) on the database of run ``eco1-route-6``
-(``eco1/6_final.odb`` with its SPEF). The check writes the netlist and the
-SDF at each corner and makes 160 ERRORS_RC reads, at 40 phases of pclk
-against clk_core, each with one breaking tone counted at C3 to C6. It
-passed at both corners:
+section 10.5). The check writes the netlist and the SDF at each corner and
+makes 160 ERRORS_RC reads, at 40 phases of pclk against clk_core, each with
+one breaking tone counted at C3 to C6. It was run on the database of run
+``eco1-route-6`` (``eco1/6_final.odb`` with its SPEF) and then on the final
+database of the repair stage (``eco1_fix/6_final.odb`` with its SPEF). It
+passed at both corners on both. The lines of the SS run on the repair
+stage's database are:
 
 .. code-block:: text
 
-   toggle path: 197 ps from the CLK pin of u_apb_regs/request_toggle$_SDFFE_PN0P_ to u_apb_regs/u_sync_request/stage1$_DFF_P_ D, largest arcs with wires
+   toggle path: 196 ps from the CLK pin of u_apb_regs/request_toggle$_SDFFE_PN0P_ to u_apb_regs/u_sync_request/stage1$_DFF_P_ D, largest arcs with wires
    phase 162 ps: clear at C5 (late capture), SEQUENCE read with the event counted at C3 to C6: 1 1 0 0
    phase 187 ps: clear at C4, SEQUENCE read with the event counted at C3 to C6: 1 0 0 0
    phases 40 of 25 ps, rule misses 0, late capture at 7 phases
    late capture from phase 12 ps to 162 ps
-   output delays: pready 475 ps after pclk, tone_ready 441 ps after clk_core
-   times: netlist and SDF 116 s, compile 35 s, simulation 1013 s
+   output delays: pready 473 ps after pclk, tone_ready 440 ps after clk_core
+   times: netlist and SDF 117 s, compile 38 s, simulation 977 s
    ALIAS SDF PASS
 
 The toggle path runs from the toggle flop through a hold buffer
 (HB4xp67) and an inverter to the first synchroniser stage. The results
-of the two corners are listed below. The phase is that of P0 before C1 at
-the pins.
+are listed below. The phase is that of P0 before C1 at the pins, and the
+wall time is that of ``make alias-sdf`` with both corners side by side.
 
-======  ============  =====================  ===========  ==========  ======
-Corner  Toggle path   Late capture (C5)      Clear at C4  Rule miss   Wall
-======  ============  =====================  ===========  ==========  ======
-SS      197 ps        7 phases, 12 to 162    33 phases    0           19 min
-FF      98 ps         3 phases, 12 to 62     37 phases    0           19 min
-======  ============  =====================  ===========  ==========  ======
+============  ======  ============  ==================  ===========  =========  ======
+Database      Corner  Toggle path   Late capture (C5)   Clear at C4  Rule miss  Wall
+============  ======  ============  ==================  ===========  =========  ======
+eco1-route-6  SS      197 ps        7 phases, 12 to     33 phases    0          19 min
+                                    162 ps
+eco1-route-6  FF      98 ps         3 phases, 12 to     37 phases    0          19 min
+                                    62 ps
+eco1_fix      SS      196 ps        7 phases, 12 to     33 phases    0          19 min
+                                    162 ps
+eco1_fix      FF      97 ps         3 phases, 12 to     37 phases    0          19 min
+                                    62 ps
+============  ======  ============  ==================  ===========  =========  ======
 
 At both corners the toggle reaches the synchroniser after C1 only when
-P0 lies less than about 0.2 ns before C1, so the pclk tree and the toggle
-path together are later than the clk_core tree by that much. No phase
-cleared at C3 or C6, and no event was lost or counted twice.
+P0 lies less than about 0.2 ns (SS) or 0.08 ns (FF) before C1, so the
+pclk tree and the toggle path together are later than the clk_core tree
+by about that much. No phase cleared at C3 or C6, and no event was lost
+or counted twice.
 
 The bad case ``make alias-sdf-bad`` adds 1.2 ns to the inverter that
-drives the synchroniser. The check then failed, as it must, at the 15
-phases from 12 to 362 ps, where the toggle is taken at C3 and the clear
-moves to C6. The other 25 phases cleared at C5:
+drives the synchroniser. On both databases the check then failed, as it
+must, at the 15 phases from 12 to 362 ps, where the toggle is taken at C3
+and the clear moves to C6. The other 25 phases cleared at C5. The lines
+on the repair stage's database are:
 
 .. code-block:: text
 
    toggle path: 1.200 ns added to 1 arcs of u_apb_regs/_3647_ (INVx1_ASAP7_75t_L)
+   phase 12 ps: clear at C6, SEQUENCE read with the event counted at C3 to C6: 1 1 1 0 FAIL
    phase 362 ps: clear at C6, SEQUENCE read with the event counted at C3 to C6: 1 1 1 0 FAIL
    phase 387 ps: clear at C5 (late capture), SEQUENCE read with the event counted at C3 to C6: 1 1 0 0
    phases 40 of 25 ps, rule misses 15, late capture at 25 phases
-   times: netlist and SDF 124 s, compile 41 s, simulation 867 s
+   times: netlist and SDF 118 s, compile 39 s, simulation 1008 s
    ALIAS SDF FAIL
    alias-sdf-bad: the delayed toggle failed as expected
 
 The netlist and SDF steps now live in ``scripts/sdf_prepare.sh``, which the
 frame-start sweep shares. ``scripts/frame_start_sdf.sh`` with one frame
-(``FRAME_FRAMES=1``) on the same database passed at SS after the change
-(first-sample error -117 ps). The full sweep of 16 frames was not run
-again.
+(``FRAME_FRAMES=1``) on the database of eco1-route-6 passed at SS after the
+change (first-sample error -117 ps). The full sweep of 16 frames was not
+run again.
 
 9 Not run yet
 =============

@@ -54,8 +54,9 @@ The review of the change (findings E1-1 to E1-9) is kept in the design
 review findings, section 1.5. Finding E1-8, the request toggle taken one
 clk_core edge late so that the ERRORS_RC clear moves from C4 to C5, is
 checked on the routed ECO netlist with SDF by `make alias-sdf`. On the
-database of eco1-route-6 it passed at SS and FF, with the late capture
-seen at 7 and 3 of its 40 pclk phases (ECO-1 Runs, section 8).
+databases of eco1-route-6 and of the repair stage it passed at SS and FF,
+with the late capture seen at 7 and 3 of its 40 pclk phases (ECO-1 Runs,
+section 8).
 
 ## Release 1.0
 
