@@ -1098,7 +1098,7 @@ to every arc of the cell that drives the synchroniser's D pin
 (``--toggle-delay 1.2``). The toggle is then taken at C3 at the early
 phases, the clear moves to C6, and the target passes only when the check
 fails on such a phase. The runs and their figures are kept in the ECO-1
-run record (ECO-1 Runs, section 8).
+run record (ECO-1 Runs, section 9).
 
 Run on the patched RTL as the X check elaborates it (Yosys), the same
 testbench reads the clear at C4 at all 40 phases. It then fails only

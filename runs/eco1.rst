@@ -19,10 +19,12 @@ the ECO database. The runs below were made in the build folder of commit
 8add259 (section 11.3 of Closure and Release Runs), whose final database is
 release-1.0's, with the ECO at eight threads.
 
-The picture shows M4 to M7 of the final DEF of run ``eco1-route-6`` with
-its 1,464 cone cells marked in red, drawn by ``scripts/layout_image.py``
-with its ``marks`` option. Most lie in one group south of the core's
-centre, and a few near the south edge.
+The picture shows M4 to M7 of the final DEF of run ``eco1-fix-1`` with
+its 1,464 cone cells marked in red (the list that ``eco/eco1.tcl`` writes,
+``eco1_cells.txt``), drawn by ``scripts/layout_image.py`` with its
+``marks`` option. The 125 buffers of the repair stage are not marked.
+Most cone cells lie in one group south of the core's centre, and a few
+near the south edge.
 
 .. image:: eco1.png
    :width: 480
@@ -491,10 +493,153 @@ ps (hold), 15% (slew) and 10% (capacitance), are:
 
 RSZ-0062 means that setup stayed under its 30 ps margin (+20.4 ps).
 With the first ECO's 1,464 cells, 1,589 cells are added, under the goal
-of 1,611. Legalisation moved the new buffers by 8.4 um at most. Run
-``eco1-fix-1`` (``make eco1`` with this stage) routes and signs it off.
+of 1,611. Legalisation moved the new buffers by 8.4 um at most.
 
-8 Clear edge of ERRORS_RC with SDF
+Run ``eco1-fix-1`` is ``make eco1`` of commit d84689d in the build folder
+of the earlier runs, where the base and the first ECO's routed database
+(run eco1-route-6) were kept by content. Its stage printed the lines
+above again, and the flow's detailed-route step routed all 117,221
+signal nets in 1 h 6 min at eight threads and 19.5 GB, against 1 h 22
+min in run eco1-route-6:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 33637.
+   [INFO DRT-0199]   Number of violations = 4926.
+   [INFO DRT-0199]   Number of violations = 3331.
+   [INFO DRT-0199]   Number of violations = 192.
+   [INFO DRT-0199]   Number of violations = 49.
+   [INFO DRT-0199]   Number of violations = 14.
+   [INFO DRT-0199]   Number of violations = 14.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 623606 um.
+
+The stage took 4,401 s with its route and the final stage 606 s. The
+stage's extraction of the routed database, read in the same way, gave
+the figures below, within 3 ps of sign-off's (section 8):
+
+==============  ===============  ===============
+Scene           Setup            Hold
+==============  ===============  ===============
+func SS         +29.2 ps         +29.0 ps
+func TT         +113.7 ps        +15.9 ps
+func FF         +158.9 ps        +6.8 ps
+shift SS        +857.1 ps        +20.0 ps
+shift FF        +911.1 ps        +7.1 ps
+==============  ===============  ===============
+
+No slew or capacitance limit was missed. Setup at SS came out 8.8 ps
+better than the stage's view before routing, and hold at FF 3.2 ps worse
+in func and 3.1 ps worse in shift.
+
+8 Sign-off and own checks of run eco1-fix-1
+===========================================
+
+``signoff run signoff/bonny_jta-eco1.toml --record`` on the final
+database of run eco1-fix-1 gave:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  goals        8 of 8 items passed
+   PASS  faults       5 of 5 items passed
+   SIGNOFF PASS bonny_jta-eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Every other check passed as well (lock, size, placement, structure,
+design, bench, coverage, rtl, parasitics, corners, lvs, power, equiv,
+crossings, grid, ir, gatesim, macros, exceptions, constrained, sdc and
+mutants). Its ``--record`` rows are those of bonny_jta-eco1 in
+``runs/signoff.csv``. The frozen figures are 1,589 cells added (1,464
+cone cells and 125 repair buffers), 1,314 removed, none moved or
+resized, and ports, pins, pin order, outline and clock tree unchanged.
+Sign-off counts 60,145 nets rerouted against release 1.0.
+
+The worst path of each mode at SS and FF, from sign-off's timing check:
+
+==============  ========  ===================================================
+Check           Slack     Path
+==============  ========  ===================================================
+setup func SS   +29.2 ps  u_peer_tracker/pc[1] to u_mac32/a0[3]
+hold func SS    +29.0 ps  u_peer_tracker/limit[2] to limit[0] (scan input)
+setup func FF   +159.8    u_precomp/tx_parity to u_sync_tx_parity/stage1
+                ps
+hold func FF    +7.5 ps   u_precomp g_rotator[3] part_re_sin_hi[0] to
+                          part_re_sin_hi[1] (scan input)
+setup shift SS  +4,926    paddr[9] to u_apb_regs/prdata[27] (recovery:
+                ps        +857.1 ps, rst_core_n to a reset synchroniser)
+hold shift SS   +20.0 ps  u_precomp/write_gray[0] to u_sync_write_ptr/stage1[0]
+setup shift FF  +5,290    paddr[9] to u_apb_regs/prdata[17] (recovery:
+                ps        +909.8 ps)
+hold shift FF   +4.5 ps   tx_data[81] to u_precomp/beat_data[81]
+==============  ========  ===================================================
+
+The figures of the three databases are listed below, from sign-off's
+reports and ``make reports``.
+
+==============================  ============  ============  ============
+Figure                          release-1.0   eco1-route-6  eco1-fix-1
+==============================  ============  ============  ============
+Setup, func, SS                 +17.1 ps      -55.5 ps      +29.2 ps
+Setup, func, TT / FF            +115.3 /      +115.6 /      +114.3 /
+                                +158.9 ps     +161.0 ps     +159.8 ps
+Hold, func, SS / TT / FF        +33.1 /       +20.0 /       +29.0 /
+                                +20.2 /       +8.4 /        +17.1 /
+                                +7.8 ps       -8.8 ps       +7.5 ps
+Hold, shift, FF                 +5.5 ps       -8.8 ps       +4.5 ps
+Slew and capacitance misses     0 and 0       18 and 1      0 and 0
+clk_core insertion, SS/TT/FF    438.7 /       449.6 /       448.9 /
+                                383.2 /       386.3 /       383.9 /
+                                356.3 ps      355.4 ps      352.8 ps
+clk_core skew, SS/TT/FF         73.7 / 70.3   76.4 / 66.6   75.8 / 63.9
+                                / 70.6 ps     / 64.8 ps     / 61.9 ps
+clk_tx skew, SS                 38.5 ps       40.2 ps       39.9 ps
+pclk skew, SS                   5.0 ps        5.6 ps        4.9 ps
+Hold-buffer area                5.80%         5.80%         5.82%
+SLVT share                      17.06%        17.12%        17.10%
+Routed wire                     595,275 um    623,705 um    623,606 um
+==============================  ============  ============  ============
+
+The port registers' spread, which sign-off's clocks check holds to 50 ps
+for clk_core, is 31.6, 32.6 and 34.1 ps at SS, TT and FF (clk_tx 8.4,
+5.9 and 4.5 ps, pclk 2.3 ps). The stamped clk_tx path (tx_parity to the
+first stage of its synchroniser, Bonny-JTA Specification, section 6)
+meets its maximum-delay bound by 33.5, 113.7 and 158.9 ps and its
+minimum-delay bound by 174.7, 138.9 and 117.9 ps at SS, TT and FF in
+func, in the stage's extraction of the routed database (the same
+session as the table of section 7).
+
+Own checks on the ECO database, with release 1.0's scan chains:
+
+==================  ======  ==============================================
+Check               Result  Notes
+==================  ======  ==============================================
+reports             FAIL    clk_core insertion delay alone, 448.9 ps SS,
+                            383.9 TT, 352.8 FF against 350
+reports-bad         PASS    every bad case failed
+scan-shift          PASS    16 chains
+scan-shift-bad      PASS    the broken chain failed
+xcheck              PASS    patched sources
+xcheck-fault        PASS
+handoff             PASS    views of the ECO database (LEF, netlists,
+                            GDS, SDC, SPEF and a Liberty model at SS, TT
+                            and FF); the first run of ``make eco1`` read
+                            an older hand-off makefile in that build
+                            folder and stopped on the scan-chain file, so
+                            ``make eco1-own`` of commit 75b15b4 ran the
+                            own checks again
+handoff-bad         PASS    every bad case failed
+frame-start-sdf     PASS    16 frames at SS and FF, worst first-sample
+                            error 727 ps against 1015 ps
+alias-sdf           PASS    section 9
+alias-sdf-bad       PASS    the delayed toggle failed (section 9)
+==================  ======  ==============================================
+
+9 Clear edge of ERRORS_RC with SDF
 ==================================
 
 Design-review finding E1-8 (the request toggle taken at C2, so that the
@@ -562,12 +707,18 @@ on the repair stage's database are:
 The netlist and SDF steps now live in ``scripts/sdf_prepare.sh``, which the
 frame-start sweep shares. ``scripts/frame_start_sdf.sh`` with one frame
 (``FRAME_FRAMES=1``) on the database of eco1-route-6 passed at SS after the
-change (first-sample error -117 ps). The full sweep of 16 frames was not
-run again.
+change (first-sample error -117 ps). The full sweep of 16 frames with the
+shared script (``make frame-start-sdf`` of commit 75b15b4 on the final
+database of run eco1-fix-1) passed at SS and FF, with a worst
+first-sample error of 727 ps against 1,015 ps at both corners, as the
+sweep of eco1-route-6 with the earlier script gave.
 
-9 Not run yet
-=============
+10 Not run yet
+==============
 
-Release 1.1 is not signed off. ``make eco1`` has not been run from a
-clean checkout, and the hand-off views of the ECO database have not been
-built and checked in full.
+``make eco1`` has not been run from a clean checkout with an empty build
+folder, so run eco1-fix-1, whose base and first ECO stage were kept from
+earlier runs in its build folder, is not yet the release run of release
+1.1. The integration notes still give release 1.0's views; those of the
+ECO database were built and checked by ``make handoff`` in run eco1-fix-1
+and go into the notes with the release run.

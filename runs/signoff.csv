@@ -20,16 +20,16 @@ bonny_jta-eco1,bench_dac_msps,640
 bonny_jta-eco1,bench_frame_start_error_ps,762
 bonny_jta-eco1,bench_tone_interval_cycles,2
 bonny_jta-eco1,bench_update_latency_cycles,407
-bonny_jta-eco1,cell_area_um2,15275.1
+bonny_jta-eco1,cell_area_um2,15290.7
 bonny_jta-eco1,core_area_um2,49565.4
 bonny_jta-eco1,die_area_um2,51524.2
 bonny_jta-eco1,excepted_endpoints,270
 bonny_jta-eco1,exceptions,14
-bonny_jta-eco1,hold_slack_ns,-0.008777
+bonny_jta-eco1,hold_slack_ns,0.004456
 bonny_jta-eco1,max_delays_ns,1.1425
 bonny_jta-eco1,period_ns,1
-bonny_jta-eco1,power_mw,73.7147
-bonny_jta-eco1,setup_slack_ns,-0.055517
+bonny_jta-eco1,power_mw,73.7086
+bonny_jta-eco1,setup_slack_ns,0.029166
 bonny_jta-eco1,synth_cells,107625
 bonny_jta-eco1,timed_endpoints,53919
-bonny_jta-eco1,wire_length_um,623705
+bonny_jta-eco1,wire_length_um,623607

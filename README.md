@@ -14,49 +14,49 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with 22 SRAM macros, on a die of 258.228 x
 
 Release 1.1 is release 1.0 with change request ECO-1, the read-and-clear
 aliases ERRORS_RC and TX_ERRORS_RC (Bonny-JTA Specification, section 9.2).
-It is not signed off. The RTL and bench changes are patches in `eco/` that
-`make eco1` applies to a copy of the frozen sources, and the change is an
-ECO on release 1.0's final database with its own sign-off configuration,
+The RTL and bench changes are patches in `eco/` that `make eco1` applies
+to a copy of the frozen sources, and the change is an ECO on release
+1.0's final database with its own sign-off configuration,
 `signoff/bonny_jta-eco1.toml`. Release 1.0 stays as it was built, and
 `make signoff` still rebuilds it.
 
-Run `eco1-route-6` (`make eco1` of commit f2ddd36, in a build folder that
-held release 1.0) routed the ECO database with no violation. Its sign-off
-and own checks gave the results below (ECO-1 Runs, sections 3 and 5).
+`make eco1` copies the cones of the 101 registers whose next state
+changes into release 1.0's final database and routes every signal net
+again (`eco/eco1.tcl`), then repairs slew, capacitance, setup and hold on
+the routed database with added buffers only and routes again on the same
+guides (`eco/eco1_fix.tcl`). The detailed router does not take the
+routed wires of this database as connected, so no stage routes only the
+nets that it changed (ECO-1 Runs, sections 3 and 6).
+
+Run `eco1-fix-1` (`make eco1` of commit d84689d, in a build folder that
+held release 1.0 and the first ECO stage of run eco1-route-6) gave
+**SIGNOFF PASS** for bonny_jta-eco1 (30 passed). Its results are below
+(ECO-1 Runs, sections 7 to 9). It is not yet the release run, because
+`make eco1` has not been run from a clean checkout.
 
 | Item | Result | Run |
 |---|---|---|
-| Registers whose next state changes | 101, proved by `eco/cones.py` against release 1.0's netlist; their cones hold 1,464 cells | eco1-route-6 |
+| Registers whose next state changes | 101, proved by `eco/cones.py` against release 1.0's netlist; their cones hold 1,464 cells | eco1-fix-1 |
 | Patched sources, `signoff run signoff/bonny_jta-eco1.toml --only lock,design,bench,coverage,mutants,faults` | PASS: lines 99.2%, branches 98.7%, mutants 29 of 30 and 16 of 20, five deliberate faults of the new logic caught | 77d92e7 (ECO-1 Runs, section 4) |
-| Frozen figures | 1,464 cells added, 1,314 removed (the old cones' dead gates), none moved or resized; ports, pins, pin order, outline and clock tree unchanged | eco1-route-6 |
-| ECO routing | every signal net routed again, no violation after six iterations, 623,705 um of wire (release 1.0: 595,275) | eco1-route-6 |
-| `signoff run signoff/bonny_jta-eco1.toml --record` | **SIGNOFF FAIL** (28 passed, frozen 7 of 7 and clocks 16 of 16 among them): slack misses setup at SS in func by 55.5 ps (u_peer_tracker, 11 endpoints) and hold at FF by 8.8 ps (u_precomp, 5 endpoints in func, 7 in shift); electrical misses slew on 18 pins at SS (worst 415 ps against 320) and capacitance on input_hold_51_6/Y (24.1 fF against 23.04), all on nets that the change does not touch | eco1-route-6 |
-| Own checks on the ECO database | reports fail on the clk_core insertion delay alone (449.6 ps SS, 386.3 TT, 355.4 FF); reports-bad, scan-shift, scan-shift-bad, xcheck and xcheck-fault pass; handoff stopped on a missing scan-chain file (fixed since), handoff-bad passes; the frame-start sweep on the ECO netlist with delays passes (worst first-sample error 727 ps against 1015) | eco1-route-6 |
+| Frozen figures | 1,589 cells added (1,464 cone cells, 125 repair buffers), 1,314 removed (the old cones' dead gates), none moved or resized; ports, pins, pin order, outline and clock tree unchanged | eco1-fix-1 |
+| ECO routing | every signal net routed twice, the second time with no violation after eight iterations, 623,606 um of wire (release 1.0: 595,275) | eco1-fix-1 |
+| `signoff run signoff/bonny_jta-eco1.toml --record` | **SIGNOFF PASS** (30 passed): setup +29.2 ps at SS (release 1.0: +17.1), hold +7.5 ps at FF in func and +4.5 ps in shift, no slew or capacitance miss, port-register spread of clk_core 31.6 ps at SS | eco1-fix-1 |
+| Own checks on the ECO database | reports fail on the clk_core insertion delay alone (448.9 ps SS, 383.9 TT, 352.8 FF); reports-bad, scan-shift (16 chains), scan-shift-bad, xcheck, xcheck-fault, handoff, handoff-bad, alias-sdf and alias-sdf-bad pass; the frame-start sweep on the ECO netlist with delays passes (worst first-sample error 727 ps against 1015 at SS and FF) | eco1-fix-1 |
 | Clean-checkout run of `make eco1` | not run | |
 
-Routing every net again after a new global route moved release 1.0's
-clock arrivals and wires. The clk_core skew is 76.4 ps at SS (release 1.0:
-73.7), five inputs of u_precomp miss hold at FF by up to 8.8 ps, one net
-of u_peer_tracker now runs long enough to miss setup at SS by 55.5 ps, and
-nets of the input delay chains and of u_peer_tracker miss slew and
-capacitance. The detailed router does not take the routed wires of this
-database as connected, so a repair can't route only the nets that it
-changes (ECO-1 Runs, section 6). `make eco1` therefore has a repair stage
-(`eco/eco1_fix.tcl`, ECO-1 Runs, section 7) on the routed ECO database:
-it adds buffers for slew, capacitance, setup and hold, with every start
-cell kept at its place and master, and routes every net again on its
-guides. On the database of eco1-route-6 it added 125 buffers and read
-+20.4 ps of setup at SS, +10.0 ps of hold at FF and no slew or
-capacitance miss in its own view; run `eco1-fix-1` routes and signs it
-off.
+The first run to route the ECO database without a violation, eco1-route-6,
+failed sign-off on setup (-55.5 ps at SS), hold (-8.8 ps at FF), slew and
+capacitance, all on nets that the change does not touch, which the new
+global route had made longer (ECO-1 Runs, section 5). The repair stage
+was written for them.
 
 The review of the change (findings E1-1 to E1-9) is kept in the design
 review findings, section 1.5. Finding E1-8, the request toggle taken one
 clk_core edge late so that the ERRORS_RC clear moves from C4 to C5, is
 checked on the routed ECO netlist with SDF by `make alias-sdf`. On the
-databases of eco1-route-6 and of the repair stage it passed at SS and FF,
-with the late capture seen at 7 and 3 of its 40 pclk phases (ECO-1 Runs,
-section 8).
+databases of eco1-route-6 and eco1-fix-1 it passed at SS and FF, with the
+late capture seen at 7 and 3 of its 40 pclk phases (ECO-1 Runs, section
+9).
 
 ## Release 1.0
 
@@ -122,7 +122,7 @@ The items that stay open are listed below.
 | clk_core insertion delay | 438.7 ps SS, 383.2 TT, 356.3 FF against 350 ps | release-1.0, make reports | three trees missed it; an estimate from measured stage delays puts the farthest sinks at about 370 ps for the SW pin, and the latest sinks of the release are the west end of the N-band spine (Bonny-JTA Physical Design, section 11) |
 | Refutation of precompensator mutant 91 | not refuted in 1,202 s, so `make mutant-proofs-bad` fails | make mutant-proofs-bad | the two-copy miter is too large for the solver within the limit (verification plan, section 9.1) |
 | Proofs of survivors 90, 95, 101 and 103 | undecided | make mutant-proofs | limits reached, or a miter that was not built (verification plan, section 9.1) |
-| Release 1.1 (ECO-1) sign-off | SIGNOFF FAIL: setup -55.5 ps at SS (func), hold -8.8 ps at FF, slew on 18 pins and capacitance on one, all on nets that the change does not touch; the repair stage's run not yet signed off; clean-checkout run of `make eco1` not run | eco1-route-6 | every net is routed again after a new global route, which moved clocks and lengthened nets (ECO-1 Runs, section 5); five earlier routing runs stopped or did not converge (section 3); repair stage in section 7 |
+| Release 1.1 (ECO-1) clean-checkout run | `make eco1` not run from a clean checkout with an empty build folder; run eco1-fix-1 is SIGNOFF PASS in a build folder that held the base and the first ECO stage | eco1-fix-1 | the base and both ECO routes take about five hours on this machine, with one detailed router at a time |
 | CI time | 2,190 s against the aim of 20 minutes | CI on a clean clone of 8a56753 | synthesis and placement take about 1,900 s (Closure and Release Runs, section 12) |
 
 In shift mode `make place-check` waives the registers behind a clock gate,
