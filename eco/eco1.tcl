@@ -3,44 +3,13 @@
 # ECO-1 cones copied into the release 1.0 database
 # ----------------------------------------------------------------------
 
-set platform $::env(PLATFORM_DIR)
 set results  $::env(RESULTS_DIR)
 set base     $::env(ECO1_BASE)
 
-# ----------------------------------------------------------------------
-# Libraries
-# ----------------------------------------------------------------------
-
-# The flow's threshold voltages at each corner, as in the closure ECO
-# stage. The macros have one typical view, which serves every corner.
-proc corner_libraries {process} {
-  set files {}
-  foreach vt {LVT SLVT} {
-    foreach name [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
-                       OA_${vt}_${process}_nldm_211120.lib.gz SEQ_${vt}_${process}_nldm_220123.lib \
-                       SIMPLE_${vt}_${process}_nldm_211120.lib.gz] {
-      lappend files $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$name
-    }
-  }
-  return $files
-}
-
-set macro_libraries {}
-foreach macro {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64} {
-  lappend macro_libraries $platform/lib/NLDM/$macro.lib
-}
-foreach process {SS TT FF} {
-  foreach file [corner_libraries $process] {
-    read_liberty $file
-  }
-}
-foreach file $macro_libraries {
-  read_liberty $file
-}
+source [file join [file dirname [info script]] eco_setup.tcl]
 
 read_db $base/6_final.odb
 set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
 
 # ----------------------------------------------------------------------
 # Start state
@@ -76,54 +45,11 @@ utl::info FLW 970 "start: [dict size $start_cells] cells, [dict size $start_nets
 # Parasitics of the routed block
 # ----------------------------------------------------------------------
 
-# Cut resistances in ohm, the platform's per-via figures, as in the
-# closure ECO stage
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [$tech findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/eco1_start.spef
+extract_routed $results/eco1_start.spef
 read_spef -name routed $results/eco1_start.spef
+define_scenes -spef routed
 
-read_sdc -mode func  constraints/bonny_jta.func.sdc
-read_sdc -mode shift constraints/bonny_jta.shift.sdc
-set scenes {}
-foreach mode {func shift} {
-  foreach process {SS TT FF} {
-    define_scene ${mode}_$process -mode $mode -liberty [concat [corner_libraries $process] $macro_libraries] \
-      -spef routed
-    lappend scenes ${mode}_$process
-  }
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-source $::env(LAYER_PARASITICS_FILE)
-
-proc report_scenes {title} {
-  set report $::env(RESULTS_DIR)/eco1_check.txt
-  foreach scene $::scenes {
-    foreach delay {min max} {
-      report_checks -scenes $scene -path_delay $delay -format end -group_path_count 1 -endpoint_path_count 1 \
-        -digits 1 > $report
-      set worst ""
-      set file [open $report]
-      foreach line [split [read $file] "\n"] {
-        if { [regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> slack] } {
-          if { $worst eq "" || $slack < $worst } {
-            set worst $slack
-          }
-        }
-      }
-      close $file
-      if { $worst eq "" } {
-        utl::error FLW 984 "no slack read for $scene $delay"
-      }
-      utl::info FLW 971 [format "%-6s %-9s %-3s worst slack %s ps" $title $scene $delay $worst]
-    }
-  }
-}
-report_scenes before
+report_scenes before $results/eco1_check.txt
 
 
 # ----------------------------------------------------------------------
@@ -511,7 +437,7 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 982 "[dict size $touched] nets open to repair"
-report_scenes cones
+report_scenes cones $results/eco1_check.txt
 
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
@@ -527,7 +453,7 @@ check_placement
 foreach object $held {
   $object setDoNotTouch 0
 }
-report_scenes after
+report_scenes after $results/eco1_check.txt
 
 # ----------------------------------------------------------------------
 # Route

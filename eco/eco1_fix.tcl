@@ -12,96 +12,27 @@
 # (start cells keep their place and master), and leaves every signal
 # net for the flow's detailed-route step with its guides kept.
 
-set platform $::env(PLATFORM_DIR)
-set results  $::env(RESULTS_DIR)
-set routed   $::env(ECO1_ROUTED)
+set results $::env(RESULTS_DIR)
+set routed  $::env(ECO1_ROUTED)
 
-# ----------------------------------------------------------------------
-# Libraries
-# ----------------------------------------------------------------------
-
-# The flow's threshold voltages at each corner, as in the closure ECO
-# stage. The macros have one typical view, which serves every corner.
-proc corner_libraries {process} {
-  set files {}
-  foreach vt {LVT SLVT} {
-    foreach name [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
-                       OA_${vt}_${process}_nldm_211120.lib.gz SEQ_${vt}_${process}_nldm_220123.lib \
-                       SIMPLE_${vt}_${process}_nldm_211120.lib.gz] {
-      lappend files $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$name
-    }
-  }
-  return $files
-}
-
-set macro_libraries {}
-foreach macro {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64} {
-  lappend macro_libraries $platform/lib/NLDM/$macro.lib
-}
-foreach process {SS TT FF} {
-  foreach file [corner_libraries $process] {
-    read_liberty $file
-  }
-}
-foreach file $macro_libraries {
-  read_liberty $file
-}
+source [file join [file dirname [info script]] eco_setup.tcl]
 
 read_db $routed/5_route.odb
 set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
 remove_fillers
 
 # ----------------------------------------------------------------------
 # Parasitics of the routed block
 # ----------------------------------------------------------------------
 
-# Cut resistances in ohm, the platform's per-via figures, as in the
-# closure ECO stage
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [$tech findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/eco1_fix_start.spef
-
-read_sdc -mode func  constraints/bonny_jta.func.sdc
-read_sdc -mode shift constraints/bonny_jta.shift.sdc
-set scenes {}
-foreach mode {func shift} {
-  foreach process {SS TT FF} {
-    define_scene ${mode}_$process -mode $mode -liberty [concat [corner_libraries $process] $macro_libraries]
-    lappend scenes ${mode}_$process
-  }
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-source $::env(LAYER_PARASITICS_FILE)
+extract_routed $results/eco1_fix_start.spef
+define_scenes
 
 # Worst slack of each scene and the slew and capacitance misses, as
 # FLW-0971 and FLW-0992 lines
-proc report_scenes {title} {
+proc report_stage {title} {
   set report $::env(RESULTS_DIR)/eco1_fix_check.txt
-  foreach scene $::scenes {
-    foreach delay {min max} {
-      report_checks -scenes $scene -path_delay $delay -format end -group_path_count 1 -endpoint_path_count 1 \
-        -digits 1 > $report
-      set worst ""
-      set file [open $report]
-      foreach line [split [read $file] "\n"] {
-        if { [regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> slack] } {
-          if { $worst eq "" || $slack < $worst } {
-            set worst $slack
-          }
-        }
-      }
-      close $file
-      if { $worst eq "" } {
-        utl::error FLW 984 "no slack read for $scene $delay"
-      }
-      utl::info FLW 971 [format "%-6s %-9s %-3s worst slack %s ps" $title $scene $delay $worst]
-    }
-  }
+  report_scenes $title $report
   report_check_types -max_slew -max_capacitance -violators > $report
   set misses 0
   set file [open $report]
@@ -135,7 +66,7 @@ foreach instance [$block getInsts] {
 global_route -start_incremental -allow_congestion
 estimate_parasitics -global_routing
 read_spef $results/eco1_fix_start.spef
-report_scenes before
+report_stage before
 
 # ----------------------------------------------------------------------
 # Repair
@@ -204,7 +135,7 @@ foreach instance $locked {
 }
 check_placement
 global_route -end_incremental -allow_congestion
-report_scenes after
+report_stage after
 
 # ----------------------------------------------------------------------
 # Route

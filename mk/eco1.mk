@@ -78,14 +78,14 @@ eco1-route: eco1-cones final
 	ECO1_CONES=$(CURDIR)/$(ECO1_DIR)/cones.tcl ECO1_BASE=$(FLOW_WORK)/results/asap7/bonny_jta/base \
 	  eco/step.sh route $(ECO1_DIR)/route.hash "$(ECO1_MAKE)" \
 	  "run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=5_4_eco1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
-	  $(FLOW_WORK)/final.hash $(ECO1_DIR)/cones.tcl eco/eco1.tcl eco/step.sh $(FLOW_SDC)
+	  $(FLOW_WORK)/final.hash $(ECO1_DIR)/cones.tcl eco/eco1.tcl eco/eco_setup.tcl eco/step.sh $(FLOW_SDC)
 
 # Setup, hold, slew and capacitance repaired on the routed database by
 # added buffers, and every signal net routed again on its guides
 eco1-fix: eco1-route
 	eco/step.sh fix $(ECO1_DIR)/fix.hash "$(ECO1_FIX_MAKE)" \
 	  "run RUN_SCRIPT=$(CURDIR)/eco/eco1_fix.tcl RUN_LOG_NAME_STEM=5_5_eco1_fix do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
-	  $(ECO1_DIR)/route.hash eco/eco1_fix.tcl eco/step.sh $(FLOW_SDC)
+	  $(ECO1_DIR)/route.hash eco/eco1_fix.tcl eco/eco_setup.tcl eco/step.sh $(FLOW_SDC)
 
 eco1-final: eco1-fix
 	eco/step.sh final $(ECO1_DIR)/final.hash "$(ECO1_FIX_MAKE)" "do-finish do-gds" \

@@ -858,6 +858,8 @@ e2e2d3e    2,160     the ECO-1 detailed route at eight threads; CI now also runs
                      nice 5
 d84689d    1,890     the detailed route of run eco1-fix-1 at eight threads, CI
                      run at nice 5
+8f2c15e    1,912     own checks and SDF simulations of run eco1-fix-1, CI run at
+                     nice 5
 =========  ========  ==========================================================
 
 In the run of 18392ef the sign-off groups took about 11 minutes (bench

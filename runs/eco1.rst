@@ -491,9 +491,10 @@ ps (hold), 15% (slew) and 10% (capacitance), are:
    [INFO FLW-0992] after slew and capacitance misses: 0
    [INFO FLW-0990] 125 buffers added, 117221 nets left for detailed routing
 
-RSZ-0062 means that setup stayed under its 30 ps margin (+20.4 ps).
-With the first ECO's 1,464 cells, 1,589 cells are added, under the goal
-of 1,611. Legalisation moved the new buffers by 8.4 um at most.
+RSZ-0062 means that setup stayed under its 30 ps margin (+20.4 ps). The
+125 cells, listed by the stage in ``eco1_fix_cells.txt``, are 51 HB4xp67
+delay cells for hold and 74 buffers (BUFx2 to BUFx24). With the first
+ECO's 1,464 cells, 1,589 cells are added, under the goal of 1,611. Legalisation moved the new buffers by 8.4 um at most.
 
 Run ``eco1-fix-1`` is ``make eco1`` of commit d84689d in the build folder
 of the earlier runs, where the base and the first ECO's routed database
@@ -531,6 +532,14 @@ shift FF        +911.1 ps        +7.1 ps
 No slew or capacitance limit was missed. Setup at SS came out 8.8 ps
 better than the stage's view before routing, and hold at FF 3.2 ps worse
 in func and 3.1 ps worse in shift.
+
+After the run, the libraries, the extraction, the scenes and the slack
+report that ``eco/eco1.tcl`` and ``eco/eco1_fix.tcl`` shared were moved
+into ``eco/eco_setup.tcl``. On the inputs of runs eco1-route-6 and
+eco1-fix-1, each stage of the head wrote a global-route database equal
+byte for byte to that of the run (sha1 425a54e9 for the first stage and
+23e1466b for the repair stage, the first eight digits), and the same
+cell lists and stage lines.
 
 8 Sign-off and own checks of run eco1-fix-1
 ===========================================
