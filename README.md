@@ -123,7 +123,7 @@ The items that stay open are listed below.
 | Refutation of precompensator mutant 91 | not refuted in 1,202 s, so `make mutant-proofs-bad` fails | make mutant-proofs-bad | the two-copy miter is too large for the solver within the limit (verification plan, section 9.1) |
 | Proofs of survivors 90, 95, 101 and 103 | undecided | make mutant-proofs | limits reached, or a miter that was not built (verification plan, section 9.1) |
 | Release 1.1 (ECO-1) clean-checkout run | `make eco1` not run from a clean checkout with an empty build folder; run eco1-fix-1 is SIGNOFF PASS in a build folder that held the base and the first ECO stage | eco1-fix-1 | the base and both ECO routes take about five hours on this machine, with one detailed router at a time |
-| CI time | 1,890 s against the aim of 20 minutes | CI on a clean clone of d84689d | synthesis and placement take about 1,900 s (Closure and Release Runs, section 12) |
+| CI time | 1,890 s against the aim of 20 minutes | CI on a clean clone of d84689d | synthesis and placement take most of it (Closure and Release Runs, section 12) |
 
 In shift mode `make place-check` waives the registers behind a clock gate,
 which OpenSTA leaves unclocked, and `signoff` times them itself
