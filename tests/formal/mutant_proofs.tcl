@@ -258,11 +258,12 @@ proc run_proof { number entry } {
   set start   [clock seconds]
   lassign [run_task $dir bmc $timeout] bmc_status bmc_failed
   set bmc_seconds [expr {[clock seconds] - $start}]
-  if { $bmc_status eq "FAIL" && [llength $bmc_failed] > 0 } {
+  set broken [lsearch -all -inline -regexp $bmc_failed {^(\S+\.)?o_}]
+  if { $bmc_status eq "FAIL" && [llength $broken] > 0 } {
     if { [dict exists $entry partial] } {
-      return [list "UNDECIDED" $bmc_seconds "BMC breaks [join $bmc_failed {, }] of the module alone"]
+      return [list "UNDECIDED" $bmc_seconds "BMC breaks [join $broken {, }] of the module alone"]
     }
-    return [list "FAIL" $bmc_seconds "BMC breaks [join $bmc_failed {, }]"]
+    return [list "FAIL" $bmc_seconds "BMC breaks [join $broken {, }]"]
   }
   if { $bmc_status eq "PASS" } {
     set bmc "BMC clean to [dict get $entry bmc_depth] steps"

@@ -128,6 +128,21 @@ dict set mutants 91 {
   timeout   1200
 }
 
+# Frame control leaves IDLE with no start taken, which raises pred_valid
+# at the first clk edge out of reset
+dict set mutants request_without_start {
+  top       precomp
+  edits     {
+    {rtl/precomp.sv 116 {if (start_taken)} {if (!start_taken)}}
+  }
+  free      {}
+  property  outputs.svh
+  clocks    multi
+  depth     6
+  bmc_depth 16
+  timeout   1200
+}
+
 dict set mutants sign_ready_early {
   top       peer_tracker
   edits     {
@@ -144,4 +159,4 @@ dict set mutants sign_ready_early {
 
 set groups [dict create \
   survivors {21 90 95 101 103} \
-  bad       {write_gate_closed 91 sign_ready_early}]
+  bad       {write_gate_closed 91 request_without_start sign_ready_early}]
