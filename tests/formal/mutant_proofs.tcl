@@ -105,6 +105,67 @@ proc introspect { top dir } {
 }
 
 # ----------------------------------------------------------------------
+# Cut blocks
+# ----------------------------------------------------------------------
+
+# A cut block is taken out of both copies. Its outputs become free inputs,
+# assumed equal in both copies, and its inputs are asserted equal. The
+# assumption is sound only for a deterministic block whose outputs come
+# from its own flops and whose inputs lie outside the fan-out of the
+# mutated line, since such a block gives equal outputs in both copies for
+# as long as its inputs have been equal.
+#
+# The inputs are also assumed equal in the first step. With multiclock on,
+# sby replaces the latch of a clock gate by a flop that the state list does
+# not name. That flop starts free in each copy, so a gated clock could
+# differ before the first clock edge of two copies in the same state.
+proc block_ports { module dir } {
+  global sources
+  exec yosys -q -l $dir/ports_$module.log -p "read_slang $sources --top $module; tee -q -o $dir/ports_$module.txt portlist $module" >/dev/null
+  set ports {}
+  set handle [open $dir/ports_$module.txt]
+  foreach line [split [read $handle] "\n"] {
+    if { [regexp {^(input|output) \[\d+:0\] (\S+)$} $line -> direction name] } {
+      lappend ports [list $direction $name]
+    }
+  }
+  close $handle
+  if { [llength $ports] == 0 } {
+    error "no ports read for $module"
+  }
+  return $ports
+}
+
+proc cut_blocks { entry dir } {
+  set blocks {}
+  if { [dict exists $entry cut] } {
+    dict for {module instances} [dict get $entry cut] {
+      set ports [block_ports $module $dir]
+      foreach path $instances {
+        lappend blocks [list $path $ports]
+      }
+    }
+  }
+  return $blocks
+}
+
+proc uncut { names blocks } {
+  set kept {}
+  foreach name $names {
+    set inside 0
+    foreach block $blocks {
+      if { [string first "[lindex $block 0]." $name] == 0 } {
+        set inside 1
+      }
+    }
+    if { !$inside } {
+      lappend kept $name
+    }
+  }
+  return $kept
+}
+
+# ----------------------------------------------------------------------
 # Miter
 # ----------------------------------------------------------------------
 
@@ -113,7 +174,7 @@ proc label { prefix name } {
   return "${prefix}_[string trim $name _]"
 }
 
-proc write_miter { top ports state memories free reset dir } {
+proc write_miter { top ports state memories free reset blocks dir } {
   set text "// Generated from the ports and state of $top\n\n"
   set inputs {}
   set outputs {}
@@ -143,6 +204,15 @@ proc write_miter { top ports state memories free reset dir } {
   foreach name $state {
     append text "      assume (gold.$name == mutant.$name);\n"
   }
+  foreach block $blocks {
+    lassign $block path pins
+    foreach port $pins {
+      lassign $port direction name
+      if { $direction eq "input" } {
+        append text "      assume (gold.$path.$name == mutant.$path.$name);\n"
+      }
+    }
+  }
   append text "    end\n  end\n\n"
 
   if { $reset ne "" } {
@@ -169,6 +239,22 @@ proc write_miter { top ports state memories free reset dir } {
     append text "    end\n  end\n\n"
   }
 
+  if { [llength $blocks] > 0 } {
+    append text "  // Cut blocks\n  always_comb begin\n"
+    foreach block $blocks {
+      lassign $block path pins
+      foreach port $pins {
+        lassign $port direction name
+        if { $direction eq "input" } {
+          append text "    [label c $path.$name]: assert (gold.$path.$name == mutant.$path.$name);\n"
+        } else {
+          append text "    assume (gold.$path.$name == mutant.$path.$name);\n"
+        }
+      }
+    }
+    append text "  end\n\n"
+  }
+
   append text "  // Outputs\n  always_comb begin\n"
   foreach name $outputs {
     if { [lsearch -exact $free $name] < 0 } {
@@ -183,7 +269,7 @@ proc write_miter { top ports state memories free reset dir } {
   close $handle
 }
 
-proc write_sby { entry copies dir } {
+proc write_sby { entry copies blocks dir } {
   global sources formal
   set files [concat [list $formal/initial_step.v $dir/mutant_miter.sv $dir/property.svh] $sources $copies]
   set names {}
@@ -199,6 +285,16 @@ proc write_sby { entry copies dir } {
   append text "\[script\]\nread_verilog -formal initial_step.v\n"
   append text "read_slang --allow-hierarchical-const --top mutant_miter mutant_miter.sv [join $names " "]\n"
   append text "prep -top mutant_miter\n"
+  foreach block $blocks {
+    lassign $block path pins
+    foreach port $pins {
+      lassign $port direction name
+      if { $direction eq "output" } {
+        set pattern [string map {\[ ? \] ?} $path.$name]
+        append text "cutpoint w:gold.$pattern w:mutant.$pattern\n"
+      }
+    }
+  }
   append text "memory_map\nopt -keepdc\n"
   # One clock: the gated flops take the gate as an enable, one step a cycle
   if { $single } {
@@ -238,9 +334,10 @@ proc run_task { dir task timeout } {
   return [list $status $failed]
 }
 
-# FAIL needs a BMC trace that breaks an output assertion, PASS a closed
-# induction over outputs and lemmas, whose base case covers its own depth.
-# Anything else is UNDECIDED.
+# FAIL needs a BMC or base-case trace that breaks an output assertion, PASS
+# a closed induction over outputs and lemmas, whose base case covers its own
+# depth. Anything else is UNDECIDED. A partial or cut miter allows more than
+# the module does, so its traces leave the claim UNDECIDED.
 proc run_proof { number entry } {
   global work formal
   set dir [file join $work "m$number"]
@@ -249,19 +346,25 @@ proc run_proof { number entry } {
   set top    [dict get $entry top]
   set copies [write_mutant [dict get $entry edits] $dir]
   lassign [introspect $top $dir] ports state memories
+  set blocks   [cut_blocks $entry $dir]
+  set state    [uncut $state $blocks]
+  set memories [uncut $memories $blocks]
   set reset [expr {[dict exists $entry reset] ? [dict get $entry reset] : ""}]
-  write_miter $top $ports $state $memories [dict get $entry free] $reset $dir
+  write_miter $top $ports $state $memories [dict get $entry free] $reset $blocks $dir
   file copy [file join $formal [dict get $entry property]] $dir/property.svh
-  write_sby $entry $copies $dir
+  write_sby $entry $copies $blocks $dir
 
   set timeout [dict get $entry timeout]
   set start   [clock seconds]
   lassign [run_task $dir bmc $timeout] bmc_status bmc_failed
   set bmc_seconds [expr {[clock seconds] - $start}]
+  set wider  [expr {[dict exists $entry partial] || [llength $blocks] > 0}]
   set broken [lsearch -all -inline -regexp $bmc_failed {^(\S+\.)?o_}]
   if { $bmc_status eq "FAIL" && [llength $broken] > 0 } {
     if { [dict exists $entry partial] } {
       return [list "UNDECIDED" $bmc_seconds "BMC breaks [join $broken {, }] of the module alone"]
+    } elseif { $wider } {
+      return [list "UNDECIDED" $bmc_seconds "BMC breaks [join $broken {, }] of the cut miter"]
     }
     return [list "FAIL" $bmc_seconds "BMC breaks [join $broken {, }]"]
   }
@@ -280,9 +383,11 @@ proc run_proof { number entry } {
   set handle [open $dir/prove.log]
   set log [read $handle]
   close $handle
-  if { [regexp {returned FAIL for basecase} $log] && [llength [lsearch -all -glob $failed o_*]] > 0 } {
-    return [list "FAIL" $seconds "$bmc, base case breaks [join $failed {, }]"]
-  } elseif { [regexp {returned FAIL for basecase} $log] } {
+  set base   [regexp {returned FAIL for basecase} $log]
+  set broken [lsearch -all -inline -regexp $failed {^(\S+\.)?o_}]
+  if { $base && [llength $broken] > 0 && !$wider } {
+    return [list "FAIL" $seconds "$bmc, base case breaks [join $broken {, }]"]
+  } elseif { $base } {
     set detail "lemma broken in the base case: [join $failed {, }]"
   } elseif { [regexp {returned FAIL for induction} $log] } {
     set detail "induction open at $depth steps: [join $failed {, }]"

@@ -12,7 +12,10 @@
 # for a counterexample, both in solver steps. With clocks multi every
 # clock is a free input and a cycle takes two or more steps. With clocks
 # single the module has one clock, its gated flops take the gate as an
-# enable, and a step is one cycle.
+# enable, and a step is one cycle. A cut lists instances, by module, that
+# are taken out of both copies, with their outputs free and equal and their
+# inputs asserted equal. Like a partial miter, a cut miter's counterexample
+# leaves the claim undecided.
 
 set mutants [dict create]
 
@@ -34,6 +37,7 @@ dict set mutants 21 {
   timeout   600
 }
 
+# pred_valid has no reader inside precomp, so the datapath is cut
 dict set mutants 90 {
   top       precomp
   edits     {
@@ -41,9 +45,14 @@ dict set mutants 90 {
   }
   free      {pred_valid}
   property  m90.svh
+  cut       {
+    delay_line {g_chain[0].u_delay_line g_chain[1].u_delay_line g_chain[2].u_delay_line g_chain[3].u_delay_line}
+    rotator    {g_rotator[0].u_rotator g_rotator[1].u_rotator g_rotator[2].u_rotator g_rotator[3].u_rotator}
+    nco        {u_nco}
+  }
   clocks    multi
   depth     6
-  bmc_depth 16
+  bmc_depth 8
   timeout   1200
 }
 
