@@ -795,16 +795,50 @@ alone for a counterexample (BMC), then runs k-induction over the outputs
 and those lemmas (``sby`` mode prove, engine smtbmc with z3). Yices did not
 finish the first step of the SRAM miter in 20 minutes, where z3 took
 seconds. A verdict is PASS only when the induction closes, FAIL only when
-the BMC trace breaks an output, and UNDECIDED otherwise. The run of
-``sram_dp_128x64`` has a limit of 10 minutes a task, the others of 20.
+a BMC or base-case trace breaks an output, and UNDECIDED otherwise. The
+flow counts a trace as breaking an output only when the summary of sby
+names a failed output assertion (prefix ``o_``), so a failed status alone,
+or a broken lemma, never gives FAIL. The run of ``sram_dp_128x64`` has a
+limit of 10 minutes a task, the others of 20.
 
 The SRAM wrapper and the precompensator have every clock as a free input
-(``multiclock on``), with the latch of the clock gate model. The tracker
-has one clock, and its gated flops take the gate as an enable
-(``formalff -declockgate``), so one step is one clk_core cycle. The
-tracker's claims hold from a core reset, so its miters start in reset.
-Without that, mutant 103 was refuted in 3 steps from a first state that
-no reset reaches (a snapshot fetch in flight with the state-only flag).
+(``multiclock on``). In this mode sby replaces the latch and AND gate of
+each clock gate model with a flop on the rising clock edge, which the
+list of state does not name. That flop starts free in each copy, so these
+miters allow more first states than two copies in the same state. A proof
+still holds, but a trace can begin with gated clocks that differ until the
+first clock edge. The tracker has one clock, and its gated flops take the
+gate as an enable (``formalff -declockgate``), so one step is one clk_core
+cycle. The tracker's claims hold from a core reset, so its miters start in
+reset. Without that, mutant 103 was refuted in 3 steps from a first state
+that no reset reaches (a snapshot fetch in flight with the state-only
+flag).
+
+A miter can also cut blocks out of both copies. The outputs of a cut
+block become free inputs that are assumed equal in both copies, and its
+inputs are asserted equal in every step. The inputs are also assumed
+equal in the first step, where a gated clock could otherwise differ. The
+cut is sound only for a deterministic block whose outputs come from its
+own flops and whose inputs lie outside the fan-out of the mutated line,
+because such a block gives equal outputs in both copies for as long as
+its inputs have been equal. A cut miter allows more than the module
+does, so, as with a partial miter, its traces leave a claim UNDECIDED.
+
+The miter of mutant 90 cuts the four delay lines with their macros, the
+four rotators and the NCO. pred_valid has no reader inside precomp, so
+none of these blocks lies in its fan-out. The size of the precompensator
+miter with and without the cut is given below, as sby hands it to the
+solver.
+
+=================================  ==========  ==============  ===========
+Miter                              Cells       Register bits   Multipliers
+=================================  ==========  ==============  ===========
+precomp, whole module              11,891      144,684         66
+precomp, cut as for mutant 90      1,958       3,468           0
+=================================  ==========  ==============  ===========
+
+The figures are those of the BMC task. The register bits include the
+copies that sby adds to sample each clock and flop input.
 
 The results are listed below. Depths are in solver steps.
 
@@ -814,10 +848,10 @@ Number  Module and property                         Result     Outcome          
 21      sram_dp_128x64: every output and state bit  PASS       BMC clean to 8 steps, k-induction closed    123 s
         but the write gate's latch equal in every              at 4 steps
         step, no input constrained
-90      precomp: every output equal, pred_valid     UNDECIDED  BMC limit reached in step 4 of 16. Prove    2404 s
-        apart in the cycle after the first clk                 task (k = 6) at its limit, base case
-        edge of a core reset                                   clean to step 1, induction window 5 of
-                                                               6 steps
+90      precomp with delay lines, rotators and      PASS       BMC clean to 8 steps, k-induction closed    348 s
+        NCO cut: every output equal, pred_valid                at 6 steps
+        apart in the cycle after the first clk
+        edge of a core reset
 95      peer_tracker from a core reset: every       UNDECIDED  BMC limit reached in step 7 of 12. Prove    2403 s
         output equal, ppp_clamped equal whenever               task (k = 12) at its limit, base case
         the decouple step issues                               clean to step 4, induction window 5 of
@@ -833,36 +867,69 @@ Number  Module and property                         Result     Outcome          
                                                                12 steps
 ======  ==========================================  =========  ==========================================  ======
 
-``make mutant-proofs-bad`` runs the same flow on a known non-equivalent
-mutant of each module, listed below. It passes only when every one is
-refuted.
+``make mutant-proofs-bad`` runs the same flow on known non-equivalent
+mutants, at least one of each module, listed below. It passes only when
+every one is refuted.
 
-===================  ==============  =====================================  =========  ======
-Mutant               Module          Change                                 Result     Time
-===================  ==============  =====================================  =========  ======
-write_gate_closed    sram_dp_128x64  ENA of the write gate held low         FAIL       31 s
-                                                                            (step 5)
-91                   precomp         setup_step[2] inverted in the gap      UNDECIDED  1202 s
-                                     step
-sign_ready_early     peer_tracker    sign_wr_ready without sign_pending     FAIL       62 s
-                                                                            (step 2)
-===================  ==============  =====================================  =========  ======
+=====================  ==============  =====================================  =========  ======
+Mutant                 Module          Change                                 Result     Time
+=====================  ==============  =====================================  =========  ======
+write_gate_closed      sram_dp_128x64  ENA of the write gate held low         FAIL       25 s
+                                                                              (step 5)
+91                     precomp         setup_step[2] inverted in the gap      UNDECIDED  1280 s
+                                       step
+request_without_start  precomp         IDLE left with no start taken          FAIL       77 s
+                                                                              (step 1)
+sign_ready_early       peer_tracker    sign_wr_ready without sign_pending     FAIL       45 s
+                                                                              (step 2)
+=====================  ==============  =====================================  =========  ======
 
-Each prove task ran after its BMC task, with the same limit (``make
+The figures of mutants 21, 95, 101 and 103 come from ``make
 mutant-proofs`` on commit 8add259, mutant 103 again with its corrected
-property). Two lemmas of mutant 103 (l_fetch_pending and
-l_fetch_covariance) first broke the base case in step 0, because the
-first step of the miter holds any state while the reset is still low.
-They now hold from the first clock edge of the reset on.
-Mutant 21 is proved equivalent, with no assumption on its inputs. None of
-the other claims is proved or refuted by these runs. The two-copy miters of
-the precompensator and the tracker are too large for the solver within the
-limit, so the BMC of mutant 91 did not reach the depth at which its
-difference shows at an output, and the precompensator flow has not been
-seen to refute a bad mutant. Mutant 101 needs a miter of apb_regs with the
+property, where each prove task ran after its BMC task with the same
+limit. Two lemmas of mutant 103 (l_fetch_pending and l_fetch_covariance)
+first broke the base case in step 0, because the first step of the miter
+holds any state while the reset is still low. They now hold from the
+first clock edge of the reset on. Mutant 21 is proved equivalent, with no
+assumption on its inputs. Mutants 95 and 103 are neither proved nor
+refuted, because the two-copy miters of the tracker are too large for the
+solver within the limit. Mutant 101 needs a miter of apb_regs with the
 tracker, the pclk to clk_core relation and the APB handshake, which was
 not built. The tracker miter alone shows only that sign_wr_ready is read
-while a sign write is pending when sign_wr_req is left free.
+while a sign write is pending when sign_wr_req is left free. These four
+were not run again on commit 533445b, which leaves their miters as they
+were.
+
+Mutant 90 was first run on the whole module, on commit 8add259. Its BMC
+reached the limit in step 4 of 16, and the prove task (k = 6) reached it
+with the base case clean to step 1 and the induction window at 5 of 6
+steps, after 2404 s in all. The PASS in the table comes from ``make
+mutant-proofs`` for mutant 90 alone on commit 533445b. On the same cut
+miter, sby with the PDR engine (abc pdr) in place of k-induction proved
+all 151 assertions in 439 s, and a run with a BMC depth of 16 reached its
+limit in step 8 before k-induction closed at 6 steps in 80 s. Mutant 90
+is therefore proved equivalent under the cut described above.
+
+The figures of the bad mutants come from ``make mutant-proofs-bad`` on
+commit 533445b, which took 1,430 s and failed on mutant 91. The
+precompensator flow refutes request_without_start in step 1, at the first
+clk edge of the trace. From IDLE with no start taken and the core reset
+high, the mutant's frame control moves to REQUEST, so its pred_valid rises
+and its tx_start_ready stays low, while the original's pred_valid stays
+low and its tx_start_ready rises. No gated clock takes part. The same
+miter with an unchanged copy of precomp gave no trace in steps 0 to 2,
+on commit 15a0d83, and that run was stopped in step 3. With the cut of
+mutant 90, the edit of request_without_start gave a BMC trace on the same
+two outputs in step 1 after 5 s and the verdict UNDECIDED, so the cut
+leaves a difference of the frame control visible at the outputs.
+
+Mutant 91 stays in the group as a listed miss, so ``make
+mutant-proofs-bad`` fails. Its BMC reached the limit in step 4 of 16, and
+the base case of the prove task broke the lemmas s_gap_borrow and
+s_gap_low in step 1. The difference is in the gap registers from the
+first clk edge on, but it needs several more clk_core cycles through the
+late check before it reaches an output, which is more steps than the BMC
+of the whole module reaches within its limit.
 
 10 ECO-1 bench (release 1.1)
 ============================

@@ -120,8 +120,8 @@ The items that stay open are listed below.
 | Item | Figure | Run | Why it stays open |
 |---|---|---|---|
 | clk_core insertion delay | 438.7 ps SS, 383.2 TT, 356.3 FF against 350 ps | release-1.0, make reports | three trees missed it; an estimate from measured stage delays puts the farthest sinks at about 370 ps for the SW pin, and the latest sinks of the release are the west end of the N-band spine (Bonny-JTA Physical Design, section 11) |
-| Refutation of precompensator mutant 91 | not refuted in 1,202 s, so `make mutant-proofs-bad` fails | make mutant-proofs-bad | the two-copy miter is too large for the solver within the limit (verification plan, section 9.1) |
-| Proofs of survivors 90, 95, 101 and 103 | undecided | make mutant-proofs | limits reached, or a miter that was not built (verification plan, section 9.1) |
+| Refutation of precompensator mutant 91 | not refuted in 1,280 s, so `make mutant-proofs-bad` fails | make mutant-proofs-bad on 533445b | the two-copy miter is too large for the solver within the limit, while the same flow refutes request_without_start in step 1 (verification plan, section 9.1) |
+| Proofs of survivors 95, 101 and 103 | undecided | make mutant-proofs | limits reached, or a miter that was not built; survivor 90 is proved equivalent on a cut miter (verification plan, section 9.1) |
 | Release 1.1 (ECO-1) clean-checkout run | `make eco1` not run from a clean checkout with an empty build folder; run eco1-fix-1 is SIGNOFF PASS in a build folder that held the base and the first ECO stage | eco1-fix-1 | the base and both ECO routes take about five hours on this machine, with one detailed router at a time |
 | CI time | 1,890 s against the aim of 20 minutes | CI on a clean clone of d84689d | synthesis and placement take most of it (Closure and Release Runs, section 12) |
 
