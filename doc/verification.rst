@@ -908,7 +908,13 @@ mutant-proofs`` for mutant 90 alone on commit 533445b. On the same cut
 miter, sby with the PDR engine (abc pdr) in place of k-induction proved
 all 151 assertions in 439 s, and a run with a BMC depth of 16 reached its
 limit in step 8 before k-induction closed at 6 steps in 80 s. Mutant 90
-is therefore proved equivalent under the cut described above.
+is therefore proved equivalent under the cut described above. A mutant
+that inverts beat_data, which only the cut rotators read, was run once on
+the same cut miter (commit bfaf813) to see that a difference entering a
+cut block cannot pass. Its BMC was clean to 8 steps, since the cut hides
+the difference from the outputs, and the base case broke the input
+assertions of the rotators in step 1, so the verdict was UNDECIDED after
+508 s.
 
 The figures of the bad mutants come from ``make mutant-proofs-bad`` on
 commit 533445b, which took 1,430 s and failed on mutant 91. The
