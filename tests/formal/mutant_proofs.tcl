@@ -91,6 +91,8 @@ proc introspect { top dir } {
     "flatten" \
     "select -write $dir/registers.txt t:\$*ff* t:\$dlatch* %x:+\[Q\] w:* %i" \
     "select -write $dir/memories.txt m:*" \
+    "select -write $dir/latches.txt t:\$dlatch* %x:+\[Q\] w:* %i" \
+    "select -write $dir/gate_clocks.txt w:*.GCLK" \
     "tee -q -o $dir/ports.txt portlist $top"] "; "]
   exec yosys -q -l $dir/introspect.log -p $script >/dev/null
   set ports {}
@@ -104,6 +106,23 @@ proc introspect { top dir } {
   return [list $ports [read_names $dir/registers.txt $top] [read_names $dir/memories.txt $top]]
 }
 
+# Every latch of the RTL is the enable latch of a kit clock gate, with the
+# gate's pins beside it. Any other latch stops the run.
+proc gate_latches { top dir } {
+  set latches [read_names $dir/latches.txt $top]
+  set clocks  [read_names $dir/gate_clocks.txt $top]
+  foreach latch $latches {
+    if { [lsearch -exact $clocks "[gate_of $latch].GCLK"] < 0 } {
+      error "latch $latch is not the enable latch of a clock gate"
+    }
+  }
+  return $latches
+}
+
+proc gate_of { latch } {
+  return [join [lrange [split $latch .] 0 end-1] .]
+}
+
 # ----------------------------------------------------------------------
 # Cut blocks
 # ----------------------------------------------------------------------
@@ -114,11 +133,6 @@ proc introspect { top dir } {
 # from its own flops and whose inputs lie outside the fan-out of the
 # mutated line, since such a block gives equal outputs in both copies for
 # as long as its inputs have been equal.
-#
-# The inputs are also assumed equal in the first step. With multiclock on,
-# sby replaces the latch of a clock gate by a flop that the state list does
-# not name. That flop starts free in each copy, so a gated clock could
-# differ before the first clock edge of two copies in the same state.
 proc block_ports { module dir } {
   global sources
   exec yosys -q -l $dir/ports_$module.log -p "read_slang $sources --top $module; tee -q -o $dir/ports_$module.txt portlist $module" >/dev/null
@@ -174,7 +188,7 @@ proc label { prefix name } {
   return "${prefix}_[string trim $name _]"
 }
 
-proc write_miter { top ports state memories free reset blocks dir } {
+proc write_miter { top ports state memories free reset blocks latches dir } {
   set text "// Generated from the ports and state of $top\n\n"
   set inputs {}
   set outputs {}
@@ -204,16 +218,23 @@ proc write_miter { top ports state memories free reset blocks dir } {
   foreach name $state {
     append text "      assume (gold.$name == mutant.$name);\n"
   }
-  foreach block $blocks {
-    lassign $block path pins
-    foreach port $pins {
-      lassign $port direction name
-      if { $direction eq "input" } {
-        append text "      assume (gold.$path.$name == mutant.$path.$name);\n"
+  append text "    end\n  end\n\n"
+
+  # With multiclock on, sby replaces the latch and AND gate of each clock
+  # gate by a flop on the rising CLK edge, which starts free. GCLK is tied
+  # to the latch while CLK is high in the first step, so that two copies
+  # with the same latch state also have the same gated clock. Written as
+  # CLK and the latch, the assumption would itself be matched and replaced.
+  if { [llength $latches] > 0 } {
+    append text "  // Gated clocks from their latches in the first step\n  always_comb begin\n    if (initial_step) begin\n"
+    foreach copy {gold mutant} {
+      foreach latch $latches {
+        set gate [gate_of $latch]
+        append text "      assume (!$copy.$gate.CLK || $copy.$gate.GCLK == $copy.$latch);\n"
       }
     }
+    append text "    end\n  end\n\n"
   }
-  append text "    end\n  end\n\n"
 
   if { $reset ne "" } {
     append text "  // Both start in reset\n  always_comb begin\n    if (initial_step)\n      assume (!$reset);\n  end\n\n"
@@ -349,8 +370,12 @@ proc run_proof { number entry } {
   set blocks   [cut_blocks $entry $dir]
   set state    [uncut $state $blocks]
   set memories [uncut $memories $blocks]
+  set latches  {}
+  if { [dict get $entry clocks] ne "single" } {
+    set latches [uncut [gate_latches $top $dir] $blocks]
+  }
   set reset [expr {[dict exists $entry reset] ? [dict get $entry reset] : ""}]
-  write_miter $top $ports $state $memories [dict get $entry free] $reset $blocks $dir
+  write_miter $top $ports $state $memories [dict get $entry free] $reset $blocks $latches $dir
   file copy [file join $formal [dict get $entry property]] $dir/property.svh
   write_sby $entry $copies $blocks $dir
 
