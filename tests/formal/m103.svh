@@ -40,6 +40,16 @@ always_comb begin
   l_fetch2_covariance: assert (!(gold.fetch2_valid && (gold.update_active || gold.snapshot_active)) || gold.fetch2_covariance == mutant.fetch2_covariance);
 end
 
+// Each program runs in its own range of program addresses, so a fetch in
+// a running program other than the prediction is a full fetch
+always_comb begin
+  l_program: assert (initial_step || (gold.running ?
+    (gold.pc <= 7'd88 && gold.update_active == (gold.pc <= 7'd74)
+     && gold.predict_active == (gold.pc >= 7'd75 && gold.pc <= 7'd86)
+     && gold.snapshot_active == (gold.pc >= 7'd87)) :
+    !(gold.update_active || gold.predict_active || gold.snapshot_active)));
+end
+
 // The MAC result is equal whenever it is valid
 always_comb begin
   l_mac_result: assert (!gold.mac_valid || (gold.mac_result == mutant.mac_result && gold.mac_clamped == mutant.mac_clamped));

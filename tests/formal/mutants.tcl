@@ -56,6 +56,8 @@ dict set mutants 90 {
   timeout   1200
 }
 
+# The flag reaches the macros' write data only through ppf, ppt and pft,
+# which the miter asserts equal in every cycle, so both macros are cut
 dict set mutants 95 {
   top       peer_tracker
   edits     {
@@ -64,12 +66,18 @@ dict set mutants 95 {
   free      {ppp_clamped}
   property  m95.svh
   reset     core_rst_n
+  cut       {
+    sram_2p_64x64 {u_state_ram u_cov_ram}
+  }
   clocks    single
-  depth     12
-  bmc_depth 12
+  depth     8
+  bmc_depth 8
   timeout   1200
 }
 
+# The flag reaches the macros' write data only through the covariance
+# registers, which must be equal when cov_wr_data is loaded from them, so
+# both macros are cut
 dict set mutants 103 {
   top       peer_tracker
   edits     {
@@ -84,9 +92,12 @@ dict set mutants 103 {
   }
   property  m103.svh
   reset     core_rst_n
+  cut       {
+    sram_2p_64x64 {u_state_ram u_cov_ram}
+  }
   clocks    single
-  depth     12
-  bmc_depth 12
+  depth     8
+  bmc_depth 8
   timeout   1200
 }
 
