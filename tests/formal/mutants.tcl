@@ -98,6 +98,7 @@ dict set mutants 103 {
     sram_2p_64x64 {u_state_ram u_cov_ram}
   }
   clocks    single
+  engine    pdr
   depth     8
   bmc_depth 8
   timeout   1200
