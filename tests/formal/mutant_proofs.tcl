@@ -302,9 +302,11 @@ proc write_sby { entry copies blocks dir } {
   append text "prove: mode prove\nprove: depth [dict get $entry depth]\n"
   set single [expr {[dict get $entry clocks] eq "single"}]
   append text "multiclock [expr {$single ? "off" : "on"}]\ntimeout [dict get $entry timeout]\n\n"
-  # PDR (abc pdr) can stand in for k-induction in the prove task
+  # PDR (abc pdr) can stand in for k-induction in the prove task. The
+  # assertions are joined into one output first (orpos), so that PDR proves
+  # them together and not one output at a time.
   if { [dict exists $entry engine] && [dict get $entry engine] eq "pdr" } {
-    append text "\[engines\]\nbmc: smtbmc z3\nprove: abc pdr\n\n"
+    append text "\[engines\]\nbmc: smtbmc z3\nprove: abc orpos; pdr\n\n"
   } else {
     append text "\[engines\]\nsmtbmc z3\n\n"
   }
