@@ -77,9 +77,8 @@ dict set mutants 95 {
   timeout   1200
 }
 
-# The flag reaches the macros' write data only through the covariance
-# registers, which must be equal when cov_wr_data is loaded from them, so
-# both macros are cut
+# The flag reaches the macros' write data only through cov_wr_data, which
+# the miter asserts equal in every cycle, so both macros are cut
 dict set mutants 103 {
   top       peer_tracker
   edits     {
