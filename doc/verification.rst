@@ -792,9 +792,9 @@ alone is asserted equal as well, so that the induction can close. Where
 the claim allows a difference, the property replaces the equality of the
 signals concerned, as listed below. Each run first searches the outputs
 alone for a counterexample (BMC), then runs k-induction over the outputs
-and those lemmas (``sby`` mode prove, engine smtbmc with z3). Yices did not
-finish the first step of the SRAM miter in 20 minutes, where z3 took
-seconds. A verdict is PASS only when the induction closes, FAIL only when
+and those lemmas (``sby`` mode prove, engine smtbmc with z3), or PDR
+where its entry says so. Yices did not finish the first step of the SRAM
+miter in 20 minutes, where z3 took seconds. A verdict is PASS only when the induction closes, FAIL only when
 a BMC or base-case trace breaks an output, and UNDECIDED otherwise. The
 flow counts a trace as breaking an output only when the summary of sby
 names a failed output assertion (prefix ``o_``), so a failed status alone,
@@ -804,67 +804,140 @@ limit of 10 minutes a task, the others of 20.
 The SRAM wrapper and the precompensator have every clock as a free input
 (``multiclock on``). In this mode sby replaces the latch and AND gate of
 each clock gate model with a flop on the rising clock edge, which the
-list of state does not name. That flop starts free in each copy, so these
-miters allow more first states than two copies in the same state. A proof
-still holds, but a trace can begin with gated clocks that differ until the
-first clock edge. The tracker has one clock, and its gated flops take the
-gate as an enable (``formalff -declockgate``), so one step is one clk_core
-cycle. The tracker's claims hold from a core reset, so its miters start in
-reset. Without that, mutant 103 was refuted in 3 steps from a first state
-that no reset reaches (a snapshot fetch in flight with the state-only
-flag).
+list of state does not name and which starts free in each copy. The
+miter therefore ties each gated clock to its enable latch in the first
+step. In each copy GCLK must equal the latch while CLK is high, and the
+latch is in the list of state, so both copies start with the same gated
+clocks. The assumption is written as CLK low or GCLK equal to the latch,
+because sby would take CLK and the latch for one more clock gate and
+replace that by a free flop as well. The flow stops on any latch that is
+not the enable latch of a clock gate.
+
+The tie was checked on the miter of mutant 21, with the assertions below
+added to the generated miter and a BMC of 3 steps. The read gate is one that the mutant
+leaves alone.
+
+============================================  ================  ================
+Added assertion                               Flow of 5e64229   Flow of dde3449
+============================================  ================  ================
+read gate equal in both copies, every step    broken in step 0  held to step 2
+write gate equal in both copies, first step   broken in step 0  held
+no first step with the original's read gate   not run           broken in step 0
+and the mutant's write gate both high
+============================================  ================  ================
+
+The last line shows that such a first step can still be reached, so the
+tie leaves the clocks themselves free. The tracker has one clock, and its
+gated flops take the gate as an enable (``formalff -declockgate``), so
+one step is one clk_core cycle. The tracker's claims hold from a core
+reset, so its miters start in reset. Without that, mutant 103 was refuted
+in 3 steps from a first state that no reset reaches (a snapshot fetch in
+flight with the state-only flag).
 
 A miter can also cut blocks out of both copies. The outputs of a cut
 block become free inputs that are assumed equal in both copies, and its
-inputs are asserted equal in every step. The inputs are also assumed
-equal in the first step, where a gated clock could otherwise differ. The
-cut is sound only for a deterministic block whose outputs come from its
-own flops and whose inputs lie outside the fan-out of the mutated line,
+inputs are asserted equal in every step, the first included. The cut is
+sound for a deterministic block whose outputs come from its own flops,
 because such a block gives equal outputs in both copies for as long as
-its inputs have been equal. A cut miter allows more than the module
-does, so, as with a partial miter, its traces leave a claim UNDECIDED.
+its inputs have been equal, and the proof checks that they have. It can
+only help where the block's inputs lie outside the fan-out of the
+mutated line, or are in it only through state that the miter asserts
+equal in every step, since any other input assertion breaks. A cut miter
+allows more than the module does, so, as with a partial miter, its
+traces leave a claim UNDECIDED. Up to commit 5e64229 the inputs were also
+assumed equal in the first step, to cover the free clock-gate flop. That
+assumption could hide a difference that reaches a cut block in the first
+step, and it is no longer made.
 
 The miter of mutant 90 cuts the four delay lines with their macros, the
 four rotators and the NCO. pred_valid has no reader inside precomp, so
-none of these blocks lies in its fan-out. The size of the precompensator
-miter with and without the cut is given below, as sby hands it to the
-solver.
+none of these blocks lies in its fan-out. The tracker miters of mutants
+95 and 103 cut both macros (u_state_ram and u_cov_ram, each an
+sram_2p_64x64 with registered read data). Their inputs are the fetch
+controls and the write registers. The flag of mutant 95 reaches the
+write data only through ppf, ppt and pft, and the flag of mutant 103
+only through cov_wr_data, and the miter asserts all of these equal in
+every step. The MAC stays in both miters, because the claim of mutant 95
+rests on the order of its results, and the operand and pipeline
+registers of mutant 103 may differ. The sizes of the miters with and
+without the cuts are given below, as sby hands them to the solver.
 
 =================================  ==========  ==============  ===========
 Miter                              Cells       Register bits   Multipliers
 =================================  ==========  ==============  ===========
 precomp, whole module              11,891      144,684         66
-precomp, cut as for mutant 90      1,958       3,468           0
+precomp, cut as for mutant 90      1,923       3,468           0
+peer_tracker, whole module         4,773       23,130          0
+peer_tracker, both macros cut      2,723       6,230           0
 =================================  ==========  ==============  ===========
 
-The figures are those of the BMC task. The register bits include the
-copies that sby adds to sample each clock and flop input.
+The figures are those of the BMC task. The whole tracker is the miter of
+mutant 95 on commit 5e64229, and the cut precompensator that of commit
+dde3449, which lacks the first-step assumptions on the cut inputs that
+gave 1,958 cells on commit 533445b. The register bits include the
+copies that sby adds to sample each clock and flop input. The MAC's
+Booth rows are written out, so the tracker miters hold no multiplier
+cells.
+
+Read against the RTL, the k-induction of the tracker miters could not
+have closed with their earlier properties, whatever its depth and time. From a state that no
+reset reaches, the front's reads (sign_rd_en) can stall a fetch in flight
+for any number of cycles and then let it clear a pending bit. For mutant
+95 this releases the decouple step after a MAC result other than Ppp's,
+and for mutant 103 it ends a state-only fetch in a running program with
+no program flag set. The properties now also hold the lemmas listed
+below, of which mutant 103 had l_fetch_pending before. They are stated
+on the original and asserted from the first clock edge of the reset on.
+
+===================  ========  ====================================================
+Lemma                Mutants   Rule
+===================  ========  ====================================================
+l_program            95, 103   while running, the update holds addresses 0 to 74,
+                               the prediction 75 to 86 and the snapshot 87 and 88,
+                               and no program flag is set while idle
+l_fetch_pending      95, 103   a fetch in flight keeps the stamp pending
+l_update_fetch_idle  95        an update has no fetch in flight from address 4 on
+l_ppp_in_flight      95        a Ppp operation in any MAC stage keeps Ppp's pending
+                               bit
+===================  ========  ====================================================
+
+With these lemmas, a counterexample to the induction of mutant 95 needs
+a MAC result from before its window, and every such result leaves the
+MAC within 7 cycles. k was therefore set to 8, which also flushes the
+MAC registers of mutant 103, and the BMC depth to 8. The induction did
+not close within the limit, so this argument is not confirmed by a run.
+An entry can also run PDR (abc pdr) in place of k-induction. The flow
+then joins every assertion into one output (abc orpos), so that PDR
+proves them together and not one output at a time. A PDR proof is an
+inductive invariant and counts as a closed induction, and a PDR trace is
+judged as a base-case trace.
 
 The results are listed below. Depths are in solver steps.
 
 ======  ==========================================  =========  ==========================================  ======
 Number  Module and property                         Result     Outcome                                     Time
 ======  ==========================================  =========  ==========================================  ======
-21      sram_dp_128x64: every output and state bit  PASS       BMC clean to 8 steps, k-induction closed    123 s
+21      sram_dp_128x64: every output and state bit  PASS       BMC clean to 8 steps, k-induction closed    120 s
         but the write gate's latch equal in every              at 4 steps
         step, no input constrained
-90      precomp with delay lines, rotators and      PASS       BMC clean to 8 steps, k-induction closed    348 s
+90      precomp with delay lines, rotators and      PASS       BMC clean to 8 steps, k-induction closed    545 s
         NCO cut: every output equal, pred_valid                at 6 steps
         apart in the cycle after the first clk
         edge of a core reset
-95      peer_tracker from a core reset: every       UNDECIDED  BMC limit reached in step 7 of 12. Prove    2403 s
-        output equal, ppp_clamped equal whenever               task (k = 12) at its limit, base case
-        the decouple step issues                               clean to step 4, induction window 5 of
-                                                               12 steps
+95      peer_tracker with both macros cut, from a   UNDECIDED  BMC clean to 8 steps. PDR at frame 7 when   1512 s
+        core reset: every output equal,                        it reached its limit
+        ppp_clamped equal whenever the decouple
+        step issues, lemmas as above
 101     peer_tracker alone from a core reset:       UNDECIDED  BMC trace in step 2, with sign_wr_req       59 s
         every output equal, sign_wr_ready equal                held high in the cycle after it was
         whenever sign_wr_req is high outside a                 taken and the sign write still pending.
         core reset                                             The APB side that the claim rests on is
                                                                not in the miter.
-103     peer_tracker from a core reset: every       UNDECIDED  BMC limit reached in step 7 of 12. Prove    2404 s
-        output equal, covariance registers equal               task (k = 12) at its limit, base case
-        while an update or snapshot may read them              clean to step 8, induction window 8 of
-                                                               12 steps
+103     peer_tracker with both macros cut, from a   UNDECIDED  BMC clean to 8 steps. PDR at frame 10 when  1502 s
+        core reset: every output equal,                        it reached its limit
+        covariance registers equal while an
+        update or snapshot may read them, lemmas
+        as above
 ======  ==========================================  =========  ==========================================  ======
 
 ``make mutant-proofs-bad`` runs the same flow on known non-equivalent
@@ -874,68 +947,124 @@ every one is refuted.
 =====================  ==============  =====================================  =========  ======
 Mutant                 Module          Change                                 Result     Time
 =====================  ==============  =====================================  =========  ======
-write_gate_closed      sram_dp_128x64  ENA of the write gate held low         FAIL       25 s
+write_gate_closed      sram_dp_128x64  ENA of the write gate held low         FAIL       21 s
                                                                               (step 5)
-91                     precomp         setup_step[2] inverted in the gap      UNDECIDED  1280 s
+91                     precomp         setup_step[2] inverted in the gap      UNDECIDED  1302 s
                                        step
-request_without_start  precomp         IDLE left with no start taken          FAIL       77 s
+request_without_start  precomp         IDLE left with no start taken          FAIL       67 s
                                                                               (step 1)
 sign_ready_early       peer_tracker    sign_wr_ready without sign_pending     FAIL       45 s
                                                                               (step 2)
 =====================  ==============  =====================================  =========  ======
 
-The figures of mutants 21, 95, 101 and 103 come from ``make
-mutant-proofs`` on commit 8add259, mutant 103 again with its corrected
-property, where each prove task ran after its BMC task with the same
-limit. Two lemmas of mutant 103 (l_fetch_pending and l_fetch_covariance)
-first broke the base case in step 0, because the first step of the miter
-holds any state while the reset is still low. They now hold from the
-first clock edge of the reset on. Mutant 21 is proved equivalent, with no
-assumption on its inputs. Mutants 95 and 103 are neither proved nor
-refuted, because the two-copy miters of the tracker are too large for the
-solver within the limit. Mutant 101 needs a miter of apb_regs with the
-tracker, the pclk to clk_core relation and the APB handshake, which was
-not built. The tracker miter alone shows only that sign_wr_ready is read
-while a sign write is pending when sign_wr_req is left free. These four
-were not run again on commit 533445b, which leaves their miters as they
-were.
+The runs behind both tables, made after the gated clocks were tied, are
+listed below. Each is ``tclsh tests/formal/mutant_proofs.tcl WORK GROUP
+NUMBER`` from the project root, the script of ``make mutant-proofs`` and
+``make mutant-proofs-bad`` for one mutant, with WORK under
+``build/formal``. The make targets themselves, which run whole groups,
+were not run.
+
+==========================  =======  =========  ==============================================  ======
+Group and mutant            Commit   Result     Outcome                                         Time
+==========================  =======  =========  ==============================================  ======
+survivors 21                9755a84  PASS       BMC clean to 8 steps (103 s), k-induction       120 s
+                                                closed at 4 steps (16 s)
+survivors 90                dde3449  PASS       BMC clean to 8 steps (458 s), k-induction       545 s
+                                                closed at 6 steps (86 s)
+bad write_gate_closed       dde3449  FAIL       BMC breaks o_rd_data in step 5                  21 s
+bad request_without_start   dde3449  FAIL       BMC breaks o_pred_valid and o_tx_start_ready    67 s
+                                                in step 1
+bad 91                      dde3449  UNDECIDED  BMC limit in step 4 of 16, base case breaks     1302 s
+                                                s_gap_borrow, s_gap_low and s_time_high in
+                                                step 1
+survivors 95                9755a84  UNDECIDED  k = 8: BMC clean to 8 steps (347 s), base       1550 s
+                                                case clean to step 6 and induction window at
+                                                5 of 8 steps at the limit
+survivors 103               9755a84  UNDECIDED  k = 8: BMC clean to 8 steps (239 s), base       1442 s
+                                                case clean to step 8 and induction window at
+                                                5 of 8 steps at the limit
+survivors 95                cc841ae  stopped    PDR on separate outputs, 4 outputs proved in    699 s
+                                                6 minutes after the BMC
+survivors 103               4140556  stopped    PDR on separate outputs, 3 outputs proved in    443 s
+                                                2 minutes after the BMC
+survivors 95                866e698  UNDECIDED  BMC clean to 8 steps (309 s), PDR at frame 7    1512 s
+                                                at the limit
+survivors 103               866e698  UNDECIDED  BMC clean to 8 steps (300 s), PDR at frame 10   1502 s
+                                                at the limit
+==========================  =======  =========  ==============================================  ======
+
+Mutant 21 also passed on commit 5e64229 (94 s), with the tie written as
+CLK and the latch (103 s), a form that sby matched as a clock gate and so
+emptied, and with the tie of commit dde3449 before it was committed
+(110 s). The two PDR runs on separate outputs were stopped after the
+times listed, to make room for the joined runs. Commit 0fbea97 changes
+only a comment of the mutant list.
+
+The figure of mutant 101 comes from ``make mutant-proofs`` on commit
+8add259, and that of sign_ready_early from ``make mutant-proofs-bad`` on
+commit 533445b. Neither was run again, since the later commits leave
+their single-clock, uncut miters as they were. Mutant 101 needs a miter
+of apb_regs with the tracker, the pclk to clk_core relation and the APB
+handshake, which was not built. The tracker miter alone shows only that
+sign_wr_ready is read while a sign write is pending when sign_wr_req is
+left free.
+
+Mutants 95 and 103 stay undecided. On commit 8add259, with k = 12, no cut
+and only their first properties, both reached the limit with the BMC in
+step 7 of 12 and the induction window at 5 and 8 of 12 steps, after 2403
+and 2404 s. Two lemmas of mutant 103 (l_fetch_pending and
+l_fetch_covariance) first broke the base case in step 0 there, because
+the first step of the miter holds any state while the reset is still
+low, and since then they are asserted from the first clock edge of the
+reset on. With
+the macros cut, the BMC of 8 steps takes 4 to 6 minutes for either
+mutant, and the base case of mutant 103 is clean to its full depth of 8
+steps, so every one of its assertions holds in the first 8 cycles from
+a reset. No run of either
+has closed the induction, by k-induction or by PDR, within the 20 minutes
+of its prove task.
 
 Mutant 90 was first run on the whole module, on commit 8add259. Its BMC
 reached the limit in step 4 of 16, and the prove task (k = 6) reached it
 with the base case clean to step 1 and the induction window at 5 of 6
-steps, after 2404 s in all. The PASS in the table comes from ``make
-mutant-proofs`` for mutant 90 alone on commit 533445b. On the same cut
-miter, sby with the PDR engine (abc pdr) in place of k-induction proved
-all 151 assertions in 439 s, and a run with a BMC depth of 16 reached its
-limit in step 8 before k-induction closed at 6 steps in 80 s. Mutant 90
-is therefore proved equivalent under the cut described above. A mutant
-that inverts beat_data, which only the cut rotators read, was run once on
-the same cut miter (commit bfaf813) to see that a difference entering a
-cut block cannot pass. Its BMC was clean to 8 steps, since the cut hides
-the difference from the outputs, and the base case broke the input
-assertions of the rotators in step 1, so the verdict was UNDECIDED after
-508 s.
+steps, after 2404 s in all. The PASS in the table comes from mutant 90
+alone on commit dde3449, where the cut inputs are no longer assumed
+equal in the first step. Its BMC took 458 s, against 348 s for the whole
+run on commit 533445b, and the cause of that was not measured. On the cut
+miter of commit 533445b, sby with the PDR engine (abc pdr) in place of
+k-induction proved all 151 assertions in 439 s, and a run with a BMC
+depth of 16 reached its limit in step 8 before k-induction closed at 6
+steps in 80 s. Mutant 90 is therefore proved equivalent under the cut
+described above. A mutant that inverts beat_data, which only the cut
+rotators read, was run once on the same cut miter (commit bfaf813) to see
+that a difference entering a cut block cannot pass. Its BMC was clean to
+8 steps, since the cut hides the difference from the outputs, and the
+base case broke the input assertions of the rotators in step 1, so the
+verdict was UNDECIDED after 508 s. That check was not run again on
+commit dde3449.
 
-The figures of the bad mutants come from ``make mutant-proofs-bad`` on
-commit 533445b, which took 1,430 s and failed on mutant 91. The
-precompensator flow refutes request_without_start in step 1, at the first
-clk edge of the trace. From IDLE with no start taken and the core reset
-high, the mutant's frame control moves to REQUEST, so its pred_valid rises
-and its tx_start_ready stays low, while the original's pred_valid stays
-low and its tx_start_ready rises. No gated clock takes part. The same
-miter with an unchanged copy of precomp gave no trace in steps 0 to 2,
-on commit 15a0d83, and that run was stopped in step 3. With the cut of
-mutant 90, the edit of request_without_start gave a BMC trace on the same
-two outputs in step 1 after 5 s and the verdict UNDECIDED, so the cut
-leaves a difference of the frame control visible at the outputs.
+The precompensator flow refutes request_without_start in step 1, at the
+first clk edge of the trace. From IDLE with no start taken and the core
+reset high, the mutant's frame control moves to REQUEST, so its
+pred_valid rises and its tx_start_ready stays low, while the original's
+pred_valid stays low and its tx_start_ready rises. No gated clock takes
+part. The same miter with an unchanged copy of precomp gave no trace in
+steps 0 to 2, on commit 15a0d83, and that run was stopped in step 3. With
+the cut of mutant 90, the edit of request_without_start gave a BMC trace
+on the same two outputs in step 1 after 5 s and the verdict UNDECIDED, so
+the cut leaves a difference of the frame control visible at the outputs.
+Neither control was run again on commit dde3449. write_gate_closed and
+request_without_start keep their verdicts and their steps with the tied
+gated clocks.
 
 Mutant 91 stays in the group as a listed miss, so ``make
 mutant-proofs-bad`` fails. Its BMC reached the limit in step 4 of 16, and
-the base case of the prove task broke the lemmas s_gap_borrow and
-s_gap_low in step 1. The difference is in the gap registers from the
-first clk edge on, but it needs several more clk_core cycles through the
-late check before it reaches an output, which is more steps than the BMC
-of the whole module reaches within its limit.
+the base case of the prove task broke the lemmas s_gap_borrow, s_gap_low
+and s_time_high in step 1, where commit 533445b broke the first two. The
+difference is in the gap registers from the first clk edge on, but it
+needs several more clk_core cycles through the late check before it
+reaches an output, which is more steps than the BMC of the whole module
+reaches within its limit.
 
 10 ECO-1 bench (release 1.1)
 ============================
