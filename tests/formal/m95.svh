@@ -25,25 +25,73 @@ end
 
 // An update has no fetch in flight past the stamp subtraction (address 3),
 // so only a MAC result can clear Ppp's pending bit while the decouple
-// step waits. A fetch holds the stamp pending until its last word.
+// step waits. A fetch reads words 0 to 2 and holds the stamp pending until
+// its last word.
 always_comb begin
+  l_fetch_words: assert (initial_step || ((!gold.fetch_active || gold.fetch_word != 2'd3)
+                                          && (!gold.fetch1_valid || gold.fetch1_word != 2'd3)
+                                          && (!gold.fetch2_valid || gold.fetch2_word != 2'd3)));
   l_fetch_pending: assert (initial_step || !gold.fetch_active || gold.pending[PENDING_STAMP]);
   l_update_fetch_idle: assert (initial_step || !(gold.running && gold.update_active && gold.pc >= 7'd4)
                                || !(gold.fetch_active || gold.fetch1_valid || gold.fetch2_valid));
 end
 
-// A Ppp operation in the MAC keeps its pending bit, so the step at address
-// 12 issues with no older Ppp result still to come
-logic ppp_in_flight;
+// MAC stages from the youngest to the result
+logic [6:0] stage_valid;
+logic [6:0] stage_ppp;
 
-assign ppp_in_flight = (gold.u_mac32.valid0 && gold.u_mac32.tag0 == 5'(PENDING_PPP))
-                    || (gold.u_mac32.valid1 && gold.u_mac32.tag1 == 5'(PENDING_PPP))
-                    || (gold.u_mac32.valid2 && gold.u_mac32.tag2 == 5'(PENDING_PPP))
-                    || (gold.u_mac32.valid3 && gold.u_mac32.tag3 == 5'(PENDING_PPP))
-                    || (gold.u_mac32.valid4 && gold.u_mac32.tag4 == 5'(PENDING_PPP))
-                    || (gold.u_mac32.valid5 && gold.u_mac32.tag5 == 5'(PENDING_PPP))
-                    || (gold.u_mac32.out_valid && gold.u_mac32.out_tag == 5'(PENDING_PPP));
+assign stage_valid = {gold.u_mac32.out_valid, gold.u_mac32.valid5, gold.u_mac32.valid4,
+                      gold.u_mac32.valid3, gold.u_mac32.valid2, gold.u_mac32.valid1,
+                      gold.u_mac32.valid0};
+assign stage_ppp   = stage_valid & {gold.u_mac32.out_tag == 5'(PENDING_PPP), gold.u_mac32.tag5 == 5'(PENDING_PPP),
+                                    gold.u_mac32.tag4 == 5'(PENDING_PPP), gold.u_mac32.tag3 == 5'(PENDING_PPP),
+                                    gold.u_mac32.tag2 == 5'(PENDING_PPP), gold.u_mac32.tag1 == 5'(PENDING_PPP),
+                                    gold.u_mac32.tag0 == 5'(PENDING_PPP)};
+
+// The gated stages move whenever they hold an operation
+always_comb begin
+  l_pipe_enable: assert (initial_step || gold.u_mac32.pipe_enable == |stage_valid[5:0]);
+end
+
+// A Ppp operation is issued at addresses 12, 30, 45 and 63 of an update
+// only, one at a time, and keeps its pending bit until its result. The
+// fenced write-back at address 69 drains it before the update ends.
+logic decouple_waits;
+
+assign decouple_waits = gold.running && gold.update_active && gold.pc == 7'd13;
 
 always_comb begin
-  l_ppp_in_flight: assert (initial_step || !ppp_in_flight || gold.pending[PENDING_PPP]);
+  l_ppp_in_flight: assert (initial_step || stage_ppp == '0 || gold.pending[PENDING_PPP]);
+  l_ppp_once: assert (initial_step || (stage_ppp & (stage_ppp - 7'd1)) == '0);
+  l_ppp_in_update: assert (initial_step || stage_ppp == '0
+                           || (gold.running && gold.update_active && gold.pc >= 7'd13 && gold.pc <= 7'd69));
+  l_write_back_idle: assert (initial_step || !(gold.running && gold.update_active && gold.pc >= 7'd70 && gold.pc <= 7'd72)
+                             || gold.pending == '0);
+end
+
+// The last MAC result, as far as it was Ppp's. Both flags took that
+// result's clamp, and no later result has changed the mutant's flag.
+logic ppp_last = 1'b0;
+
+always_ff @(posedge clk) begin
+  if (gold.mac_valid)
+    ppp_last <= gold.mac_tag == 5'(PENDING_PPP);
+end
+
+always_comb begin
+  l_ppp_last: assert (!ppp_last || gold.ppp_clamped == mutant.ppp_clamped);
+end
+
+// While the decouple step waits, the Ppp operation is the youngest in the
+// MAC, and once its result is in the MAC is empty
+always_comb begin
+  l_ppp_youngest: assert (initial_step || !decouple_waits
+                          || ((!stage_ppp[1] || stage_valid[0] == 1'b0)
+                              && (!stage_ppp[2] || stage_valid[1:0] == '0)
+                              && (!stage_ppp[3] || stage_valid[2:0] == '0)
+                              && (!stage_ppp[4] || stage_valid[3:0] == '0)
+                              && (!stage_ppp[5] || stage_valid[4:0] == '0)
+                              && (!stage_ppp[6] || stage_valid[5:0] == '0)));
+  l_decouple_ready: assert (initial_step || !decouple_waits || gold.pending[PENDING_PPP]
+                            || (ppp_last && stage_valid == '0));
 end

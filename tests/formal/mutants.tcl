@@ -71,8 +71,7 @@ dict set mutants 95 {
     sram_2p_64x64 {u_state_ram u_cov_ram}
   }
   clocks    single
-  engine    pdr
-  depth     8
+  depth     3
   bmc_depth 8
   timeout   1200
 }
