@@ -50,6 +50,42 @@ always_comb begin
     !(gold.update_active || gold.predict_active || gold.snapshot_active)));
 end
 
+// A fetch reads words 0 to 2, none is in flight while idle or in an
+// update past the stamp subtraction (address 3), and the fetch stages of
+// an update or a snapshot carry the covariance flag
+always_comb begin
+  l_fetch_words: assert (initial_step || ((!gold.fetch_active || gold.fetch_word != 2'd3)
+                                          && (!gold.fetch1_valid || gold.fetch1_word != 2'd3)
+                                          && (!gold.fetch2_valid || gold.fetch2_word != 2'd3)));
+  l_idle_fetch: assert (initial_step || gold.running || !gold.fetch_active);
+  l_update_fetch_idle: assert (initial_step || !(gold.running && gold.update_active && gold.pc >= 7'd4)
+                               || !(gold.fetch_active || gold.fetch1_valid || gold.fetch2_valid));
+  l_fetch1_covariance: assert (initial_step || !(gold.fetch1_valid && (gold.update_active || gold.snapshot_active))
+                               || gold.fetch1_covariance);
+end
+
+// Nothing is pending between the fenced first write and the end of an
+// update, so the write data come from live covariance registers
+always_comb begin
+  l_write_back_idle: assert (initial_step || !(gold.running && gold.update_active && gold.pc >= 7'd70 && gold.pc <= 7'd72)
+                             || gold.pending == '0);
+end
+
+// Each MAC stage holds equal data while it holds an operation, and the
+// gated stages move whenever they hold one
+always_comb begin
+  l_pipe_enable: assert (initial_step || gold.u_mac32.pipe_enable == (gold.u_mac32.valid0 || gold.u_mac32.valid1
+                         || gold.u_mac32.valid2 || gold.u_mac32.valid3 || gold.u_mac32.valid4 || gold.u_mac32.valid5));
+  l_stage0: assert (!gold.u_mac32.valid0 || (gold.u_mac32.b0 == mutant.u_mac32.b0 && gold.u_mac32.x0 == mutant.u_mac32.x0));
+  l_stage1: assert (!gold.u_mac32.valid1 || gold.u_mac32.rows1 == mutant.u_mac32.rows1);
+  l_stage2: assert (!gold.u_mac32.valid2 || (gold.u_mac32.sum2 == mutant.u_mac32.sum2 && gold.u_mac32.carry2 == mutant.u_mac32.carry2));
+  l_stage3: assert (!gold.u_mac32.valid3 || (gold.u_mac32.low3 == mutant.u_mac32.low3 && gold.u_mac32.low_carry3 == mutant.u_mac32.low_carry3
+                                             && gold.u_mac32.sum_high3 == mutant.u_mac32.sum_high3
+                                             && gold.u_mac32.carry_high3 == mutant.u_mac32.carry_high3));
+  l_stage4: assert (!gold.u_mac32.valid4 || gold.u_mac32.total4 == mutant.u_mac32.total4);
+  l_stage5: assert (!gold.u_mac32.valid5 || gold.u_mac32.shifted5 == mutant.u_mac32.shifted5);
+end
+
 // The MAC result is equal whenever it is valid
 always_comb begin
   l_mac_result: assert (!gold.mac_valid || (gold.mac_result == mutant.mac_result && gold.mac_clamped == mutant.mac_clamped));
