@@ -71,9 +71,17 @@ always_comb begin
                              || gold.pending == '0);
 end
 
-// Each MAC stage holds equal data while it holds an operation, and the
-// gated stages move whenever they hold one
+// Each MAC stage holds equal data while it holds an operation, the gated
+// stages move whenever they hold one, and no operation carries the
+// stamp's tag, whose pending bit a fetch holds
 always_comb begin
+  l_mac_tags: assert (initial_step || !((gold.u_mac32.valid0 && gold.u_mac32.tag0 == 5'(PENDING_STAMP))
+                                        || (gold.u_mac32.valid1 && gold.u_mac32.tag1 == 5'(PENDING_STAMP))
+                                        || (gold.u_mac32.valid2 && gold.u_mac32.tag2 == 5'(PENDING_STAMP))
+                                        || (gold.u_mac32.valid3 && gold.u_mac32.tag3 == 5'(PENDING_STAMP))
+                                        || (gold.u_mac32.valid4 && gold.u_mac32.tag4 == 5'(PENDING_STAMP))
+                                        || (gold.u_mac32.valid5 && gold.u_mac32.tag5 == 5'(PENDING_STAMP))
+                                        || (gold.u_mac32.out_valid && gold.u_mac32.out_tag == 5'(PENDING_STAMP))));
   l_pipe_enable: assert (initial_step || gold.u_mac32.pipe_enable == (gold.u_mac32.valid0 || gold.u_mac32.valid1
                          || gold.u_mac32.valid2 || gold.u_mac32.valid3 || gold.u_mac32.valid4 || gold.u_mac32.valid5));
   l_stage0: assert (!gold.u_mac32.valid0 || (gold.u_mac32.b0 == mutant.u_mac32.b0 && gold.u_mac32.x0 == mutant.u_mac32.x0));

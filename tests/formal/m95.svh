@@ -39,6 +39,7 @@ end
 // MAC stages from the youngest to the result
 logic [6:0] stage_valid;
 logic [6:0] stage_ppp;
+logic [6:0] stage_stamp;
 
 assign stage_valid = {gold.u_mac32.out_valid, gold.u_mac32.valid5, gold.u_mac32.valid4,
                       gold.u_mac32.valid3, gold.u_mac32.valid2, gold.u_mac32.valid1,
@@ -48,9 +49,16 @@ assign stage_ppp   = stage_valid & {gold.u_mac32.out_tag == 5'(PENDING_PPP), gol
                                     gold.u_mac32.tag2 == 5'(PENDING_PPP), gold.u_mac32.tag1 == 5'(PENDING_PPP),
                                     gold.u_mac32.tag0 == 5'(PENDING_PPP)};
 
-// The gated stages move whenever they hold an operation
+assign stage_stamp = {gold.u_mac32.out_tag == 5'(PENDING_STAMP), gold.u_mac32.tag5 == 5'(PENDING_STAMP),
+                      gold.u_mac32.tag4 == 5'(PENDING_STAMP), gold.u_mac32.tag3 == 5'(PENDING_STAMP),
+                      gold.u_mac32.tag2 == 5'(PENDING_STAMP), gold.u_mac32.tag1 == 5'(PENDING_STAMP),
+                      gold.u_mac32.tag0 == 5'(PENDING_STAMP)};
+
+// The gated stages move whenever they hold an operation, and no
+// operation carries the stamp's tag, whose pending bit a fetch holds
 always_comb begin
   l_pipe_enable: assert (initial_step || gold.u_mac32.pipe_enable == |stage_valid[5:0]);
+  l_mac_tags: assert (initial_step || (stage_valid & stage_stamp) == '0);
 end
 
 // A Ppp operation is issued at addresses 12, 30, 45 and 63 of an update
