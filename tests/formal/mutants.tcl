@@ -96,7 +96,7 @@ dict set mutants 103 {
     sram_2p_64x64 {u_state_ram u_cov_ram}
   }
   clocks    single
-  depth     4
+  depth     2
   bmc_depth 8
   timeout   1200
 }
