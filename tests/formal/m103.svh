@@ -64,6 +64,13 @@ always_comb begin
                                || gold.fetch1_covariance);
 end
 
+// Time results go to the time registers only (elapsed, offset, frame
+// time, read time, limit and margin)
+always_comb begin
+  l_time_tags: assert (initial_step || ((!gold.time_valid0 || gold.time_dst0 == 5'd20 || (gold.time_dst0 >= 5'd25 && gold.time_dst0 <= 5'd29))
+                                        && (!gold.time_valid1 || gold.time_dst1 == 5'd20 || (gold.time_dst1 >= 5'd25 && gold.time_dst1 <= 5'd29))));
+end
+
 // Nothing is pending between the fenced first write and the end of an
 // update, so the write data come from live covariance registers
 always_comb begin
