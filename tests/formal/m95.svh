@@ -26,14 +26,29 @@ end
 // An update has no fetch in flight past the stamp subtraction (address 3),
 // so only a MAC result can clear Ppp's pending bit while the decouple
 // step waits. A fetch reads words 0 to 2 and holds the stamp pending until
-// its last word.
+// its last word has left both fetch stages. A program starts with the
+// stamp free, so a new fetch never overlaps the last word of the one
+// before.
 always_comb begin
   l_fetch_words: assert (initial_step || ((!gold.fetch_active || gold.fetch_word != 2'd3)
                                           && (!gold.fetch1_valid || gold.fetch1_word != 2'd3)
                                           && (!gold.fetch2_valid || gold.fetch2_word != 2'd3)));
-  l_fetch_pending: assert (initial_step || !gold.fetch_active || gold.pending[PENDING_STAMP]);
+  l_fetch_pending: assert (initial_step || !(gold.fetch_active || gold.fetch1_valid || gold.fetch2_valid)
+                           || gold.pending[PENDING_STAMP]);
+  l_fetch_last: assert (initial_step || ((!(gold.fetch1_valid && gold.fetch1_word == 2'd2) || !gold.fetch_active)
+                                         && (!(gold.fetch2_valid && gold.fetch2_word == 2'd2)
+                                             || !(gold.fetch_active || gold.fetch1_valid))));
+  l_start_stamp: assert (initial_step || !(!gold.running || gold.pc == 7'd0 || gold.pc == 7'd75 || gold.pc == 7'd87)
+                         || !gold.pending[PENDING_STAMP]);
   l_update_fetch_idle: assert (initial_step || !(gold.running && gold.update_active && gold.pc >= 7'd4)
                                || !(gold.fetch_active || gold.fetch1_valid || gold.fetch2_valid));
+end
+
+// Time results go to the time registers only (elapsed, offset, frame
+// time, read time, limit and margin)
+always_comb begin
+  l_time_tags: assert (initial_step || ((!gold.time_valid0 || gold.time_dst0 == 5'd20 || (gold.time_dst0 >= 5'd25 && gold.time_dst0 <= 5'd29))
+                                        && (!gold.time_valid1 || gold.time_dst1 == 5'd20 || (gold.time_dst1 >= 5'd25 && gold.time_dst1 <= 5'd29))));
 end
 
 // MAC stages from the youngest to the result

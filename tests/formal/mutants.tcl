@@ -71,7 +71,7 @@ dict set mutants 95 {
     sram_2p_64x64 {u_state_ram u_cov_ram}
   }
   clocks    single
-  depth     3
+  depth     2
   bmc_depth 8
   timeout   1200
 }
