@@ -31,11 +31,13 @@ always_comb begin
   l_pft: assert (!covariance_live || gold.pending[PENDING_PFT] || gold.pft == mutant.pft);
 end
 
-// A fetch holds the stamp pending until its last word, and an update or a
-// snapshot fetches every word with its covariance. Both hold from the
+// A fetch holds the stamp pending until its last word has left both
+// fetch stages, and an update or a snapshot fetches every word with its
+// covariance. Both hold from the
 // first clock edge of the reset on, since the first step has any state.
 always_comb begin
-  l_fetch_pending: assert (initial_step || !gold.fetch_active || gold.pending[PENDING_STAMP]);
+  l_fetch_pending: assert (initial_step || !(gold.fetch_active || gold.fetch1_valid || gold.fetch2_valid)
+                           || gold.pending[PENDING_STAMP]);
   l_fetch_covariance: assert (initial_step || !(gold.fetch_active && (gold.update_active || gold.snapshot_active)) || gold.fetch_covariance);
   l_fetch2_covariance: assert (!(gold.fetch2_valid && (gold.update_active || gold.snapshot_active)) || gold.fetch2_covariance == mutant.fetch2_covariance);
 end
@@ -52,12 +54,19 @@ end
 
 // A fetch reads words 0 to 2, none is in flight while idle or in an
 // update past the stamp subtraction (address 3), and the fetch stages of
-// an update or a snapshot carry the covariance flag
+// an update or a snapshot carry the covariance flag. A program starts
+// with the stamp free, so a new fetch never overlaps the last word of the
+// one before.
 always_comb begin
   l_fetch_words: assert (initial_step || ((!gold.fetch_active || gold.fetch_word != 2'd3)
                                           && (!gold.fetch1_valid || gold.fetch1_word != 2'd3)
                                           && (!gold.fetch2_valid || gold.fetch2_word != 2'd3)));
   l_idle_fetch: assert (initial_step || gold.running || !gold.fetch_active);
+  l_fetch_last: assert (initial_step || ((!(gold.fetch1_valid && gold.fetch1_word == 2'd2) || !gold.fetch_active)
+                                         && (!(gold.fetch2_valid && gold.fetch2_word == 2'd2)
+                                             || !(gold.fetch_active || gold.fetch1_valid))));
+  l_start_stamp: assert (initial_step || !(!gold.running || gold.pc == 7'd0 || gold.pc == 7'd75 || gold.pc == 7'd87)
+                         || !gold.pending[PENDING_STAMP]);
   l_update_fetch_idle: assert (initial_step || !(gold.running && gold.update_active && gold.pc >= 7'd4)
                                || !(gold.fetch_active || gold.fetch1_valid || gold.fetch2_valid));
   l_fetch1_covariance: assert (initial_step || !(gold.fetch1_valid && (gold.update_active || gold.snapshot_active))
