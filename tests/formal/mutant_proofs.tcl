@@ -302,14 +302,7 @@ proc write_sby { entry copies blocks dir } {
   append text "prove: mode prove\nprove: depth [dict get $entry depth]\n"
   set single [expr {[dict get $entry clocks] eq "single"}]
   append text "multiclock [expr {$single ? "off" : "on"}]\ntimeout [dict get $entry timeout]\n\n"
-  # PDR (abc pdr) can stand in for k-induction in the prove task. The
-  # assertions are joined into one output first (orpos), so that PDR proves
-  # them together and not one output at a time.
-  if { [dict exists $entry engine] && [dict get $entry engine] eq "pdr" } {
-    append text "\[engines\]\nbmc: smtbmc z3\nprove: abc orpos; pdr\n\n"
-  } else {
-    append text "\[engines\]\nsmtbmc z3\n\n"
-  }
+  append text "\[engines\]\nsmtbmc z3\n\n"
   append text "\[script\]\nread_verilog -formal initial_step.v\n"
   append text "read_slang --allow-hierarchical-const --top mutant_miter mutant_miter.sv [join $names " "]\n"
   append text "prep -top mutant_miter\n"
@@ -409,17 +402,13 @@ proc run_proof { number entry } {
   lassign [run_task $dir prove $timeout] status failed
   set seconds [expr {[clock seconds] - $start}]
   set depth   [dict get $entry depth]
-  set pdr     [expr {[dict exists $entry engine] && [dict get $entry engine] eq "pdr"}]
-  if { $status eq "PASS" && $pdr } {
-    return [list "PASS" $seconds "$bmc, PDR found an inductive invariant"]
-  } elseif { $status eq "PASS" } {
+  if { $status eq "PASS" } {
     return [list "PASS" $seconds "$bmc, k-induction closed at $depth steps"]
   }
   set handle [open $dir/prove.log]
   set log [read $handle]
   close $handle
-  # A PDR trace starts in the first step, as a base-case trace does
-  set base   [expr {[regexp {returned FAIL for basecase} $log] || ($pdr && $status eq "FAIL")}]
+  set base   [regexp {returned FAIL for basecase} $log]
   set broken [lsearch -all -inline -regexp $failed {^(\S+\.)?o_}]
   if { $base && [llength $broken] > 0 && !$wider } {
     return [list "FAIL" $seconds "$bmc, base case breaks [join $broken {, }]"]

@@ -12,11 +12,10 @@
 # for a counterexample, both in solver steps. With clocks multi every
 # clock is a free input and a cycle takes two or more steps. With clocks
 # single the module has one clock, its gated flops take the gate as an
-# enable, and a step is one cycle. With engine pdr the prove task runs PDR
-# (abc pdr) instead of k-induction, and depth is not used. A cut lists
-# instances, by module, that are taken out of both copies, with their
-# outputs free and equal and their inputs asserted equal. Like a partial
-# miter, a cut miter's counterexample leaves the claim undecided.
+# enable, and a step is one cycle. A cut lists instances, by module, that
+# are taken out of both copies, with their outputs free and equal and their
+# inputs asserted equal. Like a partial miter, a cut miter's counterexample
+# leaves the claim undecided.
 
 set mutants [dict create]
 
