@@ -792,9 +792,9 @@ alone is asserted equal as well, so that the induction can close. Where
 the claim allows a difference, the property replaces the equality of the
 signals concerned, as listed below. Each run first searches the outputs
 alone for a counterexample (BMC), then runs k-induction over the outputs
-and those lemmas (``sby`` mode prove, engine smtbmc with z3), or PDR
-where its entry says so. Yices did not finish the first step of the SRAM
-miter in 20 minutes, where z3 took seconds. A verdict is PASS only when the induction closes, FAIL only when
+and those lemmas (``sby`` mode prove, engine smtbmc with z3). Yices did
+not finish the first step of the SRAM miter in 20 minutes, where z3 took
+seconds. A verdict is PASS only when the induction closes, FAIL only when
 a BMC or base-case trace breaks an output, and UNDECIDED otherwise. The
 flow counts a trace as breaking an output only when the summary of sby
 names a failed output assertion (prefix ``o_``), so a failed status alone,
@@ -872,45 +872,85 @@ peer_tracker, both macros cut      2,723       6,230           0
 =================================  ==========  ==============  ===========
 
 The figures are those of the BMC task. The whole tracker is the miter of
-mutant 95 on commit 5e64229, and the cut precompensator that of commit
-dde3449, which lacks the first-step assumptions on the cut inputs that
+mutant 95 on commit 5e64229, the cut tracker that of commit 9755a84, and
+the cut precompensator that of commit dde3449, which lacks the first-step assumptions on the cut inputs that
 gave 1,958 cells on commit 533445b. The register bits include the
 copies that sby adds to sample each clock and flop input. The MAC's
 Booth rows are written out, so the tracker miters hold no multiplier
 cells.
 
 Read against the RTL, the k-induction of the tracker miters could not
-have closed with their earlier properties, whatever its depth and time. From a state that no
-reset reaches, the front's reads (sign_rd_en) can stall a fetch in flight
-for any number of cycles and then let it clear a pending bit. For mutant
-95 this releases the decouple step after a MAC result other than Ppp's,
-and for mutant 103 it ends a state-only fetch in a running program with
-no program flag set. The properties now also hold the lemmas listed
-below, of which mutant 103 had l_fetch_pending before. They are stated
-on the original and asserted from the first clock edge of the reset on.
+have closed with their earlier properties, whatever its depth and time.
+From a state that no reset reaches, the front's reads (sign_rd_en) can
+stall a fetch in flight for any number of cycles and then let it clear a
+pending bit. For mutant 95 this releases the decouple step after a MAC
+result other than Ppp's, and for mutant 103 it ends a state-only fetch in
+a running program with no program flag set. The properties now also hold
+the lemmas listed below. They are stated on the original and asserted
+from the first clock edge of the reset on, apart from l_ppp_last, which
+holds in every step.
 
-===================  ========  ====================================================
-Lemma                Mutants   Rule
-===================  ========  ====================================================
-l_program            95, 103   while running, the update holds addresses 0 to 74,
-                               the prediction 75 to 86 and the snapshot 87 and 88,
-                               and no program flag is set while idle
-l_fetch_pending      95, 103   a fetch in flight keeps the stamp pending
-l_update_fetch_idle  95        an update has no fetch in flight from address 4 on
-l_ppp_in_flight      95        a Ppp operation in any MAC stage keeps Ppp's pending
-                               bit
-===================  ========  ====================================================
+======================  ========  ====================================================
+Lemma                   Mutants   Rule
+======================  ========  ====================================================
+l_program               95, 103   while running, the update holds addresses 0 to 74,
+                                  the prediction 75 to 86 and the snapshot 87 and 88,
+                                  and no program flag is set while idle
+l_fetch_words           95, 103   a fetch stage holds word 0, 1 or 2
+l_fetch_pending         95, 103   the stamp is pending while any fetch stage is valid
+l_fetch_last            95, 103   no fetch is in flight behind the last word of the
+                                  one before
+l_start_stamp           95, 103   the stamp is free while idle and at the first
+                                  address of each program
+l_update_fetch_idle     95, 103   an update has no fetch in flight from address 4 on
+l_idle_fetch            103       no fetch is active while idle
+l_fetch1_covariance     103       the first fetch stage of an update or a snapshot
+                                  carries the covariance flag
+l_time_tags             95, 103   time results go to the six time registers only
+l_write_back_idle       95, 103   nothing is pending at addresses 70 to 72
+l_pipe_enable           95, 103   the MAC's pipe clock runs while a gated stage is
+                                  valid
+l_mac_tags              95, 103   no MAC stage carries the stamp's tag
+l_stage0 to l_stage5    103       each MAC stage holds equal data while it is valid
+l_ppp_in_flight         95        a Ppp operation in any MAC stage keeps Ppp's
+                                  pending bit
+l_ppp_once              95        at most one Ppp operation is in the MAC
+l_ppp_in_update         95        a Ppp operation is in the MAC only at addresses 13
+                                  to 69 of an update
+l_ppp_last              95        both flags are equal while the last MAC result, as
+                                  a helper register of the property records, was
+                                  Ppp's
+l_ppp_youngest          95        while the decouple step waits, no operation is
+                                  younger than the Ppp one
+l_decouple_ready        95        while the decouple step waits with Ppp free, the
+                                  last result was Ppp's and the MAC is empty
+======================  ========  ====================================================
 
-With these lemmas, a counterexample to the induction of mutant 95 needs
-a MAC result from before its window, and every such result leaves the
-MAC within 7 cycles. k was therefore set to 8, which also flushes the
-MAC registers of mutant 103, and the BMC depth to 8. The induction did
-not close within the limit, so this argument is not confirmed by a run.
-An entry can also run PDR (abc pdr) in place of k-induction. The flow
-then joins every assertion into one output (abc orpos), so that PDR
-proves them together and not one output at a time. A PDR proof is an
-inductive invariant and counts as a closed induction, and a PDR trace is
-judged as a base-case trace.
+The lemmas were added in two rounds. The first (l_program,
+l_update_fetch_idle, l_ppp_in_flight and the fetch lemmas then held by
+mutant 103) left, for mutant 95, MAC results from before the induction
+window as the only way to a counterexample, so k was set to 8, the MAC
+latency plus one, for both. The
+induction did not close within the limit, and neither did PDR (abc pdr,
+all assertions joined into one output) on the same miters, through an
+engine option of the flow that was taken out again at commit 5a992eb.
+The second round makes the MAC and the fetch stages follow the program
+step by step, which lets k drop to 3 and then to 2. Each induction counterexample of
+the smaller k named the lemma that it broke, and each was traced to a
+first state that no reset reaches, listed below with the lemma that
+excludes it.
+
+=================================================  ========  ====================
+First state of the counterexample                  Mutant    Excluded by
+=================================================  ========  ====================
+a fetch with word 3 that clears the stamp's        95        l_fetch_words
+pending bit under a fetch still active
+a MAC result tagged with the stamp                 95        l_mac_tags
+a time result tagged Ptt that frees ptt with the   103       l_time_tags
+copies still apart
+the last word of one fetch in flight behind the    103       l_fetch_last,
+next fetch                                                   l_start_stamp
+=================================================  ========  ====================
 
 The results are listed below. Depths are in solver steps.
 
@@ -924,18 +964,18 @@ Number  Module and property                         Result     Outcome          
         NCO cut: every output equal, pred_valid                at 6 steps
         apart in the cycle after the first clk
         edge of a core reset
-95      peer_tracker with both macros cut, from a   UNDECIDED  BMC clean to 8 steps. PDR at frame 7 when   1512 s
-        core reset: every output equal,                        it reached its limit
-        ppp_clamped equal whenever the decouple
+95      peer_tracker with both macros cut, from a   UNDECIDED  BMC clean to 8 steps. Prove task (k = 2)    1394 s
+        core reset: every output equal,                        at its limit, base case clean, induction
+        ppp_clamped equal whenever the decouple                window at 1 of 2 steps
         step issues, lemmas as above
 101     peer_tracker alone from a core reset:       UNDECIDED  BMC trace in step 2, with sign_wr_req       59 s
         every output equal, sign_wr_ready equal                held high in the cycle after it was
         whenever sign_wr_req is high outside a                 taken and the sign write still pending.
         core reset                                             The APB side that the claim rests on is
                                                                not in the miter.
-103     peer_tracker with both macros cut, from a   UNDECIDED  BMC clean to 8 steps. PDR at frame 10 when  1502 s
-        core reset: every output equal,                        it reached its limit
-        covariance registers equal while an
+103     peer_tracker with both macros cut, from a   UNDECIDED  BMC clean to 8 steps. Prove task (k = 2)    1410 s
+        core reset: every output equal,                        at its limit, base case clean, induction
+        covariance registers equal while an                    window at 2 of 2 steps
         update or snapshot may read them, lemmas
         as above
 ======  ==========================================  =========  ==========================================  ======
@@ -957,9 +997,9 @@ sign_ready_early       peer_tracker    sign_wr_ready without sign_pending     FA
                                                                               (step 2)
 =====================  ==============  =====================================  =========  ======
 
-The runs behind both tables, made after the gated clocks were tied, are
-listed below. Each is ``tclsh tests/formal/mutant_proofs.tcl WORK GROUP
-NUMBER`` from the project root, the script of ``make mutant-proofs`` and
+The runs made after the gated clocks were tied are listed below, the
+last of each mutant being the one in the tables above. Each is ``tclsh
+tests/formal/mutant_proofs.tcl WORK GROUP NUMBER`` from the project root, the script of ``make mutant-proofs`` and
 ``make mutant-proofs-bad`` for one mutant, with WORK under
 ``build/formal``. The make targets themselves, which run whole groups,
 were not run.
@@ -991,14 +1031,34 @@ survivors 95                866e698  UNDECIDED  BMC clean to 8 steps (309 s), PD
                                                 at the limit
 survivors 103               866e698  UNDECIDED  BMC clean to 8 steps (300 s), PDR at frame 10   1502 s
                                                 at the limit
+survivors 95                13dd879  UNDECIDED  k = 3: BMC clean to 8 steps (292 s), base       569 s
+                                                case clean, induction open on l_fetch_pending
+survivors 95                961544d  UNDECIDED  k = 3: BMC clean to 8 steps (238 s), base       1440 s
+                                                case clean, full window at the limit
+survivors 103               bb69d35  UNDECIDED  k = 4: BMC clean to 8 steps (108 s), base       1310 s
+                                                case clean, full window at the limit
+survivors 103               508c3ee  UNDECIDED  k = 2: BMC clean to 8 steps (87 s), base case   317 s
+                                                clean, induction open on l_ptt
+survivors 103               d2f2a63  UNDECIDED  k = 2: BMC clean to 8 steps (198 s), base       652 s
+                                                case clean, induction open on l_fetch_pending
+survivors 95                4a32331  UNDECIDED  k = 2: BMC clean to 8 steps (192 s), base       1394 s
+                                                case clean, window at 1 of 2 steps at the
+                                                limit
+survivors 103               273a86f  UNDECIDED  k = 2: BMC clean to 8 steps (208 s), base       1410 s
+                                                case clean, full window at the limit
 ==========================  =======  =========  ==============================================  ======
 
 Mutant 21 also passed on commit 5e64229 (94 s), with the tie written as
 CLK and the latch (103 s), a form that sby matched as a clock gate and so
 emptied, and with the tie of commit dde3449 before it was committed
 (110 s). The two PDR runs on separate outputs were stopped after the
-times listed, to make room for the joined runs. Commit 0fbea97 changes
-only a comment of the mutant list.
+times listed, to make room for the joined runs. Mutant 95 at k = 3 was
+also run on the tree of commit 13dd879 without l_fetch_words (529 s,
+induction open on l_fetch_pending), and the prove task of that miter and
+of commit 13dd879 was run a second time beside the flow, with sby alone,
+for an earlier answer (the same counterexamples, in 243 s and 283 s). Commits
+0fbea97 and 5a992eb change only comments and the flow's engine option,
+which no listed run of them used.
 
 The figure of mutant 101 comes from ``make mutant-proofs`` on commit
 8add259, and that of sign_ready_early from ``make mutant-proofs-bad`` on
@@ -1016,13 +1076,16 @@ and 2404 s. Two lemmas of mutant 103 (l_fetch_pending and
 l_fetch_covariance) first broke the base case in step 0 there, because
 the first step of the miter holds any state while the reset is still
 low, and since then they are asserted from the first clock edge of the
-reset on. With
-the macros cut, the BMC of 8 steps takes 4 to 6 minutes for either
-mutant, and the base case of mutant 103 is clean to its full depth of 8
-steps, so every one of its assertions holds in the first 8 cycles from
-a reset. No run of either
-has closed the induction, by k-induction or by PDR, within the 20 minutes
-of its prove task.
+reset on. With the macros cut, the BMC of 8 steps takes 2 to 6 minutes,
+and the base case of mutant 103 at k = 8 is clean to its full depth, so
+every one of its first-round assertions holds in the first 8 cycles from
+a reset. No run of either has closed the induction, by k-induction or by
+PDR, within the 20 minutes of its prove task. Once the known
+counterexamples were excluded, z3 spent the whole limit on the induction
+window without an answer either way (mutant 95 on the first step of its
+window at k = 2, mutant 103 on the second), so a counterexample that
+remains is not ruled out. The MAC, with its Booth rows for both copies in
+every step, stays in both miters.
 
 Mutant 90 was first run on the whole module, on commit 8add259. Its BMC
 reached the limit in step 4 of 16, and the prove task (k = 6) reached it
