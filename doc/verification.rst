@@ -1056,9 +1056,10 @@ times listed, to make room for the joined runs. Mutant 95 at k = 3 was
 also run on the tree of commit 13dd879 without l_fetch_words (529 s,
 induction open on l_fetch_pending), and the prove task of that miter and
 of commit 13dd879 was run a second time beside the flow, with sby alone,
-for an earlier answer (the same counterexamples, in 243 s and 283 s). Commits
-0fbea97 and 5a992eb change only comments and the flow's engine option,
-which no listed run of them used.
+for an earlier answer (the same counterexamples, in 243 s and 283 s).
+Commits 0fbea97 and 5a992eb change only comments and the flow's engine
+option, which no listed run of them used. The flow of commit 5a992eb,
+without the option, refuted write_gate_closed in step 5 again (23 s).
 
 The figure of mutant 101 comes from ``make mutant-proofs`` on commit
 8add259, and that of sign_ready_early from ``make mutant-proofs-bad`` on
