@@ -860,6 +860,10 @@ d84689d    1,890     the detailed route of run eco1-fix-1 at eight threads, CI
                      run at nice 5
 8f2c15e    1,912     own checks and SDF simulations of run eco1-fix-1, CI run at
                      nice 5
+0d245ce    1,754     no flow run, CI run at nice 5
+3d74de3    1,542     no flow run, CI run at nice 5
+5e64229    3,079     the base and first ECO stage of run release-1.1 (ECO-1
+                     Runs, section 10) and proof runs, CI run at nice 19
 =========  ========  ==========================================================
 
 In the run of 18392ef the sign-off groups took about 11 minutes (bench

@@ -722,12 +722,53 @@ database of run eco1-fix-1) passed at SS and FF, with a worst
 first-sample error of 727 ps against 1,015 ps at both corners, as the
 sweep of eco1-route-6 with the earlier script gave.
 
-10 Not run yet
-==============
+10 Clean-checkout run
+=====================
 
-``make eco1`` has not been run from a clean checkout with an empty build
-folder, so run eco1-fix-1, whose base and first ECO stage were kept from
-earlier runs in its build folder, is not yet the release run of release
-1.1. The integration notes still give release 1.0's views; those of the
-ECO database were built and checked by ``make handoff`` in run eco1-fix-1
-and go into the notes with the release run.
+Run ``release-1.1`` is ``make eco1`` of commit 3d74de3 in a clean clone
+with an empty build folder, so that every stage ran from synthesis on,
+beside proof runs of ``make mutant-proofs`` at up to three threads and,
+during the base's ECO and final stages, one CI run at nice 19. The stages
+took the times below.
+
+.. code-block:: text
+
+   synth: done in 428 s        (patched RTL, reference netlist)
+   synth: done in 512 s
+   floorplan: done in 116 s
+   place: done in 926 s
+   cts: done in 941 s
+   grt: done in 1170 s
+   route: done in 2275 s
+   eco: done in 3086 s
+   final: done in 581 s
+   route: done in 4197 s       (first ECO stage and its detailed route)
+   fix: done in 4342 s
+   final: done in 708 s
+
+The base's final DEF and final Verilog netlist are byte for byte those of
+run release-1.0 (sha1 5fa673e7 and 0aeb6716, the first eight digits), so
+the base targets that ``make signoff`` shares with ``make eco1`` still
+write release 1.0. As in release 1.0's own run, the database files from
+the global route on differ in their sha1 from those of earlier build
+folders, while the placed and clock-tree databases are equal (82474a30
+and 73265b1c).
+
+The first ECO stage printed the same stage lines as in run eco1-route-6,
+and its detailed route the same violation counts (33,341, 4,802, 3,472,
+141, 21, 0) and the same 623,705 um of wire, in 44 min at eight threads
+and 19.4 GB. The repair stage printed the same lines as in run
+eco1-fix-1 (section 7): 125 cells added, setup +20.4 ps at SS and hold
++10.0 ps at FF after repair, no slew or capacitance miss.
+Its detailed route gave the same counts as in run eco1-fix-1 (33,637,
+4,926, 3,331, 192, 49, 14, 14, 0) and 623,606 um of wire, in 54 min at
+eight threads and 19.3 GB.
+
+The final DEF and the final Verilog netlist of the repair stage are byte
+for byte those of run eco1-fix-1 (sha1 38f4f3a7 and 00d4c514), so the
+clean checkout rebuilt the database that sections 7 and 8 sign off.
+The run's own ``signoff run signoff/bonny_jta-eco1.toml --record`` and
+its own checks started at the end of the final stage and had not ended
+when this record was written. Their results, the figures compared with
+the README, and the integration notes' views of release 1.1 are still to
+be recorded from this run.

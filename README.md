@@ -31,8 +31,12 @@ nets that it changed (ECO-1 Runs, sections 3 and 6).
 Run `eco1-fix-1` (`make eco1` of commit d84689d, in a build folder that
 held release 1.0 and the first ECO stage of run eco1-route-6) gave
 **SIGNOFF PASS** for bonny_jta-eco1 (30 passed). Its results are below
-(ECO-1 Runs, sections 7 to 9). It is not yet the release run, because
-`make eco1` has not been run from a clean checkout.
+(ECO-1 Runs, sections 7 to 9). Run `release-1.1`, `make eco1` of commit
+3d74de3 in a clean checkout with an empty build folder, rebuilt release
+1.0's final DEF and netlist byte for byte and then the final DEF and
+netlist of eco1-fix-1 byte for byte (ECO-1 Runs, section 10). Its own
+sign-off and own checks had not ended when this README was written, so
+eco1-fix-1 gives the verdict below.
 
 | Item | Result | Run |
 |---|---|---|
@@ -42,7 +46,7 @@ held release 1.0 and the first ECO stage of run eco1-route-6) gave
 | ECO routing | every signal net routed twice, the second time with no violation after eight iterations, 623,606 um of wire (release 1.0: 595,275) | eco1-fix-1 |
 | `signoff run signoff/bonny_jta-eco1.toml --record` | **SIGNOFF PASS** (30 passed): setup +29.2 ps at SS (release 1.0: +17.1), hold +7.5 ps at FF in func and +4.5 ps in shift, no slew or capacitance miss, port-register spread of clk_core 31.6 ps at SS | eco1-fix-1 |
 | Own checks on the ECO database | reports fail on the clk_core insertion delay alone (448.9 ps SS, 383.9 TT, 352.8 FF); reports-bad, scan-shift (16 chains), scan-shift-bad, xcheck, xcheck-fault, handoff, handoff-bad, alias-sdf and alias-sdf-bad pass; the frame-start sweep on the ECO netlist with delays passes (worst first-sample error 727 ps against 1015 at SS and FF) | eco1-fix-1 |
-| Clean-checkout run of `make eco1` | not run | |
+| Clean-checkout run of `make eco1` | base and both ECO stages rebuilt, final DEF and netlist equal to eco1-fix-1's; sign-off and own checks not ended at this commit | release-1.1 |
 
 The first run to route the ECO database without a violation, eco1-route-6,
 failed sign-off on setup (-55.5 ps at SS), hold (-8.8 ps at FF), slew and
@@ -122,8 +126,8 @@ The items that stay open are listed below.
 | clk_core insertion delay | 438.7 ps SS, 383.2 TT, 356.3 FF against 350 ps | release-1.0, make reports | three trees missed it; an estimate from measured stage delays puts the farthest sinks at about 370 ps for the SW pin, and the latest sinks of the release are the west end of the N-band spine (Bonny-JTA Physical Design, section 11) |
 | Refutation of precompensator mutant 91 | not refuted in 1,280 s, so `make mutant-proofs-bad` fails | make mutant-proofs-bad on 533445b | the two-copy miter is too large for the solver within the limit, while the same flow refutes request_without_start in step 1 (verification plan, section 9.1) |
 | Proofs of survivors 95, 101 and 103 | undecided | make mutant-proofs | limits reached, or a miter that was not built; survivor 90 is proved equivalent on a cut miter (verification plan, section 9.1) |
-| Release 1.1 (ECO-1) clean-checkout run | `make eco1` not run from a clean checkout with an empty build folder; run eco1-fix-1 is SIGNOFF PASS in a build folder that held the base and the first ECO stage | eco1-fix-1 | the base and both ECO routes take about five hours on this machine, with one detailed router at a time |
-| CI time | 1,890 s against the aim of 20 minutes | CI on a clean clone of d84689d | synthesis and placement take most of it (Closure and Release Runs, section 12) |
+| Release 1.1 (ECO-1) clean-checkout run | `make eco1` of 3d74de3 from an empty build folder rebuilt eco1-fix-1's final DEF and netlist; its sign-off and own checks had not ended at this commit | release-1.1 | the run takes about six hours on this machine (the base 2 h 40 min, the two ECO stages 2 h 22 min, then sign-off beside the own checks) |
+| CI time | 1,542 s against the aim of 20 minutes | CI on a clean clone of 3d74de3 | synthesis and placement take most of it (Closure and Release Runs, section 12) |
 
 In shift mode `make place-check` waives the registers behind a clock gate,
 which OpenSTA leaves unclocked, and `signoff` times them itself
