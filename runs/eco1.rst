@@ -769,6 +769,8 @@ for byte those of run eco1-fix-1 (sha1 38f4f3a7 and 00d4c514), so the
 clean checkout rebuilt the database that sections 7 and 8 sign off.
 The run's own ``signoff run signoff/bonny_jta-eco1.toml --record`` and
 its own checks started at the end of the final stage and had not ended
-when this record was written. Their results, the figures compared with
-the README, and the integration notes' views of release 1.1 are still to
-be recorded from this run.
+when this record was written. Their results and the figures compared
+with the README are still to be recorded from this run. The integration
+notes take their tables from the hand-off of run eco1-fix-1 (``make
+handoff-doc`` with ``HANDOFF_RUN=eco1-fix-1``), whose final DEF and netlist
+are those of this run.

@@ -115,9 +115,12 @@ hand-off views (GDS, abstract LEF, netlists, SPEF at SS, TT and FF, SDC of
 func and shift, and Liberty models of func at SS, TT and FF) were built by
 `make handoff` from the final database of release-1.0 and passed every
 view check, and every bad case of `make handoff-bad` failed as it must
-(Closure and Release Runs, section 11.2). The integration notes
-(Bonny-JTA Integration Notes) give their use, the latency of each tree and
-the known misses.
+(Closure and Release Runs, section 11.2). Those of release 1.1 were
+built and checked in the same way from the final database of run
+eco1-fix-1 (ECO-1 Runs, section 8). The integration notes (Bonny-JTA
+Integration Notes) give their use and, from eco1-fix-1's hand-off, the
+latency of each tree, the hold buffers, the port slacks and the known
+misses.
 
 The items that stay open are listed below.
 
