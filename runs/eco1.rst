@@ -769,8 +769,15 @@ for byte those of run eco1-fix-1 (sha1 38f4f3a7 and 00d4c514), so the
 clean checkout rebuilt the database that sections 7 and 8 sign off.
 The run's own ``signoff run signoff/bonny_jta-eco1.toml --record`` and
 its own checks started at the end of the final stage and had not ended
-when this record was written. Their results and the figures compared
-with the README are still to be recorded from this run. The integration
+when this record was written. Of the own checks, these had ended by
+then: ``make reports`` failed on the clk_core insertion delay alone
+(448.94, 383.85 and 352.78 ps at SS, TT and FF, with hold buffers at
+5.82% and SLVT at 17.10%, as in run eco1-fix-1), the bad cases of
+reports failed as they must, the scan shift simulation passed and its
+broken chain failed, and the four-state check passed on the patched
+sources while its fault gave 1,200 unknown samples. The sign-off
+verdict, the other own checks and the figures compared with the README
+are still to be recorded from this run. The integration
 notes take their tables from the hand-off of run eco1-fix-1 (``make
 handoff-doc`` with ``HANDOFF_RUN=eco1-fix-1``), whose final DEF and netlist
 are those of this run.
