@@ -63,10 +63,12 @@ pslverr         out  1      pclk      S     APB error
 A tone is taken in a cycle in which tone_valid and tone_ready are both
 high. tone_ready is low in the cycle after every taken tone, so the port
 takes at most one tone every two cycles. Otherwise it is high, except during
-core reset and while a sign word that the ingest needs is being fetched.
-Such a fetch stalls the port only in the first three cycles after core reset
-ends (sign word 0) and after an APB write to one of the three sign words
-that the ingest holds (word 0, the word in use and the next one). The
+core reset and while a sign word that the next tone can need is being
+fetched, which is word 0 and the word of the next tone in order. Such a
+fetch stalls the port only in the first three cycles after core reset ends
+(sign word 0) and for at most three cycles after an APB write to one of
+those two words. A write to the word after them, which the ingest also
+holds, is fetched again without a stall. The
 sequence rules are in the specification (Bonny-JTA Joint-Transmission
 Aligner, section 2.1).
 
@@ -104,7 +106,11 @@ section 4.3).
 The APB port follows APB3 with wait states. The ID register is answered
 from pclk in the access phase. Every other register lives on clk_core and
 is reached through a toggle handshake. Such an access completes between four
-and eight pclk cycles after its access phase begins. An access to an address
+and eight pclk cycles after its access phase begins. A PEER_SEL write is
+held in the core until its snapshot is taken (section 3). The copy waits
+for at most one three-cycle write-back and one three-word read of the
+tracker, so such a write completes up to two pclk cycles later than other
+writes. An access to an address
 that is not listed completes with pslverr high and prdata 0. A write to a
 read-only register is ignored without an error.
 
@@ -189,27 +195,30 @@ pclk side leaves reset (the first row of the table). The read is then
 executed again, clears the counts a second time, and completes with
 pslverr low and only the events counted since the first clear.
 
-The effect of rst_core_n alone is listed below. The pclk side sees the core
-reset from its assertion until the second pclk edge after rst_core_n rises.
+The effect of rst_core_n alone is listed below. The pclk side registers the
+output of its synchroniser of the core reset once before using it, so it
+sees the core reset from the second pclk edge after its assertion until the
+third pclk edge after rst_core_n rises. Every pclk register of the
+handshake and the response sees it at the same edge.
 
 ===================================  ==================================  ====================================
 rst_core_n                           Counts                              APB transfer
 ===================================  ==================================  ====================================
-low at P0, or released between P-2   restart from 0 with the reset       pslverr high and prdata 0,
-and P0                                                                   completes at P2
-asserted after P0 and first seen     restart from 0 with the reset, and  pslverr high and prdata 0,
+asserted before P-1, or released     restart from 0 with the reset       pslverr high and prdata 0,
+between P-3 and P0                                                       completes at P2
+asserted after P-1 and first seen    restart from 0 with the reset, and  pslverr high and prdata 0,
 at P1, P2 or P3                      the counts before it are lost,      completes at P3, P4 or P5
                                      whether or not C4 has passed
-asserted after P3                    cleared at C4 and returned, then    completed at P4 with the counts
+asserted after P2                    cleared at C4 and returned, then    completed at P4 with the counts
                                      restart from 0 with the reset
 ===================================  ==================================  ====================================
 
 An alias read that completes with pslverr has therefore lost the counts of
 its interval, while one that presetn abandons may have lost them, and no
-register shows which. A reset asserted inside the capture window of a pclk
-edge can be seen at that edge or the next, so near P3 the last two rows of
-the rst_core_n table are free, and a release near P-2 can be seen one edge
-later. These two windows are as wide as a flop's setup and hold window, not
+register shows which. A core reset asserted inside the capture window of a
+pclk edge can be taken at that edge or the next, so near P2 the last two
+rows of the rst_core_n table are free, and a release near P-3 can be seen
+one edge later. These two windows are as wide as a flop's setup and hold window, not
 a clock cycle.
 
 3 Registers
@@ -269,10 +278,13 @@ Offset   Name           Type  Reset       Fields
 ..0x4FC                                   reads return 0
 =======  =============  ====  ==========  =================================================
 
-The snapshot registers hold the values of the peer named in PEER_SEL as they
-stood when the write to PEER_SEL was applied. The copy is taken between
-tracker operations, so it shows the peer either wholly before or wholly
-after an update, never a mix. The snapshot of a peer that is not valid reads
+A write to PEER_SEL copies the named peer into the snapshot registers and
+completes only once the copy is in place, so every SNAP read that begins
+after the write has completed shows that peer. The copy is read beside a
+running update or prediction but never across an update's write of the
+peer's words, so it shows the peer either wholly before or wholly after an
+update, never a mix. The registers then hold until the next PEER_SEL write
+or core reset. The snapshot of a peer that is not valid reads
 valid = 0 with the stored words, which are undefined after power-up.
 
 The PRED registers are written at the end of every prediction, taken or
@@ -286,14 +298,17 @@ Requests that can meet on one resource, and the outcome, are listed below.
 ===================================  =========================================================
 Requests                             Outcome
 ===================================  =========================================================
-PEER_SEL write and an update of the  The snapshot is taken before or after the update,
-same peer                            whichever comes first to the tracker; the order is free.
+PEER_SEL write and an update of the  The snapshot is taken before or after the update's write
+same peer                            of the peer; the order is free. The PEER_SEL write
+                                     completes once the snapshot is taken.
 Transmit start and an update         The one that reaches the tracker second waits. An update
                                      waits at most one prediction, within its 600 cycles.
 Ingest sign fetch and tracker read   The ingest has priority. The tracker waits a cycle.
 SIGN write and tracker write         The tracker has priority. The APB write waits.
 SIGN write during a sounding         A tone uses the table as it stood when its 64-tone word
-                                     was fetched. A write to the word in use causes a refetch.
+                                     was fetched. A write to a word that the ingest holds
+                                     causes a refetch, and only the next tone's word stalls
+                                     the port for it.
 Core register write and core reset   The write completes with pslverr and has no effect.
 APB access and presetn               The access is abandoned. Both halves of the handshake
                                      are cleared. An alias read loses its counts when presetn

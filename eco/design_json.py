@@ -6,7 +6,7 @@
 import json
 import sys
 
-design_file, source = sys.argv[1], sys.argv[2]
+design_file, source, tests = sys.argv[1], sys.argv[2], sys.argv[3:]
 design = json.load(open(design_file))
 
 
@@ -18,5 +18,6 @@ def moved(path):
 
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+design["bench"]["plusargs"] += [f"+test={test}" for test in tests]
 json.dump(design, sys.stdout, indent=2)
 print()

@@ -16,10 +16,11 @@ export PLATFORM        = asap7
 export DESIGN_NAME     = bonny_jta
 export DESIGN_NICKNAME = bonny_jta
 
-# The simulation models of the macros stay out, since synthesis takes the
+# The patched copy of the sources under build/source is synthesized. The
+# simulation models of the macros stay out, since synthesis takes the
 # macros from their Liberty views as black boxes.
 VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(filter-out rtl/models/%,\
-                   $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')))
+                   $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/build/source/design.json"))["files"]))')))
 export VERILOG_FILES
 export SDC_FILE        = $(PROJECT_DIR)/constraints/bonny_jta.flow.sdc
 

@@ -8,9 +8,10 @@
 # Source checks and the layout run go side by side, and the checks on
 # the placed database run side by side once placement is done
 ci:
+	$(MAKE) source
 	$(MAKE) -j 2 --output-sync=target FLOW_CORES=12 ci-source ci-layout
 
-ci-source: model cases-check xcheck xcheck-fault function eco1-function
+ci-source: model cases-check xcheck xcheck-fault function
 
 # The flow's stages run their ORFS steps in order, so they get one job
 # slot of their own. With the slots of the -j 2 above, the synthesis

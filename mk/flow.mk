@@ -13,9 +13,10 @@ FLOW_CORES ?= 12
 # and are freed only for hold repair after the clock tree.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
-FLOW_RTL = $(filter-out rtl/models/%,\
+# The flow synthesizes the patched copy of the sources (source.mk)
+FLOW_RTL = $(addprefix $(SOURCE_DIR)/,$(filter-out rtl/models/%,\
              $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
-                     || echo design.json))
+                     || echo design.json)))
 
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
@@ -35,9 +36,9 @@ ECO_INPUTS       = $(FLOW_SDC) flow/stage.sh flow/eco.tcl
 
 .PHONY: synth floorplan place cts grt route eco final
 
-synth:
+synth: source
 	@mkdir -p $(FLOW_WORK)
-	flow/stage.sh synth design.json flow/canonicalize.tcl $(FLOW_RTL)
+	flow/stage.sh synth $(DESIGN_JSON) flow/canonicalize.tcl $(FLOW_RTL)
 
 floorplan: synth
 	flow/stage.sh floorplan $(FLOORPLAN_INPUTS)

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 include  = ["signoff/bonny_jta.limits.toml", "signoff/bonny_jta.common.toml"]
-design   = "design.json"
+design   = "build/source/design.json"
 patience = 4
 
 [files]
