@@ -901,9 +901,8 @@ Release 1.1 is release 1.0 with ECO-1, the interval error counts. Firmware
 reads the four error counts (SEQUENCE and REFUSED in ERRORS, LATE and
 UNDERRUN in TX_ERRORS) once per measurement interval and must restart them
 without a block reset, because a core reset also restarts the time base and
-the tracker. Release 1.0 stays frozen and make still rebuilds it. The
-change is a patch to a copy of apb_regs, built into release 1.0's final
-database as an ECO. The changes are listed below.
+the tracker. The change is a patch to a copy of apb_regs, built into
+release 1.0's final database as an ECO. The changes are listed below.
 
 ===============================================  ==================  ==============================================
 Change                                           Files               Reason
@@ -960,3 +959,37 @@ router could not route the changed nets alone on the routed block, so
 every signal net is routed again, and the clock figures and the stamped
 clk_tx window are measured again on the ECO database. These are the goals
 of the ECO's sign-off configuration.
+
+9.3 Release 1.2
+---------------
+
+Release 1.2 is release 1.1 with three repairs of the RTL, made as one more
+patch to the copy of the frozen sources and laid out afresh from that copy.
+The changes are listed below.
+
+===============================================  ==================  ==============================================
+Change                                           Files               Reason
+===============================================  ==================  ==============================================
+The snapshot is read from the tracker macros     peer_tracker,       A PEER_SEL write completed before the copy,
+beside a running operation, in cycles that       apb_regs            which waited behind every pending update and
+leave both read ports free and never across a                        prediction, so SNAP reads showed the previous
+write-back, and a write-back waits for a copy                        snapshot for up to an update.
+already started. The PEER_SEL write completes
+once the copy is loaded (Bonny-JTA Interface
+Specification, section 3). The sequencer's
+snapshot program is removed.
+tone_ready is held low only for a refetch of     tone_ingest         A write that met the prefetch of the word after
+word 0 or of the word of the next tone in                            the next one stalled the port for four or five
+order (Bonny-JTA Interface Specification,                            cycles.
+section 2.1).
+The output of the pclk synchroniser of the       apb_regs            The reset asserts asynchronously, so one pclk
+core reset is registered once before it steers                       edge could see it in pready but not in waiting
+the handshake and the responses, so the pclk                         and leave the transfer without pready.
+side sees the core reset one edge later
+(Bonny-JTA Interface Specification, section
+2.4).
+===============================================  ==================  ==============================================
+
+The other resets that cross a domain put the registers that they reach
+into reset and steer no register that stays out of it, except the clk_tx
+reset in precomp, which frame_cut already registers once on clk_core.

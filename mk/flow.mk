@@ -36,9 +36,11 @@ ECO_INPUTS       = $(FLOW_SDC) flow/stage.sh flow/eco.tcl
 
 .PHONY: synth floorplan place cts grt route eco final
 
+# The copy's design.json also lists the bench runs, so synthesis is
+# stamped with the file list of design.json and the patched files alone
 synth: source
 	@mkdir -p $(FLOW_WORK)
-	flow/stage.sh synth $(DESIGN_JSON) flow/canonicalize.tcl $(FLOW_RTL)
+	flow/stage.sh synth design.json flow/canonicalize.tcl $(FLOW_RTL)
 
 floorplan: synth
 	flow/stage.sh floorplan $(FLOORPLAN_INPUTS)
