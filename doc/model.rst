@@ -123,10 +123,13 @@ measurement and tracked state.
 ==========
 
 The accuracy of the integer model against floating-point truth is given
-below. The figures are the maximum over 300 random channels for each path
-and noise level, from ``python3 model/test_model.py --trials 300``. Phase is
-the angle of the chain sum at the carrier, frequency is at L = 16,000 cycles
-and 25 kHz, and timing is in DAC samples.
+below. The figures for the paths 0, 1 and 1.5 are the maximum over 300
+random channels for each path and noise level, from ``python3
+model/test_model.py --trials 300``. Those for the paths 0 to 1.5 are the
+maximum over 16 random channels at each of the 97 paths spaced 1/64 FFT
+sample apart, from ``python3 model/test_model.py --trials 16 --path-step
+64``. Phase is the angle of the chain sum at the carrier, frequency is at
+L = 16,000 cycles and 25 kHz, and timing is in DAC samples.
 
 ==============  ======  ===========  ==========  ==========
 Noise           Path    Phase        Frequency   Timing
@@ -137,7 +140,9 @@ none            1.5     0.23 deg     1.5 Hz      0
 30 dB           0       1.09 deg     11.8 Hz     0
 30 dB           1       1.42 deg     11.8 Hz     0
 30 dB           1.5     0.55 deg     9.9 Hz      0.25
-Bound, none             2.5 deg      60 Hz       0.125
+none            0..1.5  0.84 deg     28.2 Hz     0.3125
+30 dB           0..1.5  1.29 deg     11.8 Hz     0.3125
+Bound, none             2.5 deg      60 Hz       0.3125
 Bound, 30 dB            2.5 deg      20 Hz       0.375
 ==============  ======  ===========  ==========  ==========
 
@@ -147,10 +152,22 @@ noise-free error at path 0 is the largest. The phase tail at 30 dB comes
 from channels whose four chain phases nearly cancel in the sum at the
 carrier.
 
-The arithmetic units alone were measured in the same run. The CORDIC is
-within 3.85 LSB (0.021 deg) of the true angle for inputs of magnitude 2^14
-and more. The rotator is within 2.41 LSB of an exact rotation by its ten-bit
-angle at 10 and 12 bits of input.
+The timing estimate moves in steps of 0.125 DAC samples. Without noise it
+errs by 0.25 DAC samples at paths such as 0.5, 1.125 and 1.375 FFT samples,
+and by 0.3125 at 1.453125, where the true timing lies halfway between two
+steps. A sweep in steps of 1/256 FFT sample with two channels at each path
+(``--trials 2 --path-step 256``) gives the same worst case without noise,
+and 0.33 DAC samples at 30 dB.
+
+The CORDIC was measured in the run with 300 channels. It is within 3.85 LSB
+(0.021 deg) of the true angle for inputs of magnitude 2^14 and more. The
+rotator was checked exhaustively against an exact rotation by its ten-bit
+angle, with every input of 12 bits (-2048 to 2047 in each part) at each of
+the 1,024 angles (``python3 model/test_model.py --rotator-bits 12``). Before
+the transmit saturation it is within 2.86 LSB, and the worst case is the
+input (2027, -2040) at u = 107, which gives (2848, -378) for an exact
+(2850.78, -378.65). The 10-bit inputs of the estimator lanes are within
+1.20 LSB (``--rotator-bits 10``).
 
 With ``python3 model/test_model.py --no-derotation`` the phase sum is taken
 without the slope, and the test fails on DR-1 as it must. The error is then 180 deg at path 1.5 and

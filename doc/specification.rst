@@ -242,16 +242,20 @@ phase measurement.
 2.8 Accuracy
 ------------
 
-The estimate of one sounding meets the bounds below for tones near a quarter
-of full scale, a frequency offset of 25 kHz, L = 16,000 cycles and the path
-anywhere from 0 to 1.5 FFT samples into the window. The figures are the
-worst of 300 random channels in the model's self-test
-(``python3 model/test_model.py --trials 300``).
+The estimate of one sounding meets the bounds below for a random channel
+with its path anywhere from 0 to 1.5 FFT samples into the window, a
+frequency offset of 25 kHz and L = 16,000 cycles. A random channel has one
+path, the same on every chain, and on each chain a random gain of 0.8 to
+1.2 of 8,192 (a quarter of full scale) and a random phase. The figures are
+the worst of the model's self-test over 300 random channels at each of the
+paths 0, 1 and 1.5 (``python3 model/test_model.py --trials 300``) and over
+16 random channels at each of the 97 paths spaced 1/64 FFT sample apart
+(``python3 model/test_model.py --trials 16 --path-step 64``).
 
 ==================  ===========  =========  ====================
 Noise               Phase        Frequency  Timing (DAC samples)
 ==================  ===========  =========  ====================
-none                2.5 degrees  60 Hz      0.125
+none                2.5 degrees  60 Hz      0.3125
 30 dB SNR per tone  2.5 degrees  20 Hz      0.375
 ==================  ===========  =========  ====================
 

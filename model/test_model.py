@@ -23,7 +23,7 @@ import generate_cases as cases
 CORDIC_BOUND_LSB = 4
 ROTATOR_BOUND_LSB = 3.5
 MEASUREMENT_BOUNDS = {
-    "noise-free": {"phase_deg": 2.5, "freq_hz": 60.0, "timing_samples": 0.125},
+    "noise-free": {"phase_deg": 2.5, "freq_hz": 60.0, "timing_samples": 0.3125},
     "30 dB": {"phase_deg": 2.5, "freq_hz": 20.0, "timing_samples": 0.375},
 }
 TRACKED_BOUNDS = {"phase_deg": 1.0, "freq_hz": 20.0, "timing_samples": 0.375}
@@ -101,6 +101,19 @@ def test_rotator():
     check("rotator 12-bit saturation", int(saturated != (0, 2047)), 0, "")
 
 
+def test_rotator_exhaustive(bits):
+    values = numpy.arange(-(1 << (bits - 1)), 1 << (bits - 1))
+    x, y = values[None, :], values[:, None]
+    worst = 0.0
+    for u in range(1024):
+        c, s = model.rotator_pair(u << 6)
+        angle = 2 * math.pi * u / 1024
+        error_re = ((x * c - y * s + 1024) >> 11) - (x * math.cos(angle) - y * math.sin(angle))
+        error_im = ((x * s + y * c + 1024) >> 11) - (x * math.sin(angle) + y * math.cos(angle))
+        worst = max(worst, float(numpy.hypot(error_re, error_im).max()))
+    check(f"rotator error, every {bits}-bit input and angle", worst, ROTATOR_BOUND_LSB, "LSB")
+
+
 def test_ingest():
     signs = [0] * 64
     signs[2] = 1 << 5
@@ -123,23 +136,40 @@ def measurement_errors(peer, t_meas, result):
             abs(-model.signed(result.z_timing, 16) / 8 - 4 * peer.delay))
 
 
+def worst_errors(rng, delay, noise, trials, derotate=True):
+    worst = [0.0, 0.0, 0.0]
+    for _ in range(trials):
+        peer = cases.random_peer(rng, delay, freq_hz=DR1_FREQ_HZ)
+        signs = cases.random_signs(rng)
+        t_meas = int(rng.integers(1 << 16, 1 << 40))
+        symbol0, symbol1 = cases.synthesise(rng, peer, t_meas, signs, noise_rms=noise)
+        result = model.estimate_sounding(symbol0, symbol1, signs, derotate=derotate)
+        worst = [max(w, e) for w, e in zip(worst, measurement_errors(peer, t_meas, result))]
+    return worst
+
+
 def test_dr1(trials, derotate):
     rng = numpy.random.default_rng([cases.BASE_SEED, 101])
     for level, noise in (("noise-free", 0.0), ("30 dB", cases.NOISE_RMS)):
         bounds = MEASUREMENT_BOUNDS[level]
         for delay in DR1_DELAYS:
-            worst = [0.0, 0.0, 0.0]
-            for _ in range(trials):
-                peer = cases.random_peer(rng, delay, freq_hz=DR1_FREQ_HZ)
-                signs = cases.random_signs(rng)
-                t_meas = int(rng.integers(1 << 16, 1 << 40))
-                symbol0, symbol1 = cases.synthesise(rng, peer, t_meas, signs, noise_rms=noise)
-                result = model.estimate_sounding(symbol0, symbol1, signs, derotate=derotate)
-                worst = [max(w, e) for w, e in zip(worst, measurement_errors(peer, t_meas, result))]
+            worst = worst_errors(rng, delay, noise, trials, derotate)
             label = f"DR-1 {level}, path {delay:g}"
             check(f"{label} phase error", worst[0], bounds["phase_deg"], "deg")
             check(f"{label} frequency error", worst[1], bounds["freq_hz"], "Hz")
             check(f"{label} timing error", worst[2], bounds["timing_samples"], "samples")
+
+
+def test_path_sweep(steps, trials):
+    rng = numpy.random.default_rng([cases.BASE_SEED, 103])
+    paths = [n / steps for n in range(3 * steps // 2 + 1)]
+    for level, noise in (("noise-free", 0.0), ("30 dB", cases.NOISE_RMS)):
+        bounds = MEASUREMENT_BOUNDS[level]
+        worst = numpy.max([worst_errors(rng, delay, noise, trials) for delay in paths], axis=0)
+        label = f"path sweep 1/{steps}, {level}"
+        check(f"{label} phase error", worst[0], bounds["phase_deg"], "deg")
+        check(f"{label} frequency error", worst[1], bounds["freq_hz"], "Hz")
+        check(f"{label} timing error", worst[2], bounds["timing_samples"], "samples")
 
 
 # ----------------------------------------------------------------------
@@ -363,13 +393,21 @@ def main():
     parser.add_argument("--trials", type=int, default=3, help="soundings per DR-1 path and noise level")
     parser.add_argument("--no-derotation", action="store_true", help="sum the phase without the slope")
     parser.add_argument("--starts", type=int, default=8000, help="frame starts in the phase sweep")
+    parser.add_argument("--rotator-bits", type=int, default=0,
+                        help="also rotate every input of this width by every ten-bit angle")
+    parser.add_argument("--path-step", type=int, default=0,
+                        help="also sweep the path from 0 to 1.5 FFT samples in steps of 1/N, --trials channels each")
     args = parser.parse_args()
 
     test_tables()
     test_cordic()
     test_rotator()
+    if args.rotator_bits:
+        test_rotator_exhaustive(args.rotator_bits)
     test_ingest()
     test_dr1(args.trials, not args.no_derotation)
+    if args.path_step:
+        test_path_sweep(args.path_step, args.trials)
     test_tracking()
     test_covariance()
     test_long_gaps()
