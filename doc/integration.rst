@@ -346,9 +346,12 @@ APB outputs       pclk      5234.4    305.7    225.4    179.6
 Each domain has one active-low reset. Assertion is asynchronous and
 deassertion is synchronized inside the block, so the top may assert the
 resets in any order and alone. Each must last at least its minimum below,
-which is four cycles of the slowest clock it reaches. The effect of each
-alone is given in the specification (Bonny-JTA Joint-Transmission Aligner,
-section 6.2) and summarized below.
+which is four cycles of the slowest clock it reaches. Each reset must see
+its minimum of every clock that it reaches while it is asserted, the
+power-up reset included, so a reset taken while one of those clocks is
+stopped is repeated once it runs. The effect of each alone is given in the
+specification (Bonny-JTA Joint-Transmission Aligner, section 6.2) and
+summarized below.
 
 ==========  =======  ===================================================================
 Reset       Minimum  Effect alone
@@ -356,19 +359,23 @@ Reset       Minimum  Effect alone
 rst_core_n  40 ns    clears the core, the core half of every crossing and, through
                      reset crossings, the pclk half of the APB handshake and the clk_tx
                      side of every delay line. tone_ready, tx_ready and tx_start_ready
-                     are 0, and a core register access is answered with pslverr
+                     are 0, and a core register access is answered with pslverr. A
+                     frame in progress ends, and its remaining beats are not taken, so
+                     the PHY drops them. A tone, beat or start taken at the clk_core
+                     edge at which rst_core_n is first seen is dropped
 rst_tx_n    12.5 ns  clears the clk_tx side and, through a reset crossing, the core half
                      of every delay line and the start queue. A frame in progress ends,
                      and core registers keep their values
 presetn     40 ns    clears the APB handshake on both sides. pready is 0 and core
-                     registers keep their values
+                     registers keep their values, but a write that it abandons may or
+                     may not take effect
 ==========  =======  ===================================================================
 
 The macros keep their contents through every reset. After the last reset
-ends, every port can take a transfer in its first cycle, except that
-tone_ready rises three clk_core cycles after rst_core_n ends and
-tx_start_ready at most 50 clk_core cycles after the later of rst_core_n and
-rst_tx_n.
+ends, every port can take a transfer in its first cycle, except that a
+tone can first be taken at the sixth clk_core edge after rst_core_n rises,
+and tx_start_ready rises at most 50 clk_core cycles after the later of
+rst_core_n and rst_tx_n ends.
 
 7 Scan
 ======

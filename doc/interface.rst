@@ -65,10 +65,11 @@ high. tone_ready is low in the cycle after every taken tone, so the port
 takes at most one tone every two cycles. Otherwise it is high, except during
 core reset and while a sign word that the next tone can need is being
 fetched, which is word 0 and the word of the next tone in order. Such a
-fetch stalls the port only in the first three cycles after core reset ends
-(sign word 0) and for at most three cycles after an APB write to one of
-those two words. A write to the word after them, which the ingest also
-holds, is fetched again without a stall. The
+fetch stalls the port only after core reset, so that a tone can first be
+taken at the sixth clk_core edge after rst_core_n rises (sign word 0), and
+for at most three cycles after an APB write to one of those two words. A
+write to the word after them, which the ingest also holds, is fetched again
+without a stall. The
 sequence rules are in the specification (Bonny-JTA Joint-Transmission
 Aligner, section 2.1).
 
@@ -79,12 +80,13 @@ A transmit start is taken when tx_start_valid and tx_start_ready are both
 high, and a beat when tx_valid and tx_ready are both high. tx_start_ready is
 high only when no frame is open, the core and clk_tx sides are out of reset,
 the clk_tx reference is ready (Bonny-JTA Joint-Transmission Aligner,
-section 5.1), and the previous frame's last beat has been taken. tx_ready
-is low from the start until the prediction is done and the zero words are
-written, and afterwards low only while the delay lines are full. The beats of a refused
+section 5.1), the previous frame's last beat has been taken, and fewer than
+four accepted frames wait for their start requests. tx_ready is low from the
+start until the prediction is done and the zero words are written, and
+afterwards low only while the delay lines are full. The beats of a refused
 frame, and the remaining beats of a frame cut by rst_tx_n, are taken at one
 a cycle and discarded through tx_last. A beat offered with no open frame is
-not taken.
+not taken, nor are the remaining beats of a frame cut by rst_core_n.
 
 2.3 DAC bus
 -----------
@@ -110,15 +112,16 @@ and eight pclk cycles after its access phase begins. A PEER_SEL write is
 held in the core until its snapshot is taken (section 3). The copy waits
 for at most one three-cycle write-back and one three-word read of the
 tracker, so such a write completes up to two pclk cycles later than other
-writes. An access to an address
-that is not listed completes with pslverr high and prdata 0. A write to a
-read-only register is ignored without an error.
+writes. An access to an address that is not listed completes in its first
+access cycle with pslverr high and prdata 0. A write to a read-only
+register is ignored without an error.
 
 While the core is in reset, as seen through the core reset's synchroniser in
 the pclk domain, an access to a core register completes in its access phase
 with pslverr high, prdata 0 and no effect. An access already in flight when
 the core enters reset completes the same way. It is never reported done
-without its effect (design-review finding DR-6).
+without its effect (design-review finding DR-6). A SIGN write may still have
+been written into the table, which the reset does not clear.
 
 ERRORS_RC and TX_ERRORS_RC are read-and-clear aliases of ERRORS and
 TX_ERRORS on clk_core. A read of an alias returns the fields of its
@@ -309,11 +312,18 @@ SIGN write during a sounding         A tone uses the table as it stood when its 
                                      was fetched. A write to a word that the ingest holds
                                      causes a refetch, and only the next tone's word stalls
                                      the port for it.
-Core register write and core reset   The write completes with pslverr and has no effect.
+Core register write and core reset   The write completes with pslverr and has no effect. A
+                                     SIGN write may still have been written into the table,
+                                     which the reset does not clear.
 APB access and presetn               The access is abandoned. Both halves of the handshake
-                                     are cleared. An alias read loses its counts when presetn
-                                     asserts from C3 until P3; from C3 to C4 the outcome is
-                                     free in silicon (section 2.4).
+                                     are cleared. A write that presetn abandons may or may
+                                     not take effect. An alias read loses its counts when
+                                     presetn asserts from C3 until P3; from C3 to C4 the
+                                     outcome is free in silicon (section 2.4).
+Write to FREQ_SCALE, RX_LATENCY,     Each setting is read once per operation, so the
+R_PHASE to Q_TIMING, LEADER or       operation uses the old or the new value. A prediction
+TX_LATENCY and an update or a        reads TX_LATENCY twice and may use one value for R and
+prediction that reads it             the other for its refusal.
 Two starts in one frame              Impossible: tx_start_ready stays low until tx_last.
 Start count reached while a frame    The next frame's first word leaves two clk_tx cycles
 plays                                after the current frame's last word taken from the

@@ -109,7 +109,9 @@ a new sounding and abandons one in progress. Every other tone must be the
 next in order and carry the same ``tone_peer``. A tone that is out of order
 or from another peer is accepted and dropped, the sounding is abandoned,
 and ERRORS.SEQUENCE is incremented. The ingest then drops tones until the
-next symbol 0 tone 0.
+next symbol 0 tone 0. A new symbol 0 tone 0 that abandons a sounding also
+increments ERRORS.SEQUENCE. A tone with no sounding in progress is dropped
+without a count.
 
 2.2 Tone format and LTF sign
 ----------------------------
@@ -307,8 +309,9 @@ A measurement of peer p at t_meas is processed in this order.
    - Ppt' = sat32(Ppt + Pft * dk), Pft' = Pft
    - a variance that saturates sets its covariance terms to 0: Ppf' = Ppt' = 0
      when Ppp' saturates, Ppf' = Pft' = 0 when Pff' saturates, and
-     Ppt' = Pft' = 0 when Ptt' saturates. Without this the clamped matrix is no
-     longer positive definite and the filter diverges after long gaps.
+     Ppt' = Pft' = 0 when Ptt' saturates. The zeroing applies to the results,
+     after Ppp' is formed. Without this the clamped matrix is no longer
+     positive definite and the filter diverges after long gaps.
 
 3. Update phase with e = wrap32(phase_meas - phase) >>> 12.
 4. Update frequency with e = sat32((freq_meas - freq) >>> 13).
@@ -475,9 +478,9 @@ An on-time frame whose line holds sample 0 when it is read sends its first
 sample within 1.015 ns either side of its due time R + D x 1.5625 ns. This
 holds for any phase of clk_tx and a frequency offset of up to 5 ppm
 between clk_tx and clk_core, once both clocks have run without a stop or a
-step for the 100 clk_core cycles before R. Jitter of the two clocks adds to
-it. The terms of the figure are listed below. At the nominal path delay
-the bound is 812.5 ps.
+step from 100 clk_core cycles before R until the first sample leaves.
+Jitter of the two clocks adds to it. The terms of the figure are listed
+below. At the nominal path delay the bound is 812.5 ps.
 
 ======================  ========  ====================================================
 Term                    Bound     Cause
@@ -683,8 +686,12 @@ rst_core_n  40 ns    Clears the time base, valid flags, sounding, estimator, tra
                      line, the start queue and the clk_tx reference with its copy of tx_count.
                      Through reset crossings it also clears the pclk half of the handshake,
                      the clk_tx half of every delay line, tx_count and tx_parity. tone_ready, tx_ready
-                     and tx_start_ready are 0 during reset. An APB access to a core register
-                     is answered with pslverr and has no effect.
+                     and tx_start_ready are 0 during reset. A frame in progress ends, and its
+                     remaining beats are not taken, so the PHY drops them. A tone, beat or
+                     start taken at the clk_core edge at which rst_core_n is first seen is
+                     dropped. An APB access to a core register is answered with pslverr and
+                     has no effect, but a SIGN write may still have been written into the
+                     table, which the reset does not clear.
 rst_tx_n    12.5 ns  Clears tx_count, tx_parity, the read side of every delay line and dac_valid.
                      Through a reset crossing it clears the core half of every delay line,
                      the start queue and the clk_tx reference with its copy of tx_count. A
@@ -692,13 +699,17 @@ rst_tx_n    12.5 ns  Clears tx_count, tx_parity, the read side of every delay li
                      through tx_last. tx_ready and tx_start_ready are 0 while the clk_tx
                      side is in reset. Core registers, TX_ERRORS included, keep their values.
 presetn     40 ns    Clears the pclk half of the APB handshake, and through a reset crossing
-                     the core half. Core registers keep their values, but a read-and-clear
-                     that it interrupts may already have cleared its counts (below). pready
-                     is 0 in reset.
+                     the core half. Core registers keep their values, but a write that it
+                     abandons may or may not take effect, and a read-and-clear that it
+                     interrupts may already have cleared its counts (below). pready is 0 in
+                     reset.
 ==========  =======  ===========================================================================
 
-Each minimum is four cycles of the slowest clock that the reset reaches. The
-macros keep their contents through every reset.
+Each minimum is four cycles of the slowest clock that the reset reaches.
+Because the flops reset on their own clock's edges, each reset must see its
+minimum of every clock that it reaches while it is asserted, the power-up
+reset included, so a reset taken while one of those clocks is stopped is
+repeated once it runs. The macros keep their contents through every reset.
 
 Either of rst_core_n and rst_tx_n clears tx_count and its copy on clk_core
 together, and the copy leaves reset first. The clk_core side of either
@@ -719,12 +730,12 @@ and one that is playing are cleared with the delay lines and never play.
 None of these frames is counted in ERRORS or TX_ERRORS.
 
 After the last reset ends, every port can take a transfer in its first
-cycle, with three exceptions. tone_ready rises three clk_core cycles after
-rst_core_n ends, once sign word 0 has been fetched. tx_start_ready rises
-once the first clk_tx reference is ready, at most 50 clk_core cycles after
-the later of rst_core_n and rst_tx_n ends. A core register access over APB
-takes effect only once the core side has left reset, which takes three
-clk_core cycles.
+cycle, with three exceptions. A tone can first be taken at the sixth
+clk_core edge after rst_core_n rises, once sign word 0 has been fetched.
+tx_start_ready rises once the first clk_tx reference is ready, at most 50
+clk_core cycles after the later of rst_core_n and rst_tx_n ends. A core
+register access over APB takes effect only once the core side has left
+reset, which takes three clk_core cycles.
 
 A read of ERRORS_RC or TX_ERRORS_RC clears its two counts in the clk_core
 cycle in which the core takes the read data, three clk_core cycles after

@@ -323,27 +323,28 @@ prdata 0, and the register keeps its reset value. An access that begins
 after the reset pin rises may complete either way, but pslverr must mean
 no effect and a clean completion must mean the write took effect. Under
 presetn alone the access is abandoned by the master, and the register holds
-either the old or the new value.
+either the old or the new value. These rules are checked on R_PHASE. A SIGN
+write is outside them, because it may be written into the table while it
+completes with pslverr (Bonny-JTA Interface Specification, section 2.4).
 
 6 Open questions and limits
 ===========================
 
-The specification leaves the points below open, and the bench checks them
-as loosely as the text allows.
+The specification leaves the first three points below open, and the bench
+checks them as loosely as the text allows. The last two are limits of the
+bench.
 
 * Whether the four to eight pclk cycles of a core access count from the
   first or the second access-phase edge. The bench accepts 3 to 9.
-* How soon the transmit ports are ready after a reset ends, and from which
-  edge the three cycles of tone_ready count. The bench offers every
-  transfer in the first cycle, allows four cycles on the tone port and
-  bounds the transmit ports only by a time-out.
+* How soon the transmit ports are ready after a reset ends. The bench
+  offers every transfer in the first cycle and bounds the transmit ports
+  only by a time-out.
 * Which sign words count as held while the ingest crosses a 64-tone
   boundary. The bench lets a write to the word before the offered tone's
   word, or to either of the two after it, stall the port.
-* Whether a new symbol 0 tone 0 that abandons a sounding counts in
-  ERRORS.SEQUENCE, and how often a sounding abandoned by a wrong tone is
-  counted. The bench checks only that an abandoned sounding counts at least
-  once.
+* ERRORS.SEQUENCE, which counts every abandoned sounding once, a restart
+  by a new symbol 0 tone 0 included (specification, section 2.1). The bench
+  checks only that an abandoned sounding counts at least once.
 * The accuracy bounds of DR-1 rest on the model's self-test. The bench
   checks the design's estimate against the model bit for bit.
 
@@ -1313,9 +1314,9 @@ The ECO-1 bench has these limits.
 * Coverage and mutants were run on the bench of commit dfd3508, and both
   passed with the survivors of section 9 and mutant 105 (refused_count)
   caught by test=registers. They were not run again on the present patch.
-* A restart of SEQUENCE by repeated symbol 0 tones would halve the
-  saturation time, but whether a restart counts is an open question
-  (section 6), so abandoned soundings are made with a wrong tone.
+* A restart by repeated symbol 0 tones also counts in SEQUENCE and would
+  halve the saturation time, but the bench makes its abandoned soundings
+  with a wrong tone.
 
 10.5 Clear edge on the netlist
 ------------------------------
