@@ -88,3 +88,210 @@
      foreach (offsets[i])
        alias_reset_episode(1, 0, offsets[i]);
  
+@@ -4860,6 +4907,182 @@
+     final_case_checks(1, 4095);
+   endtask
+ 
++  // ----------------------------------------------------------------------
++  // Snapshot registers after a PEER_SEL write during an update
++  // ----------------------------------------------------------------------
++
++  localparam logic [3:0] SNAPSHOT_FIRST   = 4'd3;
++  localparam logic [3:0] SNAPSHOT_CHOSEN  = 4'd9;
++  localparam logic [3:0] SNAPSHOT_UPDATED = 4'd12;
++
++  int peer_select_worst;
++
++  // A PEER_SEL write whose setup phase ends at the planned pclk edge, or
++  // at once when planned is negative. It completes within the bound of a
++  // core access, four to eight pclk cycles after its access phase begins.
++  task automatic select_peer(input logic [3:0] peer, input realtime planned); /*verilator no_inline_task*/
++    logic [31:0] rdata;
++    bit          error;
++    bit          abandoned;
++    realtime     setup_edge;
++    realtime     done_edge;
++    int          edges;
++
++    if (planned >= 0.0) begin
++      if ($realtime != pclk_tick_time)
++        @(pclk_tick);
++      while (pclk_tick_time + 9.9 < planned - 0.5)
++        @(pclk_tick);
++    end
++    apb_access(1, REG_PEER_SEL, {28'b0, peer}, APB_IMMEDIATE, rdata, error, abandoned, setup_edge, done_edge,
++               edges);
++    if (planned >= 0.0 && (setup_edge < planned - 0.01 || setup_edge > planned + 0.01))
++      fail($sformatf("PEER_SEL write planned for %0.3f ns began at %0.3f ns", planned, setup_edge));
++    if (abandoned || error || edges < 4 || edges > 8)
++      fail($sformatf("PEER_SEL write of peer %0d: pslverr %0b abandoned %0b, completed at P%0d, expected P4 to P8",
++                     peer, error, abandoned, edges));
++    if (edges > peer_select_worst)
++      peer_select_worst = edges;
++  endtask
++
++  // SNAP_STAMP_HI first, then the others in address order
++  task automatic read_snapshot_words(output logic [31:0] words [0:10]); /*verilator no_inline_task*/
++    apb_read(REG_SNAP_STAMP_HI, words[4]);
++    for (int i = 0; i < 11; i++) begin
++      if (i != 4)
++        apb_read(REG_SNAP_PHASE + 12'(4 * i), words[i]);
++    end
++  endtask
++
++  function automatic bit same_words(logic [31:0] left [0:10], logic [31:0] right [0:10]);
++    for (int i = 0; i < 11; i++) begin
++      if (left[i] !== right[i])
++        return 0;
++    end
++    return 1;
++  endfunction
++
++  function automatic string words_text(logic [31:0] words [0:10]);
++    string text;
++    text = "";
++    for (int i = 0; i < 11; i++)
++      text = {text, $sformatf(" %08h", words[i])};
++    return text;
++  endfunction
++
++  function automatic void check_snapshot_words(string what, logic [31:0] words [0:10], logic [3:0] peer);
++    for (int i = 0; i < 11; i++) begin
++      logic [31:0] want;
++      want = snapshot_word(peer_table[peer], peer, i);
++      if (words[i] !== want)
++        fail($sformatf("%s: %s expected 0x%08h (peer %0d) got 0x%08h", what, snapshot_name(i), want, peer,
++                       words[i]));
++    end
++  endfunction
++
++  task automatic wait_update_count(string what); /*verilator no_inline_task*/
++    logic [31:0] status;
++    realtime     start;
++    start = $realtime;
++    forever begin
++      apb_read(REG_STATUS, status);
++      if (status[15:0] == 16'(updates_expected))
++        break;
++      if ($realtime - start > 3000.0 * core_period) begin
++        fail($sformatf("%s: STATUS.UPDATES is %0d, expected %0d", what, status[15:0], updates_expected));
++        break;
++      end
++    end
++  endtask
++
++  // PEER_SEL is set to the first peer, then a sounding of the updated peer
++  // is played, and PEER_SEL is written delay cycles after its symbol 1
++  // tone 2047 while the update runs. The snapshot read at once must show
++  // the chosen peer, or with same set the updated peer wholly before or
++  // wholly after its update, and must hold until the next PEER_SEL write.
++  task automatic snapshot_during_update(int delay, bit same); /*verilator no_inline_task*/
++    logic [31:0] words_before [0:10];
++    logic [31:0] words_first [0:10];
++    logic [31:0] words_held [0:10];
++    logic [31:0] words_after [0:10];
++    logic [31:0] latency;
++    logic [3:0]  chosen;
++    realtime     tone_edge;
++    realtime     planned;
++    longint      final_cycle;
++    bit          completed;
++    string       what;
++
++    chosen = same ? SNAPSHOT_UPDATED : SNAPSHOT_CHOSEN;
++
++    // States before the update
++    select_peer(SNAPSHOT_UPDATED, -1.0);
++    read_snapshot_words(words_before);
++    select_peer(SNAPSHOT_FIRST, -1.0);
++    read_snapshot_words(words_first);
++    check_snapshot_words("first peer before the update", words_first, SNAPSHOT_FIRST);
++
++    // Update and PEER_SEL write
++    drive_sounding(int'(event_word(init_events[2], 1)), SNAPSHOT_UPDATED, 0, 4096, -1, -1, 0, 0, -1, completed,
++                   final_cycle);
++    if (!completed) begin
++      fail("sounding of the updated peer did not complete");
++      return;
++    end
++    updates_expected++;
++    tone_edge = cycle_start(final_cycle) + core_period;
++    planned   = pclk_edge_time + 10.0 * $ceil((tone_edge + real'(delay) * core_period - pclk_edge_time) / 10.0);
++    what      = $sformatf("PEER_SEL = %0d written %0.0f cycles after tone 2047 of peer %0d", chosen,
++                          (planned - tone_edge) / core_period, SNAPSHOT_UPDATED);
++    select_peer(chosen, planned);
++    read_snapshot_words(words_first);
++    if (!same)
++      check_snapshot_words(what, words_first, chosen);
++
++    // Held through the rest of the update
++    wait_update_count(what);
++    read_snapshot_words(words_held);
++    apb_read(REG_LAST_LATENCY, latency);
++    if (!same_words(words_first, words_held))
++      fail($sformatf("%s: snapshot changed without a PEER_SEL write, from%s to%s", what, words_text(words_first),
++                     words_text(words_held)));
++
++    if (same) begin
++      select_peer(SNAPSHOT_UPDATED, -1.0);
++      read_snapshot_words(words_after);
++      if (same_words(words_before, words_after))
++        fail($sformatf("%s: the update left the peer's snapshot unchanged", what));
++      if (!same_words(words_first, words_before) && !same_words(words_first, words_after))
++        fail($sformatf("%s: snapshot%s is neither the state before the update%s nor after it%s", what,
++                       words_text(words_first), words_text(words_before), words_text(words_after)));
++      else if (same_words(words_first, words_before))
++        note($sformatf("%s: snapshot from before the update", what));
++      else
++        note($sformatf("%s: snapshot from after the update", what));
++    end
++    note($sformatf("%s, update took %0d cycles", what, latency[15:0]));
++  endtask
++
++  task automatic test_snapshot(); /*verilator no_inline_task*/
++    bit completed;
++
++    start_case("workload", 1);
++    find_init_soundings();
++    if (init_events.size() < 3) begin
++      fail("the workload case has fewer than three initialising soundings");
++      return;
++    end
++    peer_select_worst = 0;
++    replay_sounding(0, SNAPSHOT_FIRST, 0, 4096, completed);
++    replay_sounding(1, SNAPSHOT_CHOSEN, 0, 4096, completed);
++    replay_sounding(2, SNAPSHOT_UPDATED, 0, 4096, completed);
++    for (int delay = 100; delay <= 450; delay += 50)
++      snapshot_during_update(delay, 0);
++    for (int delay = 125; delay <= 450; delay += 65)
++      snapshot_during_update(delay, 1);
++    note($sformatf("PEER_SEL writes completed at P%0d at the latest", peer_select_worst));
++  endtask
++
+   // Runs that hold more than one part reseed before each, so that every
+   // part draws as it would alone
+   task automatic run_test(string name); /*verilator no_inline_task*/
+@@ -4869,7 +5092,8 @@
+       "wrong_sign":   watchdog_us = 60.0;
+       "delays":       watchdog_us = 1500.0;
+       "starts":       watchdog_us = 450.0;
+-      "registers":    watchdog_us = 200.0;
++      "registers":    watchdog_us = 700.0;
++      "snapshot":     watchdog_us = 500.0;
+       "apb_reset":    watchdog_us = 1200.0;
+       "resets":       watchdog_us = 1200.0;
+       "reset_min":    watchdog_us = 900.0;
+@@ -4886,7 +5110,12 @@
+       "wrong_sign":   test_case("wrong_sign");
+       "delays":       test_delays();
+       "starts":       test_starts();
+-      "registers":    test_registers();
++      "registers": begin
++        test_registers();
++        random_seed(run_seed);
++        test_snapshot();
++      end
++      "snapshot":     test_snapshot();
+       "apb_reset":    test_apb_reset();
+       "resets": begin
+         test_resets();
