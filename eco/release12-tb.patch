@@ -88,7 +88,7 @@
      foreach (offsets[i])
        alias_reset_episode(1, 0, offsets[i]);
  
-@@ -4860,6 +4907,182 @@
+@@ -4860,6 +4907,342 @@
      final_case_checks(1, 4095);
    endtask
  
@@ -268,30 +268,200 @@
 +    note($sformatf("PEER_SEL writes completed at P%0d at the latest", peer_select_worst));
 +  endtask
 +
++  // ----------------------------------------------------------------------
++  // SIGN writes that meet the prefetch of their word
++  // ----------------------------------------------------------------------
++
++  // Stall cycles of the tone port while stall_count_on is set: edges at
++  // which an offered tone is not taken and none was taken at the edge
++  // before. The edge that takes tone stall_mark_index is kept.
++  bit          stall_count_on;
++  bit          stall_taken_before;
++  int          stall_cycles;
++  logic [11:0] stall_mark_index;
++  realtime     stall_mark_edge;
++
++  initial begin
++    stall_count_on     = 0;
++    stall_taken_before = 0;
++    stall_cycles       = 0;
++    forever begin
++      @(core_mon);
++      #0.01;
++      if (stall_count_on) begin
++        if (tone_valid && !tone_taken && !stall_taken_before)
++          stall_cycles++;
++        if (tone_taken && tone_index == stall_mark_index)
++          stall_mark_edge = core_edge_time;
++      end
++      stall_taken_before = tone_taken;
++    end
++  end
++
++  localparam int SIGN_BOUNDARY  = 640;
++  localparam int SIGN_LEAD_HIGH = 16;
++  localparam int SIGN_STALL_MAX = 3;
++
++  int sign_stall_worst;
++  int sign_restore_worst;
++
++  // A sounding offered in every cycle, and a write to the first sign word
++  // of the group after the next one (SIGN22, tones 704 to 735) whose P0
++  // lies lead cycles before tone 640 is taken, so that the write meets
++  // the prefetch of that word. A new value is written back at once, while
++  // the group is still ahead, so that the estimate stays that of the case.
++  task automatic sign_fetch_episode(int lead, bit new_value); /*verilator no_inline_task*/
++    logic [11:0] address;
++    logic [31:0] original;
++    logic [3:0]  peer;
++    realtime     planned;
++    realtime     boundary_edge;
++    longint      first_cycle;
++    int          event_index;
++    string       what;
++
++    address     = REG_SIGN + 12'(4 * 2 * (SIGN_BOUNDARY / 64 + 1));
++    original    = case_register(address, 0);
++    event_index = init_events[0];
++    peer        = free_peer(leader_peer());
++    what        = $sformatf("same value to 0x%03h with P0 %0d cycles before tone %0d is taken", address, lead,
++                            SIGN_BOUNDARY);
++    if (new_value)
++      what = $sformatf("new value to 0x%03h with P0 %0d cycles before tone %0d is taken", address, lead,
++                       SIGN_BOUNDARY);
++
++    // Tone k is taken in cycle first_cycle + 2k
++    @(pclk_tick);
++    planned       = pclk_edge_time + 2000.0;
++    boundary_edge = core_edge_time + core_period * ($ceil((planned - core_edge_time) / core_period) + real'(lead - 1));
++    first_cycle   = cycle_now + longint'($rtoi((boundary_edge - core_period - cycle_time) / core_period + 0.5))
++                    - 2 * SIGN_BOUNDARY;
++    stall_mark_index = 12'(SIGN_BOUNDARY);
++    stall_mark_edge  = -1.0;
++
++    fork
++      begin
++        bit     completed;
++        longint final_cycle;
++        drive_sounding(int'(event_word(event_index, 1)), peer, 0, 4096, first_cycle, -1, 0, 0, -1, completed,
++                       final_cycle);
++        if (completed)
++          check_update($sformatf("sounding with a %s", what), peer, replay_state(event_index, final_cycle),
++                       final_cycle, 0);
++        else
++          fail($sformatf("sounding with a %s did not complete", what));
++      end
++      begin
++        logic [31:0] rdata;
++        bit          error;
++        bit          abandoned;
++        realtime     setup_edge;
++        realtime     done_edge;
++        int          edges;
++        int          stalls;
++
++        while (pclk_tick_time + 9.9 < planned - 0.5)
++          @(pclk_tick);
++        stall_cycles   = 0;
++        stall_count_on = 1;
++        apb_access(1, address, new_value ? ~original : original, APB_IMMEDIATE, rdata, error, abandoned,
++                   setup_edge, done_edge, edges);
++        if (error || abandoned || setup_edge < planned - 0.01 || setup_edge > planned + 0.01)
++          fail($sformatf("%s: pslverr %0b abandoned %0b, setup phase ended at %0.3f ns", what, error, abandoned,
++                         setup_edge));
++        repeat (2)
++          @(pclk_tick);
++        stalls = stall_cycles;
++        if (stall_mark_edge < boundary_edge - 0.01 || stall_mark_edge > boundary_edge + 0.01)
++          fail($sformatf("%s: tone %0d taken at %0.3f ns, planned for %0.3f ns", what, SIGN_BOUNDARY,
++                         stall_mark_edge, boundary_edge));
++        if (stalls > SIGN_STALL_MAX)
++          fail($sformatf("%s: the tone port stalled for %0d cycles", what, stalls));
++        if (stalls > sign_stall_worst)
++          sign_stall_worst = stalls;
++
++        // The group written is still the one after the next tone's
++        if (new_value) begin
++          stall_cycles = 0;
++          apb_access(1, address, original, APB_IMMEDIATE, rdata, error, abandoned, setup_edge, done_edge, edges);
++          if (error || abandoned)
++            fail($sformatf("%s: write-back pslverr %0b abandoned %0b", what, error, abandoned));
++          repeat (2)
++            @(pclk_tick);
++          if (stall_cycles > 0)
++            fail($sformatf("%s: the write-back of 0x%03h, two groups ahead, stalled the tone port for %0d cycles",
++                           what, address, stall_cycles));
++          if (stall_cycles > sign_restore_worst)
++            sign_restore_worst = stall_cycles;
++          stalls += stall_cycles;
++        end
++        stall_count_on = 0;
++        note($sformatf("%s: %0d stall cycles", what, stalls));
++      end
++    join
++  endtask
++
++  task automatic test_sign_stall(); /*verilator no_inline_task*/
++    int soundings;
++
++    start_case("workload", 1);
++    find_init_soundings();
++    sign_stall_worst   = 0;
++    sign_restore_worst = 0;
++    soundings          = 0;
++    for (int lead = SIGN_LEAD_HIGH; lead >= 1; lead--) begin
++      for (int value = 0; value < 2; value++) begin
++
++        // Every sounding initialises a peer, so the peers are cleared
++        // by a core reset when they run out
++        if (free_peer(leader_peer()) == leader_peer() || peer_table[free_peer(leader_peer())].valid) begin
++          pulse_resets(1, 0, 0, 40.0, 0.0, 0.0);
++          repeat (300)
++            @(core_tick);
++          write_case_registers(1);
++        end
++        sign_fetch_episode(lead, value == 1);
++        soundings++;
++      end
++    end
++    note($sformatf("%0d soundings, at most %0d stall cycles for a write that meets its prefetch, %0d for a write-back",
++                   soundings, sign_stall_worst, sign_restore_worst));
++  endtask
++
    // Runs that hold more than one part reseed before each, so that every
    // part draws as it would alone
    task automatic run_test(string name); /*verilator no_inline_task*/
-@@ -4869,7 +5092,8 @@
+@@ -4868,8 +5251,10 @@
+       "paths":        watchdog_us = 300.0;
        "wrong_sign":   watchdog_us = 60.0;
        "delays":       watchdog_us = 1500.0;
-       "starts":       watchdog_us = 450.0;
+-      "starts":       watchdog_us = 450.0;
 -      "registers":    watchdog_us = 200.0;
++      "starts":       watchdog_us = 1500.0;
 +      "registers":    watchdog_us = 700.0;
 +      "snapshot":     watchdog_us = 500.0;
++      "sign_stall":   watchdog_us = 1000.0;
        "apb_reset":    watchdog_us = 1200.0;
        "resets":       watchdog_us = 1200.0;
        "reset_min":    watchdog_us = 900.0;
-@@ -4886,7 +5110,12 @@
+@@ -4885,8 +5270,18 @@
+       "paths":        test_paths();
        "wrong_sign":   test_case("wrong_sign");
        "delays":       test_delays();
-       "starts":       test_starts();
+-      "starts":       test_starts();
 -      "registers":    test_registers();
++      "starts": begin
++        test_starts();
++        random_seed(run_seed);
++        test_sign_stall();
++      end
 +      "registers": begin
 +        test_registers();
 +        random_seed(run_seed);
 +        test_snapshot();
 +      end
 +      "snapshot":     test_snapshot();
++      "sign_stall":   test_sign_stall();
        "apb_reset":    test_apb_reset();
        "resets": begin
          test_resets();
