@@ -465,3 +465,381 @@
        "apb_reset":    test_apb_reset();
        "resets": begin
          test_resets();
+--- a/tb/reset_race_tb.v
++++ b/tb/reset_race_tb.v
+@@ -0,0 +1,375 @@
++// ----------------------------------------------------------------------
++// reset_race_tb.v
++// Core reset swept across APB edges, gate level
++// ----------------------------------------------------------------------
++
++`timescale 1ns/1ps
++
++module reset_race_tb;
++
++    // ==================================================================
++    // Sweep
++    // ==================================================================
++
++    // rst_core_n falls at P1 to P4 of a LEADER read plus an offset
++    localparam integer FIRST_EDGE    = 1;
++    localparam integer LAST_EDGE     = 4;
++    localparam integer OFFSET_LOW    = -200;
++    localparam integer OFFSET_HIGH   = 60;
++    localparam integer OFFSET_STEP   = 2;
++    localparam integer PASSES        = 6;
++    localparam integer DONE_BOUND    = 8;
++    localparam integer HANG_BOUND    = 32;
++    localparam [11:0]  REG_LEADER    = 12'h00C;
++    localparam [31:0]  LEADER_VALUE  = 32'h0000_000A;
++
++    reg          clk_core = 1'b0;
++    reg          clk_tx = 1'b0;
++    reg          pclk = 1'b0;
++    reg          rst_core_n = 1'b0;
++    reg          rst_tx_n = 1'b0;
++    reg          presetn = 1'b0;
++    reg          psel = 1'b0;
++    reg          penable = 1'b0;
++    reg          pwrite = 1'b0;
++    reg  [11:0]  paddr = 12'h0;
++    reg  [31:0]  pwdata = 32'h0;
++
++    wire [15:0]  scan_out;
++    wire         tone_ready;
++    wire         tx_ready;
++    wire         tx_start_ready;
++    wire [31:0]  tx_time;
++    wire         dac_valid;
++    wire [191:0] dac_data;
++    wire [31:0]  prdata;
++    wire         pready;
++    wire         pslverr;
++
++    integer      pass = 0;
++    integer      delay_seed = 1;
++    event        redraw;
++    integer      accesses = 0;
++    integer      hangs = 0;
++    integer      wrong = 0;
++    integer      late = 0;
++    integer      refused = 0;
++    integer      normal = 0;
++
++    // Gate and flop delays, drawn again for every pass of the sweep
++    function integer draw_delay(input integer low, input integer high);
++        begin
++            draw_delay = low + {$random(delay_seed)} % (high - low + 1);
++        end
++    endfunction
++
++    // ==================================================================
++    // Clocks
++    // ==================================================================
++
++    // Rising edges: clk_core at whole ns, pclk at 3.3 ns + 10 k
++    initial begin
++        #1.0;
++        forever begin
++            clk_core = 1'b1;
++            #0.5;
++            clk_core = 1'b0;
++            #0.5;
++        end
++    end
++
++    initial begin
++        #3.3;
++        forever begin
++            pclk = 1'b1;
++            #5.0;
++            pclk = 1'b0;
++            #5.0;
++        end
++    end
++
++    always #1.5625 clk_tx = ~clk_tx;
++
++    bonny_jta dut (
++        .clk_core       (clk_core),
++        .rst_core_n     (rst_core_n),
++        .clk_tx         (clk_tx),
++        .rst_tx_n       (rst_tx_n),
++        .pclk           (pclk),
++        .presetn        (presetn),
++        .scan_clk       (1'b0),
++        .scan_mode      (1'b0),
++        .scan_en        (1'b0),
++        .scan_in        (16'h0),
++        .scan_out       (scan_out),
++        .tone_valid     (1'b0),
++        .tone_ready     (tone_ready),
++        .tone_data      (128'h0),
++        .tone_index     (12'h0),
++        .tone_peer      (4'h0),
++        .tx_valid       (1'b0),
++        .tx_ready       (tx_ready),
++        .tx_last        (1'b0),
++        .tx_data        (96'h0),
++        .tx_start_valid (1'b0),
++        .tx_start_ready (tx_start_ready),
++        .tx_start_time  (32'h0),
++        .tx_time        (tx_time),
++        .dac_valid      (dac_valid),
++        .dac_data       (dac_data),
++        .psel           (psel),
++        .penable        (penable),
++        .pwrite         (pwrite),
++        .paddr          (paddr),
++        .pwdata         (pwdata),
++        .prdata         (prdata),
++        .pready         (pready),
++        .pslverr        (pslverr)
++    );
++
++    // ==================================================================
++    // APB master
++    // ==================================================================
++
++    // One access from the drive point after a pclk edge. psel and penable
++    // stay high until pready, as APB requires, or until HANG_BOUND edges,
++    // when edges returns 0.
++    // The master samples at the pin edge, before any flop of the netlist
++    // has switched.
++    task apb_access(input write, input [11:0] address, input [31:0] wdata, output [31:0] rdata,
++                    output error, output integer edges, output realtime setup_edge);
++        reg done;
++        begin
++            psel    = 1'b1;
++            penable = 1'b0;
++            pwrite  = write;
++            paddr   = address;
++            pwdata  = wdata;
++            @(posedge pclk);
++            setup_edge = $realtime;
++            #0.1;
++            penable = 1'b1;
++            edges   = 0;
++            done    = 1'b0;
++            rdata   = 32'h0;
++            error   = 1'b0;
++            while (!done && edges < HANG_BOUND) begin
++                @(posedge pclk);
++                edges = edges + 1;
++                if (pready === 1'b1) begin
++                    rdata = prdata;
++                    error = pslverr;
++                    done  = 1'b1;
++                end
++            end
++            if (!done)
++                edges = 0;
++            #0.1;
++            psel    = 1'b0;
++            penable = 1'b0;
++        end
++    endtask
++
++    task wait_pclk_drive(input integer count);
++        begin
++            repeat (count) @(posedge pclk);
++            #0.1;
++        end
++    endtask
++
++    // ==================================================================
++    // One read with rst_core_n falling at edge P<edge> plus offset_ps
++    // ==================================================================
++
++    task episode(input integer edge_index, input integer offset_ps);
++        reg [31:0] rdata;
++        reg        error;
++        integer    edges;
++        realtime   setup_edge;
++        realtime   fall;
++        begin
++            // LEADER set while the core is out of reset
++            apb_access(1'b1, REG_LEADER, LEADER_VALUE, rdata, error, edges, setup_edge);
++            if (edges < 1 || error !== 1'b0) begin
++                $display("RACE FAIL pass %0d, LEADER write before rst_core_n %0d ps from P%0d: pslverr %b at P%0d", pass,
++                         offset_ps, edge_index, error, edges);
++                wrong = wrong + 1;
++            end
++            wait_pclk_drive(1);
++
++            // The read's setup phase ends at the next pclk edge
++            fall = $realtime - 0.1 + 10.0 * (edge_index + 1) + offset_ps / 1000.0;
++            fork
++                apb_access(1'b0, REG_LEADER, 32'h0, rdata, error, edges, setup_edge);
++                begin
++                    #(fall - $realtime);
++                    rst_core_n = 1'b0;
++                    #40.0;
++                    rst_core_n = 1'b1;
++                end
++            join
++            accesses = accesses + 1;
++
++            if (edges < 1) begin
++                hangs = hangs + 1;
++                $display("RACE FAIL pass %0d, rst_core_n %0d ps from P%0d: no pready in %0d pclk cycles", pass, offset_ps,
++                         edge_index, HANG_BOUND);
++
++                // Only presetn recovers the bus
++                presetn = 1'b0;
++                #40.0;
++                presetn = 1'b1;
++            end else if (error === 1'b1 ? rdata !== 32'h0 : (error !== 1'b0 || rdata !== LEADER_VALUE)) begin
++                wrong = wrong + 1;
++                $display("RACE FAIL pass %0d, rst_core_n %0d ps from P%0d: pslverr %b prdata 0x%08h at P%0d", pass,
++                         offset_ps, edge_index, error, rdata, edges);
++            end else if (edges > DONE_BOUND) begin
++                late = late + 1;
++                $display("RACE FAIL pass %0d, rst_core_n %0d ps from P%0d: completed at P%0d", pass, offset_ps, edge_index,
++                         edges);
++            end else if (error === 1'b1) begin
++                refused = refused + 1;
++            end else begin
++                normal = normal + 1;
++            end
++
++            // The pclk side leaves the core reset a few edges after it ends
++            wait_pclk_drive(8);
++        end
++    endtask
++
++    // ==================================================================
++    // Main
++    // ==================================================================
++
++    integer edge_index;
++    integer offset_ps;
++
++    initial begin
++        #100.8;
++        rst_core_n = 1'b1;
++        rst_tx_n   = 1'b1;
++        presetn    = 1'b1;
++        #300.0;
++        wait_pclk_drive(1);
++
++        for (pass = 0; pass < PASSES; pass = pass + 1) begin
++            delay_seed = 7919 * pass + 1;
++            -> redraw;
++            wait_pclk_drive(1);
++            for (edge_index = FIRST_EDGE; edge_index <= LAST_EDGE; edge_index = edge_index + 1)
++                for (offset_ps = OFFSET_LOW; offset_ps <= OFFSET_HIGH; offset_ps = offset_ps + OFFSET_STEP)
++                    episode(edge_index, offset_ps);
++        end
++
++        $display("RACE %0d reads: %0d normal, %0d with pslverr, %0d without pready, %0d wrong, %0d after P%0d",
++                 accesses, normal, refused, hangs, wrong, late, DONE_BOUND);
++        if (accesses == 0 || hangs + wrong + late > 0)
++            $display("RESET RACE FAIL");
++        else
++            $display("RESET RACE PASS");
++        $finish;
++    end
++
++endmodule
++
++// ======================================================================
++// Generic gates with a delay of their own
++// ======================================================================
++
++// Each instance draws its delay for every pass, so that paths of equal
++// depth still differ and flops can take the reset at one edge in different
++// states. Flops sample D at the clock pin with no setup window. They
++// start from a random state, because flops that reset leaves unknown
++// turn X at gate level where the RTL would mask them. Every output is
++// set once at 1 ps, since a change at time 0 can come before the
++// process that follows it has started.
++`define RACE_GATE(value) \
++    reg     out; \
++    integer delay_ps = 5; \
++    always @(reset_race_tb.redraw) delay_ps = reset_race_tb.draw_delay(5, 30); \
++    always @* out <= #(delay_ps / 1000.0) (value); \
++    initial #0.001 out = (value); \
++    assign Y = out;
++
++module \$_NOT_ (input A, output Y);
++    `RACE_GATE(~A)
++endmodule
++
++module \$_BUF_ (input A, output Y);
++    `RACE_GATE(A)
++endmodule
++
++module \$_AND_ (input A, input B, output Y);
++    `RACE_GATE(A & B)
++endmodule
++
++module \$_NAND_ (input A, input B, output Y);
++    `RACE_GATE(~(A & B))
++endmodule
++
++module \$_OR_ (input A, input B, output Y);
++    `RACE_GATE(A | B)
++endmodule
++
++module \$_NOR_ (input A, input B, output Y);
++    `RACE_GATE(~(A | B))
++endmodule
++
++module \$_XOR_ (input A, input B, output Y);
++    `RACE_GATE(A ^ B)
++endmodule
++
++module \$_XNOR_ (input A, input B, output Y);
++    `RACE_GATE(~(A ^ B))
++endmodule
++
++module \$_ANDNOT_ (input A, input B, output Y);
++    `RACE_GATE(A & ~B)
++endmodule
++
++module \$_ORNOT_ (input A, input B, output Y);
++    `RACE_GATE(A | ~B)
++endmodule
++
++module \$_MUX_ (input A, input B, input S, output Y);
++    `RACE_GATE(S ? B : A)
++endmodule
++
++`define RACE_FLOP_OUTPUT \
++    reg     out; \
++    integer delay_ps = 20; \
++    always @(reset_race_tb.redraw) delay_ps = reset_race_tb.draw_delay(20, 45); \
++    always @(state) out <= #(delay_ps / 1000.0) state; \
++    initial #0.001 out = state; \
++    assign Q = out;
++
++module \$_DFF_P_ (input C, input D, output Q);
++    reg state;
++    initial state = $random;
++    always @(posedge C)
++        state <= D;
++    `RACE_FLOP_OUTPUT
++endmodule
++
++module \$_DFF_PN0_ (input C, input D, input R, output Q);
++    reg state;
++    initial state = $random;
++    always @(posedge C or negedge R)
++        if (!R)
++            state <= 1'b0;
++        else
++            state <= D;
++    `RACE_FLOP_OUTPUT
++endmodule
++
++module \$_DFF_PN1_ (input C, input D, input R, output Q);
++    reg state;
++    initial state = $random;
++    always @(posedge C or negedge R)
++        if (!R)
++            state <= 1'b1;
++        else
++            state <= D;
++    `RACE_FLOP_OUTPUT
++endmodule

@@ -11,7 +11,7 @@ ci:
 	$(MAKE) source
 	$(MAKE) -j 2 --output-sync=target FLOW_CORES=12 ci-source ci-layout
 
-ci-source: model cases-check xcheck xcheck-fault function
+ci-source: model cases-check xcheck xcheck-fault reset-race reset-race-bad function
 
 # The flow's stages run their ORFS steps in order, so they get one job
 # slot of their own. With the slots of the -j 2 above, the synthesis
