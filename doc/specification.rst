@@ -1002,7 +1002,9 @@ core reset is registered once before it steers                       edge could 
 the handshake and the responses, so the pclk                         and leave the transfer without pready.
 side sees the core reset one edge later
 (Bonny-JTA Interface Specification, section
-2.4).
+2.4). read_data_core keeps its value through a                       A read acknowledged before the pclk side saw
+core reset.                                                          the reset would otherwise return the cleared
+                                                                     value 0 with pslverr low.
 ===============================================  ==================  ==============================================
 
 The other resets that cross a domain put the registers that they reach

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 --- a/rtl/apb_regs.sv	2026-12-26 16:27:11.730128702 +0000
-+++ b/rtl/apb_regs.sv	2026-12-26 16:28:34.444432129 +0000
++++ b/rtl/apb_regs.sv	2026-12-26 17:04:49.600338064 +0000
 @@ -37,6 +37,7 @@
    // Snapshot
    output logic        snap_req,
@@ -95,6 +95,22 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    end
  
    assign snap_peer = peer_sel;
+@@ -461,11 +490,11 @@
+     endcase
+   end
+ 
+-  // Held from the acknowledge until the next request
++  // Held from the acknowledge until the next request. The core reset
++  // leaves it alone, because the pclk side can still return it for a read
++  // whose acknowledge came before the reset was seen there.
+   always_ff @(posedge clk) begin
+-    if (!core_rst_n)
+-      read_data_core <= '0;
+-    else if (read_done)
++    if (read_done)
+       read_data_core <= read_value;
+   end
+ 
 diff -ruN a/rtl/bonny_jta.sv b/rtl/bonny_jta.sv
 --- a/rtl/bonny_jta.sv	2026-12-26 16:27:11.723731724 +0000
 +++ b/rtl/bonny_jta.sv	2026-12-26 16:28:34.445098306 +0000
