@@ -159,7 +159,8 @@ test=starts               starts                DR-4 and DR-5, no valid leader, 
                                                 to 1 cycle after 64-tone boundaries of a
                                                 sounding (the ingest's sign fetch), and after a
                                                 converter reset two frames due either side of a
-                                                2^16 boundary, the second queued behind the first
+                                                2^16 boundary, the second queued behind the
+                                                first, then the sign-fetch stall of section 11
 test=registers                                  reset values, field widths, read-only and
                                                 write-only registers, unlisted addresses,
                                                 snapshot of a peer never sounded, back-to-back
@@ -167,7 +168,8 @@ test=registers                                  reset values, field widths, read
                                                 one-beat frames counted in ERRORS.REFUSED, and
                                                 scan_mode high for 16 scan_clk cycles with the
                                                 time base counting scan_clk edges, then all
-                                                three resets
+                                                three resets, then the snapshot test of
+                                                section 11
 test=apb_reset                                  DR-6, rst_core_n, presetn and both swept in 1, 2
                                                 and 3 ns steps from 60 ns before to 100 ns after
                                                 the setup edge of a write and of a read, access
@@ -315,11 +317,18 @@ first word                                      more than 1 ns after the word, u
 5 APB outcome rules
 ===================
 
-An access whose response was launched before the core reset began must
-complete without pslverr, and a write then reads back the reset value after
-the reset. An access whose setup edge lies before the end of the core reset
-and whose response comes after its start must complete with pslverr and
-prdata 0, and the register keeps its reset value. An access that begins
+Under rst_core_n alone, an access must complete at the edge that the
+rst_core_n table of the Bonny-JTA Interface Specification, section 2.4,
+gives for the edge at which the pclk side first sees the reset (from the
+second pclk edge after its assertion until the third after its release).
+Seen at P0, it completes at P2 with pslverr and prdata 0, and seen first at
+P1, P2 or P3, it completes at P3, P4 or P5 in the same way. Any other
+access completes at P4 without pslverr and with the register's data, the
+old value if the read came before the reset and the reset value after it.
+With both resets, an access whose response was launched before the core
+reset began must complete without pslverr, and one whose setup edge lies
+before the end of the core reset and whose response comes after its start
+must complete with pslverr and prdata 0. An access that begins
 after the reset pin rises may complete either way, but pslverr must mean
 no effect and a clean completion must mean the write took effect. Under
 presetn alone the access is abandoned by the master, and the register holds
@@ -708,9 +717,9 @@ Number  Mutant                          Reason
                                         fetch then also loads the six covariance
                                         registers with the macro's held output.
                                         The prediction reads no covariance term,
-                                        and the update and the snapshot both
-                                        begin with a full fetch that reloads
-                                        them.
+                                        and the update begins with a full fetch
+                                        that reloads them. The snapshot reads
+                                        the macros directly.
 ======  ==============================  ==========================================
 
 The reasons come from reading the RTL and the tracker's program, and the
@@ -731,8 +740,8 @@ Number  Reason no port test exists
         result.
 101     Unreachable at the specified clocks. The next sign write arrives after
         sign_wr_ready is high again.
-103     Equivalent. Every update and snapshot reloads the covariance registers
-        first.
+103     Equivalent. Every update reloads the covariance registers first, and
+        the snapshot does not use them.
 ======  =========================================================================
 
 The bench's tasks are not inlined (section 1.1). The build times are
@@ -1137,9 +1146,9 @@ reaches within its limit.
 Release 1.1 adds the read-and-clear aliases ERRORS_RC (0x080) and
 TX_ERRORS_RC (0x084) of the Bonny-JTA Interface Specification, section 2.4.
 The bench of release 1.0 stays as it is in ``tb/``. Its ECO-1 version is
-the patch ``eco/eco1-tb.patch``, which ``make eco1-source`` applies with
-the RTL patch to a copy under ``build/eco1/source``, and
-``signoff/bonny_jta-eco1.toml`` runs it. No run is added. Four of the
+the patch ``eco/eco1-tb.patch``, which ``make source`` applies with the
+RTL patches to the copy under ``build/source`` (section 11). At release
+1.1, ``signoff/bonny_jta-eco1.toml`` ran it from ``build/eco1/source``. No run is added. Four of the
 twelve runs are extended, and the other eight are unchanged.
 
 10.1 Extended runs
@@ -1384,3 +1393,79 @@ The limits of the check are listed below.
   TX_ERRORS_RC are not swept.
 * The asynchronous set and reset arcs of the reset synchronisers' flops
   are not annotated, as in section 8.4.
+
+11 Release 1.2 bench
+====================
+
+Release 1.2 mends three faults of release 1.1 (Bonny-JTA Specification,
+section 9.3). Its bench is the patch ``eco/release12-tb.patch``, applied
+after ECO-1's. The bench already has twelve runs, the most that sign-off
+takes, so two tests join existing runs and can also be started alone, and
+the third is a check of its own. Each was run on the release 1.1 RTL (the
+copy without ``eco/release12-rtl.patch``) and on the release 1.2 RTL.
+
+=======================  ==============================================  ===============================================
+Test                     Stimulus and pass criterion                     Release 1.1 RTL / release 1.2 RTL
+=======================  ==============================================  ===============================================
+test=snapshot, in        Peers 3, 9 and 12 valid. PEER_SEL = 3 and its   26 failures, e.g. SNAP_STAMP_HI 0x00310000
+test=registers           snapshot, then a sounding of peer 12 and        (peer 3) after PEER_SEL = 9 / pass, PEER_SEL
+                         PEER_SEL written 108 to 458 clk_core cycles     writes complete at P5 at the latest
+                         after its symbol 1 tone 2047 (eight delays
+                         with 9, seven with 12). The eleven SNAP
+                         registers are read at once. Peer 9 must show
+                         its state, and peer 12 the state before the
+                         sounding or after the update, never a mix.
+                         A second read must return the same words, and
+                         every PEER_SEL write completes at P4 to P8.
+test=sign_stall, in      32 soundings with tone_valid always high. A     18 failures, e.g. 4 stall cycles for a write
+test=starts              write to SIGN22 (the group after the next one)  with P0 5 cycles before tone 640 / pass, no
+                         has its P0 16 to 1 clk_core cycles before tone  stall cycle at any offset
+                         640 is taken, with the same or a new value,
+                         and a new value is written back at once. At
+                         most three stall cycles for the first write,
+                         none for the write-back, and every estimate
+                         exact.
+test=apb_reset           Outcome rules of section 5.                     97 failures on the edges of the rewritten
+                                                                         table / pass
+``make reset-race``      Section 11.1.                                   6 reads of 3,144 without pready, 62 wrong
+                                                                         / pass, 0 without pready, 0 wrong
+=======================  ==============================================  ===============================================
+
+The release 1.2 RTL first failed test=apb_reset and the reset race check
+for a core reset asserted between P2 and P3 of a read, which completed at
+P4 with pslverr low and prdata 0, because the core reset cleared the read
+data before the pclk side saw the reset. read_data_core now keeps its value
+through a core reset, and both pass.
+
+With the release 1.2 RTL (commit bc8b8f3), ``signoff run --only
+lock,design,bench,coverage,mutants`` passed. Lines reached 99.1% and
+branches 98.6%. The mutants were caught 29 of 30 (control 16 of 20), and
+the survivors are the five of section 9 (21, 90, 95, 101 and 103), at the
+lines of the patched sources. The twelve runs took 26.9 s together
+(``rtl_simulation_s``).
+
+11.1 Reset race
+---------------
+
+``scripts/reset_race.sh`` synthesizes the top with Yosys to generic gates
+and three flop types. The datapath modules are cut out and their outputs
+tied to 0, so apb_regs, the reset synchronisers, the clock muxes and the
+top's own logic remain, about 1,800 cells. No signal inside the design is
+named. ``tb/reset_race_tb.v`` simulates that netlist in Icarus with a
+delay of 5 to 30 ps on every gate and 20 to 45 ps on every flop, drawn
+again in each of six passes, so that flops that read the asynchronously
+asserted reset can take old and new values at one edge. Each pass writes
+LEADER and then reads it with rst_core_n falling from 200 ps before to 60
+ps after each of P1 to P4 in 2 ps steps (3,144 reads), with psel and
+penable held until pready. A read must complete by P8 with pslverr and
+prdata 0, or without pslverr with the LEADER value. ``make reset-race-bad``
+builds the release 1.1 copy and passes only when the check fails there
+with at least one read left without pready.
+
+The limits of the check are listed below.
+
+* The delays are random, not those of the layout, and Icarus has no setup
+  or hold window, so a flop takes its D value at the edge.
+* Only reads of LEADER under rst_core_n alone are swept.
+* The datapath is cut out, so the check sees no effect of the core reset
+  through it.
