@@ -18,4 +18,4 @@ ci-source: model cases-check xcheck xcheck-fault reset-race reset-race-bad funct
 # steps ran side by side once, and 1_synth read a netlist not yet written.
 ci-layout:
 	$(MAKE) -j1 place
-	$(MAKE) -j 6 --output-sync=target place-check check-floorplan check-floorplan-bad early
+	$(MAKE) -j 6 --output-sync=target place-check place-check-bad check-floorplan check-floorplan-bad early

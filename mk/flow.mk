@@ -68,7 +68,7 @@ final: eco
 # Checks on the placed database
 # ----------------------------------------------------------------------
 
-.PHONY: place-check check-floorplan check-floorplan-bad
+.PHONY: place-check place-check-bad check-floorplan check-floorplan-bad
 
 PLACE_CHECK_MODES = flow func shift
 
@@ -86,6 +86,16 @@ place-check-%: place
 	  echo "FAIL sdc_$*     objects not found"; status=1; \
 	fi; \
 	exit $$status
+
+# An ungated scan flop with its scan input open must fail the shift check
+place-check-bad: place
+	! MODE=shift PLACE_CHECK_CASE=tests/cases/scan_input_open.tcl FLOW_WORK=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -exit -threads 2 scripts/place_check.tcl \
+	  > $(FLOW_WORK)/place_check_bad.log 2>&1
+	@grep "^Scan input open\|^FAIL" $(FLOW_WORK)/place_check_bad.log
+	@flop=$$(sed -n 's/^Scan input open: //p' $(FLOW_WORK)/place_check_bad.log); \
+	  test -n "$$flop" && grep "^FAIL unconstrained" $(FLOW_WORK)/place_check_bad.log | grep -qF "$$flop/SI"
+	@echo "place-check-bad: the bad case failed as expected"
 
 check-floorplan: place
 	FLOW_WORK=$(FLOW_WORK) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
