@@ -493,8 +493,10 @@ Target                        Result
 ``make floorplan``            ``build/flow/floorplan.odb``
 ``make place``                ``build/flow/placed.odb``, after global placement,
                               repair and detailed placement
-``make place-check``          check_setup in the flow and functional modes, SDC
-                              names, macro legality, grid connectivity
+``make place-check``          check_setup in the three modes, SDC names, macro
+                              legality, grid connectivity
+``make place-check-bad``      the shift check on an ungated scan flop with its
+                              scan input open, which must fail
 ``make check-floorplan``      utilization, keep-outs, pin sides, macro pins,
                               chains, routing layers
 ``make check-floorplan-bad``  the floorplan check on DAC pins moved west, which
@@ -528,10 +530,17 @@ Target                        Result
                               reset check and its fault
 ============================  ===================================================
 
-In shift, OpenSTA passes no clock edge through a clock gate whose SE is
-held at 1, so it leaves the registers behind the gates unclocked. ``make
-place-check`` prints them as WAIVE and fails on any other finding, and
-``signoff`` times those registers itself.
+In shift, OpenSTA passes no rising edge through a clock gate whose SE is
+held at 1, so the registers behind the gates launch nothing and capture
+nothing. The endpoints that only they feed have no arrival and are
+reported as unconstrained. Their inputs that an ungated register feeds go
+untimed without a report, because check_setup sees a clocked arrival and a
+clock pin in the clock network there. ``make place-check``
+waives an unconstrained endpoint when its own register is clocked and every
+startpoint of its fan-in is the clock pin of a register fed, through
+buffers alone, by the GCLK pin of a clocked ICG whose SE is 1 by case
+analysis. It prints the count of waived endpoints for each gate and fails
+on any other unconstrained endpoint. ``signoff`` times these paths itself.
 
 The platform's don't-use list is passed on make's command line with
 DFFHQx4 added, because DFFHQx4 has no scan twin. The HB delay cells stay

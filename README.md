@@ -132,9 +132,12 @@ The items that stay open are listed below.
 | Release 1.1 (ECO-1) clean-checkout run | `make eco1` of 3d74de3 from an empty build folder rebuilt eco1-fix-1's final DEF and netlist; its sign-off and own checks had not ended at this commit | release-1.1 | the run takes about six hours on this machine (the base 2 h 40 min, the two ECO stages 2 h 22 min, then sign-off beside the own checks) |
 | CI time | 1,542 s against the aim of 20 minutes | CI on a clean clone of 3d74de3 | synthesis and placement take most of it (Closure and Release Runs, section 12) |
 
-In shift mode `make place-check` waives the registers behind a clock gate,
-which OpenSTA leaves unclocked, and `signoff` times them itself
-(Bonny-JTA Physical Design, section 8). The block is flat, so flat timing
+In shift mode OpenSTA passes no rising edge through a clock gate whose SE
+is held at 1, so the registers behind the gates launch nothing there.
+`make place-check` waives an unconstrained endpoint in shift only when
+every register that feeds it is clocked through such a gate, and fails on
+any other. `signoff` times these paths itself (Bonny-JTA Physical Design,
+section 8). The block is flat, so flat timing
 across a hierarchy does not apply.
 
 The histories behind these figures are kept in the run records and the
