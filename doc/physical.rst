@@ -489,7 +489,9 @@ a BUFx2 port buffer from the stitcher.
 ============================  ===================================================
 Target                        Result
 ============================  ===================================================
-``make synth``                ``build/flow/synth.v``
+``make source``               ``build/source``, the frozen ``rtl/`` and ``tb/``
+                              with the patches of ``eco/`` applied in order
+``make synth``                ``build/flow/synth.v`` of that copy
 ``make floorplan``            ``build/flow/floorplan.odb``
 ``make place``                ``build/flow/placed.odb``, after global placement,
                               repair and detailed placement
@@ -523,11 +525,14 @@ Target                        Result
                               drop maps (``ir-place-bad`` fails on the old grid)
 ``make handoff``              hand-off views, their checks and the tree and cell
                               tables (integration notes)
-``make signoff``              ``make final``, then ``signoff run`` and the
+``make signoff``              ``make final``, then ``signoff run`` beside the
                               project's own checks (``make signoff-own``)
 ``make signoff-own``          reports and their bad cases, the scan shift
                               simulation and its broken chain, the four-state
-                              reset check and its fault
+                              reset check and its fault, the hand-off and its
+                              bad cases, the ERRORS_RC clear edge with SDF and
+                              its failing case, and the frame-start sweep with
+                              SDF
 ============================  ===================================================
 
 In shift, OpenSTA passes no rising edge through a clock gate whose SE is

@@ -1148,8 +1148,9 @@ TX_ERRORS_RC (0x084) of the Bonny-JTA Interface Specification, section 2.4.
 The bench of release 1.0 stays as it is in ``tb/``. Its ECO-1 version is
 the patch ``eco/eco1-tb.patch``, which ``make source`` applies with the
 RTL patches to the copy under ``build/source`` (section 11). At release
-1.1, ``signoff/bonny_jta-eco1.toml`` ran it from ``build/eco1/source``. No run is added. Four of the
-twelve runs are extended, and the other eight are unchanged.
+1.1, ``signoff/bonny_jta-eco1.toml`` ran it from ``build/eco1/source``.
+No run is added. Four of the twelve runs are extended, and the other eight
+are unchanged.
 
 10.1 Extended runs
 ------------------
@@ -1275,7 +1276,8 @@ about 20 us.
 -----------
 
 Each patch in ``tests/faults/eco1-*.patch`` applies with ``patch -p1`` in
-``build/eco1/source`` after ``make eco1-source``. The runs that fail on
+``build/source`` after ``make source``, as it did in ``build/eco1/source``
+at release 1.1. The runs that fail on
 each are listed below. All twelve runs were made on each patch, in a
 Verilator build with the sign-off's options, and the runs not listed
 pass.
@@ -1338,7 +1340,7 @@ the routed ECO netlist with SDF delays. ``scripts/alias_sdf.sh`` writes the
 netlist, the SDF and the models as the frame-start sweep does (section 8.4,
 ``scripts/sdf_prepare.sh``) and runs ``tb/alias_sdf_tb.sv`` on them. SS and
 FF run side by side, each on one thread. ``ALIAS_DB`` selects the database
-(the final one of ``make eco1`` by default), ``ALIAS_DIR`` the output
+(the flow's final one by default), ``ALIAS_DIR`` the output
 folder and ``ALIAS_CORNERS`` the corners. The script also lists the cells
 from the toggle flop to the D pin of the synchroniser's first stage, with
 their largest SDF arcs (``scripts/toggle_path.py``).
