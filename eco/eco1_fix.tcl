@@ -76,7 +76,35 @@ report_stage before
 # that every start cell keeps its place and master. The HB delay cells
 # are freed for the hold repair only, as in the closure ECO stage.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}]
+
 repair_design -slew_margin $::env(ECO1_FIX_SLEW_MARGIN) -cap_margin $::env(ECO1_FIX_CAP_MARGIN) -verbose
+
+# The Liberty limits reach cell pins only, and repair_design does not
+# buffer a net that ends at a port. Sign-off holds every pin to the
+# specification's 320 ps at SS, so an output port over that limit gets a
+# buffer beside it: a scan_out port buffer that drove 178 um to its port
+# read 334 ps at sign-off.
+set_max_transition 320 [all_outputs]
+set report $results/eco1_fix_ports.txt
+report_check_types -max_slew -violators > $report
+set file [open $report]
+set ports {}
+foreach line [split [read $file] "\n"] {
+  if { [string match "*(VIOLATED)*" $line] && [lindex $line 0] ni $ports
+       && [$block findBTerm [lindex $line 0]] ne "NULL" } {
+    lappend ports [lindex $line 0]
+  }
+}
+close $file
+foreach port $ports {
+  set box [[$block findBTerm $port] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set name [string map {[ _ ] {}} $port]
+  insert_buffer -buffer_cell $::env(ECO1_FIX_DRIVE_CELL) -net [get_nets [[[$block findBTerm $port] getNet] getName]] \
+    -location [list $x $y] -buffer_name eco1_fix_port_$name -net_name eco1_fix_port_net_$name
+  utl::info FLW 997 "port $port over 320 ps, buffered at $x $y"
+}
 
 # repair_design also sizes drivers up, which a start cell may not be (run
 # eco1-fix-probe-1: nine HB4xp67 cells of the input delay chains and two

@@ -3,7 +3,7 @@
 # ERRORS_RC clear edge of the ECO netlist with SDF
 # ----------------------------------------------------------------------
 
-ALIAS_DB      ?= $(FLOW_WORK)/results/asap7/bonny_jta/base/6_final.odb
+ALIAS_DB      ?= $(FIX_RESULTS)/6_final.odb
 ALIAS_DIR     ?= build/alias_sdf
 ALIAS_CORNERS ?= SS FF
 

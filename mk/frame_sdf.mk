@@ -3,7 +3,7 @@
 # Frame start of the routed netlist with SDF at SS and FF
 # ----------------------------------------------------------------------
 
-FRAME_RESULTS = $(FLOW_WORK)/results/asap7/bonny_jta/base
+FRAME_RESULTS = $(FIX_RESULTS)
 FRAME_DB     ?= $(FRAME_RESULTS)/6_final.odb
 FRAME_DIR    ?= build/frame_sdf
 

@@ -4,8 +4,8 @@
 # ----------------------------------------------------------------------
 
 HANDOFF_DIR     ?= build/handoff
-HANDOFF_RESULTS ?= $(FLOW_WORK)/results/asap7/bonny_jta/base
-HANDOFF_SCAN_CHAINS ?= $(HANDOFF_RESULTS)/scan_chains.txt
+HANDOFF_RESULTS ?= $(FIX_RESULTS)
+HANDOFF_SCAN_CHAINS ?= $(BASE_RESULTS)/scan_chains.txt
 HANDOFF_JOBS    ?= 3
 HANDOFF_TIMEOUT ?= 3600
 HANDOFF_CORNERS  = SS TT FF

@@ -3,8 +3,8 @@
 # Clock tree and cell reports in every mode and corner
 # ----------------------------------------------------------------------
 
-REPORT_DB      ?= $(FLOW_WORK)/results/asap7/bonny_jta/base/6_final.odb
-REPORT_SPEF    ?= $(FLOW_WORK)/results/asap7/bonny_jta/base/6_final.spef
+REPORT_DB      ?= $(FIX_RESULTS)/6_final.odb
+REPORT_SPEF    ?= $(FIX_RESULTS)/6_final.spef
 REPORT_DIR     ?= build/reports
 REPORT_JOBS    ?= 4
 REPORT_TIMEOUT ?= 1800

@@ -3,9 +3,8 @@
 # Scan shift simulation of the routed netlist
 # ----------------------------------------------------------------------
 
-SCAN_RESULTS = $(FLOW_WORK)/results/asap7/bonny_jta/base
-SCAN_DB     ?= $(SCAN_RESULTS)/6_final.odb
-SCAN_CHAINS ?= $(SCAN_RESULTS)/scan_chains.txt
+SCAN_DB     ?= $(FIX_RESULTS)/6_final.odb
+SCAN_CHAINS ?= $(BASE_RESULTS)/scan_chains.txt
 SCAN_OUT    ?= build/scan
 
 .PHONY: scan-shift scan-shift-bad

@@ -7,15 +7,15 @@ SIGNOFF_OUT ?= build/signoff
 
 .PHONY: layout signoff signoff-run signoff-own
 
-layout: final
+layout: fix-final
 
 # The command's verdict and the project's own checks are both printed
 # before the target fails on either. The run writes its main figures to
 # runs/signoff.csv (--record), which is committed with the run record.
-signoff: final
+signoff: fix-final
 	@$(MAKE) --no-print-directory -j 2 --keep-going --output-sync=target signoff-run signoff-own
 
-signoff-run: final
+signoff-run: fix-final
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)
 
 # The frame-start sweep takes about an hour on one thread a corner, so it
@@ -23,7 +23,7 @@ signoff-run: final
 SIGNOFF_OWN_CHECKS = reports reports-bad scan-shift scan-shift-bad xcheck xcheck-fault handoff handoff-bad \
                      alias-sdf alias-sdf-bad
 
-signoff-own: final
+signoff-own: fix-final
 	@$(MAKE) --no-print-directory frame-start-sdf > build/frame-start-sdf.log 2>&1 & \
 	sweep=$$!; \
 	status=0; \

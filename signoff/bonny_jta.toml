@@ -9,5 +9,5 @@ patience = 4
 
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/results/asap7/bonny_jta/base/6_final.odb"
-gds   = "build/flow/results/asap7/bonny_jta/base/6_final.gds"
+odb   = "build/flow/results/asap7/bonny_jta/fix/6_final.odb"
+gds   = "build/flow/results/asap7/bonny_jta/fix/6_final.gds"

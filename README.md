@@ -10,72 +10,42 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with 22 SRAM macros, on a die of 258.228 x
 
 <img src="runs/closure.png" width="360" alt="Routed layout of release 1.0 (final DEF of run closure-9, equal to that of run release-1.0)">
 
+@@RELEASE12@@
+
 ## Release 1.1
 
-Release 1.1 is release 1.0 with change request ECO-1, the read-and-clear
-aliases ERRORS_RC and TX_ERRORS_RC (Bonny-JTA Specification, section 9.2).
-The RTL and bench changes are patches in `eco/` that `make eco1` applies
-to a copy of the frozen sources, and the change is an ECO on release
-1.0's final database with its own sign-off configuration,
-`signoff/bonny_jta-eco1.toml`. Release 1.0 stays as it was built, and
-`make signoff` still rebuilds it.
+Release 1.1 was release 1.0 with change request ECO-1, the read-and-clear
+aliases ERRORS_RC and TX_ERRORS_RC (Bonny-JTA Specification, section 9.2),
+made as an ECO on release 1.0's final database: the cones of the 101
+registers whose next state changes were copied into it, every signal net
+was routed again, and a repair stage added buffers for setup, hold, slew
+and capacitance (ECO-1 Runs, sections 3 to 7). Release 1.2 is laid out
+afresh, so the ECO's scripts are no longer part of the build or CI. They
+stay in the tree (`eco/eco1.mk`, `eco/eco1.tcl`, `eco/eco1_fix.tcl`,
+`eco/eco_setup.tcl`, `eco/cones.py`, `eco/step.sh` and
+`signoff/bonny_jta-eco1.toml`) and run at commit dfb89a6 with `make eco1`.
+Its RTL and bench patches, `eco/eco1-rtl.patch` and `eco/eco1-tb.patch`,
+are part of release 1.2.
 
-`make eco1` copies the cones of the 101 registers whose next state
-changes into release 1.0's final database and routes every signal net
-again (`eco/eco1.tcl`), then repairs slew, capacitance, setup and hold on
-the routed database with added buffers only and routes again on the same
-guides (`eco/eco1_fix.tcl`). The detailed router does not take the
-routed wires of this database as connected, so no stage routes only the
-nets that it changed (ECO-1 Runs, sections 3 and 6).
-
-Run `eco1-fix-1` (`make eco1` of commit d84689d, in a build folder that
-held release 1.0 and the first ECO stage of run eco1-route-6) gave
-**SIGNOFF PASS** for bonny_jta-eco1 (30 passed). Its results are below
-(ECO-1 Runs, sections 7 to 9). Run `release-1.1`, `make eco1` of commit
-3d74de3 in a clean checkout with an empty build folder, rebuilt release
-1.0's final DEF and netlist byte for byte and then the final DEF and
-netlist of eco1-fix-1 byte for byte (ECO-1 Runs, section 10). Its own
-sign-off and own checks had not ended when this README was written, so
-eco1-fix-1 gives the verdict below.
-
-| Item | Result | Run |
-|---|---|---|
-| Registers whose next state changes | 101, proved by `eco/cones.py` against release 1.0's netlist; their cones hold 1,464 cells | eco1-fix-1 |
-| Patched sources, `signoff run signoff/bonny_jta-eco1.toml --only lock,design,bench,coverage,mutants,faults` | PASS: lines 99.2%, branches 98.7%, mutants 29 of 30 and 16 of 20, five deliberate faults of the new logic caught | 77d92e7 (ECO-1 Runs, section 4) |
-| Frozen figures | 1,589 cells added (1,464 cone cells, 125 repair buffers), 1,314 removed (the old cones' dead gates), none moved or resized; ports, pins, pin order, outline and clock tree unchanged | eco1-fix-1 |
-| ECO routing | every signal net routed twice, the second time with no violation after eight iterations, 623,606 um of wire (release 1.0: 595,275) | eco1-fix-1 |
-| `signoff run signoff/bonny_jta-eco1.toml --record` | **SIGNOFF PASS** (30 passed): setup +29.2 ps at SS (release 1.0: +17.1), hold +7.5 ps at FF in func and +4.5 ps in shift, no slew or capacitance miss, port-register spread of clk_core 31.6 ps at SS | eco1-fix-1 |
-| Own checks on the ECO database | reports fail on the clk_core insertion delay alone (448.9 ps SS, 383.9 TT, 352.8 FF); reports-bad, scan-shift (16 chains), scan-shift-bad, xcheck, xcheck-fault, handoff, handoff-bad, alias-sdf and alias-sdf-bad pass; the frame-start sweep on the ECO netlist with delays passes (worst first-sample error 727 ps against 1015 at SS and FF) | eco1-fix-1 |
-| Clean-checkout run of `make eco1` | base and both ECO stages rebuilt, final DEF and netlist equal to eco1-fix-1's; sign-off and own checks not ended at this commit | release-1.1 |
-
-The first run to route the ECO database without a violation, eco1-route-6,
-failed sign-off on setup (-55.5 ps at SS), hold (-8.8 ps at FF), slew and
-capacitance, all on nets that the change does not touch, which the new
-global route had made longer (ECO-1 Runs, section 5). The repair stage
-was written for them.
-
-The review of the change (findings E1-1 to E1-9) is kept in the design
-review findings, section 1.5. Finding E1-8, the request toggle taken one
-clk_core edge late so that the ERRORS_RC clear moves from C4 to C5, is
-checked on the routed ECO netlist with SDF by `make alias-sdf`. On the
-databases of eco1-route-6 and eco1-fix-1 it passed at SS and FF, with the
-late capture seen at 7 and 3 of its 40 pclk phases (ECO-1 Runs, section
-9).
+Run `eco1-fix-1` (`make eco1` of commit d84689d) gave **SIGNOFF PASS** for
+bonny_jta-eco1 (30 passed): setup +29.2 ps at SS, hold +7.5 ps at FF in
+func and +4.5 ps in shift, 1,589 cells added and 1,314 removed, none moved
+or resized. Its own checks failed on the clk_core insertion delay alone
+(448.9 ps at SS). Run `release-1.1`, `make eco1` of commit 3d74de3 from a
+clean checkout with an empty build folder, rebuilt eco1-fix-1's final DEF
+and netlist byte for byte, but its sign-off and own checks were ended by
+a stop of the machine before they finished and were not run again (ECO-1
+Runs, sections 8 to 10). The review of the change (findings E1-1 to E1-9)
+is kept in the design review findings, section 1.5.
 
 ## Release 1.0
 
-Release 1.0 is the design and flow of commit f1e2de4. Run `release-1.0`,
-`make signoff` on a clean checkout of that commit with an empty build
-folder, gave **SIGNOFF PASS** (28 checks passed) from `signoff run
-signoff/bonny_jta.toml --record`. Every figure of its report equals that
-of run `closure-9`, and the flow of commit 8add259 wrote the same final
-DEF and netlist again from an empty build folder (Closure and Release
-Runs, sections 10 and 11).
-
-The block is not signed off. One of the project's own targets stays open,
-the clk_core insertion delay, so `make reports` fails on it, and it stands
-in `signoff/pending` with its figures. `signoff run --release` was
-therefore not run.
+Release 1.0 is the design and flow of commit f1e2de4, whose `make signoff`
+rebuilds it. Run `release-1.0`, `make signoff` on a clean checkout of that
+commit with an empty build folder, gave **SIGNOFF PASS** (28 checks
+passed) from `signoff run signoff/bonny_jta.toml --record` (Closure and
+Release Runs, sections 10 and 11). Its RTL and bench stay frozen in `rtl/`
+and `tb/`.
 
 ## Targets and results
 
