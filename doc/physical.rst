@@ -512,6 +512,12 @@ Target                        Result
                               again (section 7.5)
 ``make final``                ``6_final.odb``, ``.gds``, ``.v``, ``.sdc`` and
                               ``.spef`` in the flow's results
+``make fix``                  slew, capacitance, setup and hold repaired on the
+                              routed database with added buffers only, output
+                              ports held to 320 ps, every net routed again on
+                              its guides (``eco/eco1_fix.tcl``, variant fix)
+``make fix-final``            the final views of the repaired database, which
+                              sign-off and the own checks read
 ``make tree-estimate``        the clk_core tree built on the placed database and
                               each level estimated at SS
 ``make tree-levels``          each level of the built tree at SS with the final
@@ -525,7 +531,7 @@ Target                        Result
                               drop maps (``ir-place-bad`` fails on the old grid)
 ``make handoff``              hand-off views, their checks and the tree and cell
                               tables (integration notes)
-``make signoff``              ``make final``, then ``signoff run`` beside the
+``make signoff``              ``make fix-final``, then ``signoff run`` beside the
                               project's own checks (``make signoff-own``)
 ``make signoff-own``          reports and their bad cases, the scan shift
                               simulation and its broken chain, the four-state
