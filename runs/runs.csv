@@ -28,3 +28,5 @@ eco1-route-5,2026-12-25,0fa8a7f (ECO-1 on the database of release-1.0),route (st
 eco1-route-6,2026-12-25,f2ddd36 (ECO-1 on the database of release-1.0),final and sign-off (SIGNOFF FAIL: slack and electrical),-0.056,-0.256,-0.009,0,0 (router),15275
 eco1-fix-1,2026-12-25,d84689d (ECO-1 with the repair stage on the database of eco1-route-6),final and sign-off (SIGNOFF PASS),0.029,0.000,0.004,0,0 (router),15291
 release-1.1,2026-12-26,3d74de3 (make eco1 from a clean checkout with an empty build folder),final (sign-off and own checks not ended at this commit; final DEF and netlist equal to eco1-fix-1's),not read,not read,not read,0,0 (router),not read
+release12-1,2026-12-26,bc8b8f3 (release 1.2 sources laid out from an empty build folder),final and sign-off (SIGNOFF FAIL: electrical; one port buffer's slew 334 ps at SS),0.027,0.000,0.007,0,0 (router),15335
+release12-fix-1,2026-12-26,492280d (repair stage on the database of release12-1),final and sign-off (SIGNOFF PASS),0.027,0.000,0.007,0,0 (router),15336
