@@ -138,7 +138,6 @@ The items that stay open are listed below.
 | Proofs of survivors 95, 101 and 103 | undecided | make mutant-proofs | limits reached, or a miter that was not built; survivor 90 is proved equivalent on a cut miter (verification plan, section 9.1) |
 | Clean-checkout run of release 1.2 | not made; release12-1 started from an empty build folder in a working checkout whose flow inputs were those of bc8b8f3, and the repair stage and sign-off of release12-fix-1 ran there | release12-1, release12-fix-1 | the run takes about three hours on this machine |
 | Release 1.1 (ECO-1) clean-checkout sign-off | `make eco1` of 3d74de3 from an empty build folder rebuilt eco1-fix-1's final DEF and netlist; its sign-off and own checks were ended by a stop and not run again | release-1.1 | superseded by release 1.2 |
-| CI time | 1,336 s beside a detailed route, 2,262 s beside a sign-off run, against the aim of 20 minutes | CI on clean clones of a3cd15a and 492280d at nice 19 | synthesis and placement take most of it (Closure and Release Runs, section 12) |
 
 In shift mode OpenSTA passes no rising edge through a clock gate whose SE
 is held at 1, so the registers behind the gates launch nothing there.
@@ -147,6 +146,10 @@ every register that feeds it is clocked through such a gate, and fails on
 any other. `signoff` times these paths itself (Bonny-JTA Physical Design,
 section 8). The block is flat, so flat timing
 across a hierarchy does not apply.
+
+CI on a clean clone of c40cb2d took 1,125 s on an otherwise idle machine,
+within the aim of 20 minutes, and 1,336 s and 2,262 s on clones of
+a3cd15a and 492280d beside a detailed route and a sign-off run.
 
 The histories behind these figures are kept in the run records and the
 physical design notes: the three clk_core trees (Bonny-JTA Physical Design,
