@@ -108,11 +108,9 @@ section 4.3).
 The APB port follows APB3 with wait states. The ID register is answered
 from pclk in the access phase. Every other register lives on clk_core and
 is reached through a toggle handshake. Such an access completes between four
-and eight pclk cycles after its access phase begins. A PEER_SEL write is
-held in the core until its snapshot is taken (section 3). The copy waits
-for at most one three-cycle write-back and one three-word read of the
-tracker, so such a write completes up to two pclk cycles later than other
-writes. An access to an address that is not listed completes in its first
+and eight pclk cycles after its access phase begins. A PEER_SEL write
+completes once its snapshot is taken (section 3), within the same bound.
+An access to an address that is not listed completes in its first
 access cycle with pslverr high and prdata 0. A write to a read-only
 register is ignored without an error.
 
