@@ -126,52 +126,73 @@ The accuracy of the integer model against floating-point truth is given
 below. The figures for the paths 0, 1 and 1.5 are the maximum over 300
 random channels for each path and noise level, from ``python3
 model/test_model.py --trials 300``. Those for the paths 0 to 1.5 are the
-maximum over 16 random channels at each of the 97 paths spaced 1/64 FFT
-sample apart, from ``python3 model/test_model.py --trials 16 --path-step
-64``. Phase is the angle of the chain sum at the carrier, frequency is at
-L = 16,000 cycles and 25 kHz, and timing is in DAC samples.
+maximum of two runs in ``python3 model/test_model.py --trials 16
+--path-step 64 --step-search 64``: 16 random channels at each of the 97
+paths spaced 1/64 FFT sample apart, and the step search of specification
+2.8 over 64 random channels on the used tones and 64 on every tone. Phase
+is the angle of the chain sum at the carrier, frequency is at L = 16,000
+cycles and 25 kHz, and timing is in DAC samples. Phase counts only the
+channels whose chain sum at the carrier is at least a tenth of the sum of
+the gains (specification 2.8). The self-test lists the others apart.
 
 ==============  ======  ===========  ==========  ==========
 Noise           Path    Phase        Frequency   Timing
 ==============  ======  ===========  ==========  ==========
-none            0       1.72 deg     47.3 Hz     0
+none            0       1.53 deg     47.3 Hz     0
 none            1       0.14 deg     1.5 Hz      0
-none            1.5     0.23 deg     1.5 Hz      0
-30 dB           0       1.09 deg     11.8 Hz     0
-30 dB           1       1.42 deg     11.8 Hz     0
-30 dB           1.5     0.55 deg     9.9 Hz      0.25
-none            0..1.5  0.84 deg     28.2 Hz     0.3125
-30 dB           0..1.5  1.29 deg     11.8 Hz     0.3125
-Bound, none             2.5 deg      60 Hz       0.3125
+none            1.5     0.21 deg     1.5 Hz      0
+30 dB           0       0.24 deg     11.8 Hz     0
+30 dB           1       0.27 deg     11.8 Hz     0
+30 dB           1.5     0.32 deg     9.9 Hz      0.25
+none            0..1.5  0.79 deg     37.8 Hz     0.3285
+30 dB           0..1.5  0.51 deg     11.8 Hz     0.3285
+Bound, none             2.5 deg      60 Hz       0.34
 Bound, 30 dB            2.5 deg      20 Hz       0.375
 ==============  ======  ===========  ==========  ==========
 
 Without noise a flat channel quantises every tone of a chain to the same
 ten-bit value, so its rounding error adds coherently. This is why the
-noise-free error at path 0 is the largest. The phase tail at 30 dB comes
-from channels whose four chain phases nearly cancel in the sum at the
-carrier.
+noise-free phase error at path 0 is the largest of the three paths. Where
+the chain phases nearly cancel at the carrier, the same error turns a weak
+sum much further. In the runs above such channels reach 1.72 deg at path 0
+(12 of the 300 without noise) and 3.38 deg in the step search.
 
-The timing estimate moves in steps of 0.125 DAC samples. Without noise it
-errs by 0.25 DAC samples at paths such as 0.5, 1.125 and 1.375 FFT samples,
-and by 0.3125 at 1.453125, where the true timing lies halfway between two
-steps. A sweep in steps of 1/256 FFT sample with two channels at each path
-(``--trials 2 --path-step 256``) gives the same worst case without noise,
-and 0.33 DAC samples at 30 dB.
+The timing estimate moves in steps of 0.25 DAC samples, because every CORDIC
+angle is even. The angle starts at 0 or 32768, and ten of the sixteen table
+entries, each added or subtracted once, are odd. Between two steps the error
+grows with the path, so the largest errors lie just below a step. On each of
+the 128 channels of the step search, every change of the estimate between
+two grid points is one step of 0.25 up. A change that returns within 1/256
+FFT sample would not be seen. The largest error is 0.3285 DAC samples, just
+below path 1.4571151 on the used tones, where the estimate is 5.5 against a
+true 5.8285. On every tone the largest is 0.3276, just below 1.4568977. The
+1/64 grid alone finds at most 0.3125, at 1.453125.
 
-The CORDIC was measured in the run with 300 channels. It is within 3.85 LSB
-(0.021 deg) of the true angle for inputs of magnitude 2^14 and more. The
-rotator was checked exhaustively against an exact rotation by its ten-bit
-angle, with every input of 12 bits (-2048 to 2047 in each part) at each of
-the 1,024 angles (``python3 model/test_model.py --rotator-bits 12``). Before
-the transmit saturation it is within 2.86 LSB, and the worst case is the
-input (2027, -2040) at u = 107, which gives (2848, -378) for an exact
-(2850.78, -378.65). The 10-bit inputs of the estimator lanes are within
-1.20 LSB (``--rotator-bits 10``).
+The CORDIC was run on every input of magnitude 2^14 to 2^17, and on
+1,000,000 random inputs in each octave from 2^17 to the 36-bit limit
+(``python3 model/test_model.py --cordic-octaves 8 17 --cordic-random
+1000000``). An input with X < 0 is pre-rotated onto (-X, -Y) with the same
+error, so the exhaustive part covers the half plane X >= 0, which holds
+26.6 x 10^9 inputs from 2^14 to 2^17. The CORDIC is within 4.80 LSB (0.026
+deg) of the true angle there, and the worst case is the input (9360,
+14035), which gives 10254 for an exact 10249.20. The random inputs above
+2^17 are within 3.64 LSB. The rotator was checked exhaustively against an
+exact rotation by its ten-bit angle, with every input of 12 bits (-2048 to
+2047 in each part) at each of the 1,024 angles (``python3
+model/test_model.py --rotator-bits 12``). Before the transmit saturation it
+is within 2.86 LSB, and the worst case is the input (2027, -2040) at u =
+107, which gives (2848, -378) for an exact (2850.78, -378.65). The 10-bit
+inputs of the estimator lanes are within 1.20 LSB (``--rotator-bits 10``).
 
 With ``python3 model/test_model.py --no-derotation`` the phase sum is taken
-without the slope, and the test fails on DR-1 as it must. The error is then 180 deg at path 1.5 and
-3.9 deg at path 1 without noise.
+without the slope, and the test fails on DR-1 as it must. The error is then
+180 deg at path 1.5 and 3.9 deg at path 1 without noise. With ``--fault
+cordic-short`` the last four CORDIC table entries are 0, and the table
+check, the CORDIC checks and the step search fail (12 irregular steps on two
+channels of each set of tones with ``--step-search 2``). With ``--fault
+cordic-array`` the array form of the CORDIC that the exhaustive and random
+runs use stops two stages short, and those runs fail on mismatches with the
+model.
 
 4 Tracking and prediction
 =========================
@@ -227,7 +248,9 @@ delay_words.hex     delay-line words of every frame of the delays case
 
 The phase is measured on the sum of the four chains, so a peer whose chain
 phases nearly cancel at the carrier gives a weak and noisier phase sum. The
-CORDIC never scales its input up, and below a magnitude of 2^14 its error
-grows to 9 LSB at 2^12 and 113 LSB at 2^8. The rotator truncates its angle
-to ten bits, which turns every rotation by 0.18 deg less on average, and
-this shows as a small negative phase error in the cases with a slope.
+CORDIC never scales its input up, so below a magnitude of 2^14 its error
+grows. Over every input of each octave in the CORDIC run of section 3 it is
+within 7.01 LSB from 2^13 to 2^14, 12.71 LSB from 2^12 to 2^13 and 146.6
+LSB from 2^8 to 2^9. The rotator truncates its angle to ten bits, which
+turns every rotation by 0.18 deg less on average, and this shows as a small
+negative phase error in the cases with a slope.

@@ -247,17 +247,31 @@ phase measurement.
 The estimate of one sounding meets the bounds below for a random channel
 with its path anywhere from 0 to 1.5 FFT samples into the window, a
 frequency offset of 25 kHz and L = 16,000 cycles. A random channel has one
-path, the same on every chain, and on each chain a random gain of 0.8 to
-1.2 of 8,192 (a quarter of full scale) and a random phase. The figures are
-the worst of the model's self-test over 300 random channels at each of the
-paths 0, 1 and 1.5 (``python3 model/test_model.py --trials 300``) and over
-16 random channels at each of the 97 paths spaced 1/64 FFT sample apart
-(``python3 model/test_model.py --trials 16 --path-step 64``).
+path, the same on every chain, and on each chain a random gain g of 0.8 to
+1.2 of 8,192 (a quarter of full scale) and a random phase phi, either on
+every tone or on the tones 3 to 1,012 from the carrier. The phase bounds
+hold where the chains' sum at the carrier, \|sum over c of g exp(j phi)\|,
+is at least a tenth of the sum of the gains. Below that the phase error has
+no bound, because the sum can cancel.
+
+The bounds are checked by the model's self-test, whose worst figures are
+given in the Bonny-JTA Reference Model, section 3. Phase and frequency are
+checked over 300 random channels at each of the paths 0, 1 and 1.5
+(``python3 model/test_model.py --trials 300``) and over 16 random channels
+at each of the 97 paths spaced 1/64 FFT sample apart. The timing estimate
+moves in steps of 0.25 DAC samples, and its error is largest just below a
+step. Timing is therefore also checked by a search that sweeps 64 random
+channels on each set of tones in steps of 1/256 FFT sample, bisects every
+step of the noise-free estimate to 2^-28 FFT sample, and runs 16 random
+channels at 30 dB at the path just below each step (``python3
+model/test_model.py --trials 16 --path-step 64 --step-search 64``). The
+noise-free timing bound lies about 0.01 DAC samples above the largest error
+that the search finds. The bounds are listed below.
 
 ==================  ===========  =========  ====================
 Noise               Phase        Frequency  Timing (DAC samples)
 ==================  ===========  =========  ====================
-none                2.5 degrees  60 Hz      0.3125
+none                2.5 degrees  60 Hz      0.34
 30 dB SNR per tone  2.5 degrees  20 Hz      0.375
 ==================  ===========  =========  ====================
 

@@ -87,9 +87,9 @@ def random_signs(rng):
     return words
 
 
-def synthesise(rng, peer, t_meas, sign_words, noise_rms=NOISE_RMS):
+def synthesise(rng, peer, t_meas, sign_words, noise_rms=NOISE_RMS, tones=USED_TONES):
     tone = numpy.arange(model.TONES) - model.CARRIER_TONE
-    used = (numpy.abs(tone) >= USED_TONES[0]) & (numpy.abs(tone) <= USED_TONES[1])
+    used = (numpy.abs(tone) >= tones[0]) & (numpy.abs(tone) <= tones[1])
     signs = numpy.array(model.sign_bits(sign_words))
     ltf = numpy.where(signs == 1, -1.0, 1.0)
 

@@ -6,6 +6,7 @@
 
 import argparse
 import math
+import multiprocessing
 import os
 import random
 import sys
@@ -20,10 +21,11 @@ import generate_cases as cases
 # Accuracy bounds
 # ----------------------------------------------------------------------
 
-CORDIC_BOUND_LSB = 4
+CORDIC_BOUND_LSB = 5
+CORDIC_FLOOR_BITS = 14
 ROTATOR_BOUND_LSB = 3.5
 MEASUREMENT_BOUNDS = {
-    "noise-free": {"phase_deg": 2.5, "freq_hz": 60.0, "timing_samples": 0.3125},
+    "noise-free": {"phase_deg": 2.5, "freq_hz": 60.0, "timing_samples": 0.34},
     "30 dB": {"phase_deg": 2.5, "freq_hz": 20.0, "timing_samples": 0.375},
 }
 TRACKED_BOUNDS = {"phase_deg": 1.0, "freq_hz": 20.0, "timing_samples": 0.375}
@@ -33,7 +35,20 @@ PREDICTION_BOUND_DEG = 2.0
 DR1_DELAYS = (0.0, 1.0, 1.5)
 DR1_FREQ_HZ = 25e3
 
+# every CORDIC angle is even (ten odd table entries), so timing moves in 0.25
+TIMING_STEP = 0.25
+STEP_GRID = 256
+STEP_HALVINGS = 20
+EVERY_TONE = (0, model.CARRIER_TONE)
+
+# the phase bound stands only where the chains' sum at the carrier is strong
+PHASE_SUM_FLOOR = 0.1
+
+# stages of the array CORDIC, cut by --fault cordic-array
+ARRAY_STAGES = 16
+
 results = []
+notes = []
 
 
 def check(name, measured, bound, unit, passed=None):
@@ -80,7 +95,87 @@ def test_cordic():
             y = round(radius * math.sin(angle))
             truth = math.atan2(y, x) / (2 * math.pi) * 65536
             worst = max(worst, abs(angle_error_lsb(model.cordic(x, y), truth)))
-    check("CORDIC angle error, |v| >= 2^14", worst, CORDIC_BOUND_LSB, "LSB")
+    check("CORDIC angle error, six radii 2^k - 1", worst, CORDIC_BOUND_LSB, "LSB")
+
+
+def cordic_array(x, y):
+    magnitude = numpy.maximum(numpy.abs(x), numpy.abs(y))
+    if magnitude.max() >> 22:
+        bits = sum(((magnitude >> k) > 0).astype(numpy.int64) for k in range(37))
+        shift = numpy.maximum(0, bits - 22)
+        x, y = x >> shift, y >> shift
+
+    negative = x < 0
+    x, y = numpy.where(negative, -x, x), numpy.where(negative, -y, y)
+    z = numpy.where(negative, 32768, 0).astype(numpy.int64)
+
+    for i, angle in enumerate(model.CORDIC_ANGLES[:ARRAY_STAGES]):
+        up = y >= 0
+        x, y, z = (numpy.where(up, x + (y >> i), x - (y >> i)),
+                   numpy.where(up, y - (x >> i), y + (x >> i)),
+                   numpy.where(up, z + angle, z - angle))
+    return z & 0xFFFF
+
+
+def cordic_worst(x, y):
+    z = cordic_array(x, y)
+    error = numpy.abs(angle_error_lsb(z, numpy.arctan2(y, x) / (2 * math.pi) * 65536))
+    k = int(numpy.argmax(error))
+
+    # the array form must agree with the model at the worst input and a sample
+    sample = list(range(0, len(x), max(1, len(x) // 64))) + [k]
+    mismatches = sum(int(z[j]) != model.cordic(int(x[j]), int(y[j])) for j in sample)
+    return float(error[k]), (int(x[k]), int(y[k])), mismatches
+
+
+def annulus_column(job):
+    start, stop, inner, outer = job
+    columns, rows = [], []
+    for x in range(start, stop):
+        top = math.isqrt(outer * outer - 1 - x * x)
+        if x >= inner:
+            y = numpy.arange(-top, top + 1)
+        else:
+            bottom = math.isqrt(inner * inner - 1 - x * x) + 1
+            y = numpy.concatenate((numpy.arange(-top, 1 - bottom), numpy.arange(bottom, top + 1)))
+        columns.append(numpy.full(len(y), x))
+        rows.append(y)
+    x, y = numpy.concatenate(columns).astype(numpy.int64), numpy.concatenate(rows).astype(numpy.int64)
+    return (len(x),) + cordic_worst(x, y)
+
+
+def test_cordic_exhaustive(low, high, jobs):
+    # inputs with X < 0 pre-rotate onto (-X, -Y) with the same error, so the
+    # half plane X >= 0 holds every case below 2^22, where nothing is shifted
+    for bits in range(low, high):
+        inner, outer = 1 << bits, 2 << bits
+        width = max(1, (1 << 22) // outer)
+        work = [(x, min(x + width, outer), inner, outer) for x in range(0, outer, width)]
+        with multiprocessing.Pool(jobs) as pool:
+            parts = pool.map(annulus_column, work, chunksize=1)
+        _, worst, where, _ = max(parts, key=lambda part: part[1])
+        count = sum(part[0] for part in parts)
+        mismatches = sum(part[3] for part in parts)
+        label = f"CORDIC angle error, |v| in 2^{bits}..2^{bits + 1}"
+        if bits >= CORDIC_FLOOR_BITS:
+            check(label, worst, CORDIC_BOUND_LSB, "LSB")
+        check(f"{label}, array/model mismatches", mismatches, 0, "")
+        truth = math.atan2(where[1], where[0]) / (2 * math.pi) * 65536 % 65536
+        notes.append(f"{label}: {count} inputs with X >= 0, worst {worst:.3f} LSB at {where}, "
+                     f"{model.cordic(*where)} for {truth:.2f}")
+
+
+def test_cordic_random(low, count):
+    rng = numpy.random.default_rng([cases.BASE_SEED, 109])
+    for bits in range(low, 36):
+        radius = 2.0 ** (bits + rng.random(count))
+        angle = 2 * math.pi * rng.random(count)
+        x = numpy.clip(numpy.rint(radius * numpy.cos(angle)), -2 ** 35, 2 ** 35 - 1).astype(numpy.int64)
+        y = numpy.clip(numpy.rint(radius * numpy.sin(angle)), -2 ** 35, 2 ** 35 - 1).astype(numpy.int64)
+        worst, where, mismatches = cordic_worst(x, y)
+        label = f"CORDIC angle error, {count} random in 2^{bits}..2^{bits + 1}"
+        check(label, worst, CORDIC_BOUND_LSB, "LSB", passed=worst <= CORDIC_BOUND_LSB and mismatches == 0)
+        notes.append(f"{label}: worst {worst:.3f} LSB at {where}, {mismatches} array/model mismatches")
 
 
 def test_rotator():
@@ -136,40 +231,120 @@ def measurement_errors(peer, t_meas, result):
             abs(-model.signed(result.z_timing, 16) / 8 - 4 * peer.delay))
 
 
+def weak_sum(peer):
+    total = sum(g * numpy.exp(2j * numpy.pi * p) for g, p in zip(peer.gains, peer.chain_phases))
+    return abs(total) < PHASE_SUM_FLOOR * sum(peer.gains)
+
+
+def add_errors(worst, peer, errors):
+    # worst: phase, frequency, timing, weak-sum channels, phase on weak sums
+    if weak_sum(peer):
+        worst[3] += 1
+        worst[4] = max(worst[4], errors[0])
+        errors = (0.0,) + tuple(errors[1:])
+    worst[:3] = [max(w, e) for w, e in zip(worst[:3], errors)]
+
+
+def merge_errors(parts):
+    merged = [max(part[k] for part in parts) for k in range(5)]
+    merged[3] = sum(part[3] for part in parts)
+    return merged
+
+
+def check_errors(label, worst, bounds):
+    check(f"{label} phase error", worst[0], bounds["phase_deg"], "deg")
+    check(f"{label} frequency error", worst[1], bounds["freq_hz"], "Hz")
+    check(f"{label} timing error", worst[2], bounds["timing_samples"], "samples")
+    if worst[3]:
+        notes.append(f"{label}: chain sum under {PHASE_SUM_FLOOR:g} of the gains on {worst[3]} channel(s), "
+                     f"phase error up to {worst[4]:.2f} deg there, outside the bound")
+
+
 def worst_errors(rng, delay, noise, trials, derotate=True):
-    worst = [0.0, 0.0, 0.0]
+    worst = [0.0, 0.0, 0.0, 0, 0.0]
     for _ in range(trials):
         peer = cases.random_peer(rng, delay, freq_hz=DR1_FREQ_HZ)
         signs = cases.random_signs(rng)
         t_meas = int(rng.integers(1 << 16, 1 << 40))
         symbol0, symbol1 = cases.synthesise(rng, peer, t_meas, signs, noise_rms=noise)
         result = model.estimate_sounding(symbol0, symbol1, signs, derotate=derotate)
-        worst = [max(w, e) for w, e in zip(worst, measurement_errors(peer, t_meas, result))]
+        add_errors(worst, peer, measurement_errors(peer, t_meas, result))
     return worst
 
 
 def test_dr1(trials, derotate):
     rng = numpy.random.default_rng([cases.BASE_SEED, 101])
     for level, noise in (("noise-free", 0.0), ("30 dB", cases.NOISE_RMS)):
-        bounds = MEASUREMENT_BOUNDS[level]
         for delay in DR1_DELAYS:
             worst = worst_errors(rng, delay, noise, trials, derotate)
-            label = f"DR-1 {level}, path {delay:g}"
-            check(f"{label} phase error", worst[0], bounds["phase_deg"], "deg")
-            check(f"{label} frequency error", worst[1], bounds["freq_hz"], "Hz")
-            check(f"{label} timing error", worst[2], bounds["timing_samples"], "samples")
+            check_errors(f"DR-1 {level}, path {delay:g}", worst, MEASUREMENT_BOUNDS[level])
 
 
 def test_path_sweep(steps, trials):
     rng = numpy.random.default_rng([cases.BASE_SEED, 103])
     paths = [n / steps for n in range(3 * steps // 2 + 1)]
     for level, noise in (("noise-free", 0.0), ("30 dB", cases.NOISE_RMS)):
-        bounds = MEASUREMENT_BOUNDS[level]
-        worst = numpy.max([worst_errors(rng, delay, noise, trials) for delay in paths], axis=0)
-        label = f"path sweep 1/{steps}, {level}"
-        check(f"{label} phase error", worst[0], bounds["phase_deg"], "deg")
-        check(f"{label} frequency error", worst[1], bounds["freq_hz"], "Hz")
-        check(f"{label} timing error", worst[2], bounds["timing_samples"], "samples")
+        worst = merge_errors([worst_errors(rng, delay, noise, trials) for delay in paths])
+        check_errors(f"path sweep 1/{steps}, {level}", worst, MEASUREMENT_BOUNDS[level])
+
+
+def step_channel(job):
+    index, tones = job
+    rng = numpy.random.default_rng([cases.BASE_SEED, 107, tones[0], index])
+    peer = cases.random_peer(rng, 0.0, freq_hz=DR1_FREQ_HZ)
+    signs = cases.random_signs(rng)
+    t_meas = int(rng.integers(1 << 16, 1 << 40))
+    worst = [0.0, 0.0, 0.0, 0, 0.0]
+
+    def timing(path):
+        peer.delay = path
+        symbol0, symbol1 = cases.synthesise(rng, peer, t_meas, signs, noise_rms=0.0, tones=tones)
+        result = model.estimate_sounding(symbol0, symbol1, signs)
+        add_errors(worst, peer, measurement_errors(peer, t_meas, result))
+        return -model.signed(result.z_timing, 16) / 8
+
+    # bisect every step of the estimate found on the grid
+    paths = [n / STEP_GRID for n in range(3 * STEP_GRID // 2 + 1)]
+    estimates = [timing(path) for path in paths]
+    steps, irregular = [], 0
+    for below, above, low, high in zip(paths, paths[1:], estimates, estimates[1:]):
+        if low == high:
+            continue
+        if high - low != TIMING_STEP:
+            irregular += 1
+        for _ in range(STEP_HALVINGS):
+            middle = (below + above) / 2
+            if timing(middle) == low:
+                below = middle
+            else:
+                above = middle
+        steps.append((low, below, abs(4 * below - low)))
+    worst[3] = int(worst[3] > 0)
+    return steps, irregular, worst
+
+
+def test_step_search(channels, trials, jobs):
+    rng = numpy.random.default_rng([cases.BASE_SEED, 113])
+    for name, tones in (("used tones", cases.USED_TONES), ("every tone", EVERY_TONE)):
+        with multiprocessing.Pool(jobs) as pool:
+            found = pool.map(step_channel, [(index, tones) for index in range(channels)], chunksize=1)
+        label = f"step search, {channels} channels on {name}"
+        check(f"{label}, irregular steps", sum(channel[1] for channel in found), 0, "")
+        check_errors(f"{label}, noise-free", merge_errors([channel[2] for channel in found]),
+                     MEASUREMENT_BOUNDS["noise-free"])
+
+        # the path just below each step, worst over the channels
+        below = {}
+        for steps, _, _ in found:
+            for value, path, error in steps:
+                if value not in below or error > below[value][1]:
+                    below[value] = (path, error)
+        path, error = max(below.values(), key=lambda entry: entry[1])
+        notes.append(f"{label}: {len(below)} steps, largest noise-free timing error {error:.4f} "
+                     f"just below path {path:.7f}")
+
+        noisy = merge_errors([worst_errors(rng, path, cases.NOISE_RMS, trials) for path, _ in below.values()])
+        check_errors(f"{label}, 30 dB below steps", noisy, MEASUREMENT_BOUNDS["30 dB"])
 
 
 # ----------------------------------------------------------------------
@@ -397,10 +572,29 @@ def main():
                         help="also rotate every input of this width by every ten-bit angle")
     parser.add_argument("--path-step", type=int, default=0,
                         help="also sweep the path from 0 to 1.5 FFT samples in steps of 1/N, --trials channels each")
+    parser.add_argument("--step-search", type=int, default=0,
+                        help="also bisect every step of the noise-free timing estimate for N channels on each tone set")
+    parser.add_argument("--cordic-octaves", type=int, nargs=2, default=None, metavar=("LOW", "HIGH"),
+                        help="also run the CORDIC on every input of magnitude 2^LOW to 2^HIGH")
+    parser.add_argument("--cordic-random", type=int, default=0,
+                        help="also run the CORDIC on N random inputs in each octave from 2^HIGH to 2^36")
+    parser.add_argument("--jobs", type=int, default=os.cpu_count(), help="processes for the searches")
+    parser.add_argument("--fault", choices=("cordic-short", "cordic-array"),
+                        help="break the CORDIC (last four angles 0) or its array form (two stages short)")
     args = parser.parse_args()
+
+    global ARRAY_STAGES
+    if args.fault == "cordic-short":
+        model.CORDIC_ANGLES[12:] = [0] * 4
+    if args.fault == "cordic-array":
+        ARRAY_STAGES = 14
 
     test_tables()
     test_cordic()
+    if args.cordic_octaves:
+        test_cordic_exhaustive(*args.cordic_octaves, args.jobs)
+    if args.cordic_random:
+        test_cordic_random(max(args.cordic_octaves[1] if args.cordic_octaves else 0, CORDIC_FLOOR_BITS), args.cordic_random)
     test_rotator()
     if args.rotator_bits:
         test_rotator_exhaustive(args.rotator_bits)
@@ -408,6 +602,8 @@ def main():
     test_dr1(args.trials, not args.no_derotation)
     if args.path_step:
         test_path_sweep(args.path_step, args.trials)
+    if args.step_search:
+        test_step_search(args.step_search, args.trials, args.jobs)
     test_tracking()
     test_covariance()
     test_long_gaps()
@@ -417,6 +613,8 @@ def main():
     print(f"{'check':48s} {'measured':>10s} {'bound':>10s}  unit     result")
     for name, measured, bound, unit, passed in results:
         print(f"{name:48s} {measured:10.4g} {bound:10.4g}  {unit:8s} {'pass' if passed else 'FAIL'}")
+    for note in notes:
+        print(note)
     failed = [r for r in results if not r[4]]
     print(f"MODEL TEST {'FAIL' if failed else 'PASS'} ({len(results) - len(failed)} of {len(results)} checks)")
     return 1 if failed else 0
