@@ -208,6 +208,42 @@ SLVT share                  17.06%          17.10%          16.56%
 Wire                        595,275 um      623,606 um      600,544 um
 ==========================  ==============  ==============  ================
 
-Not run on this database: a clean-checkout run of ``make signoff``, and
-``signoff run --release``, which the open insertion delay would fail.
+Not run on this database: ``signoff run --release``, which the open
+insertion delay would fail.
+
+
+5 Clean checkout
+================
+
+Run ``release-1.2`` is ``make signoff`` on a clean clone of commit 5a13041
+with an empty build folder, at twelve threads. Its flow inputs are those of
+release12-1 and release12-fix-1, because the later commits changed only
+documents and the model's self-test. The base flow took 1 h 55 min to GDS,
+and the repair stage with its final views 39 min.
+
+Each of the 44 result files of the base flow and the 19 of the repair stage
+equals that of the earlier runs byte for byte, from the synthesized netlist
+to the final database, DEF and netlist (sha1 0f4fc9a5 and e371e91a for the
+base flow, 8fd34b9f and f71cea93 after repair), except the GDS and SPEF
+files. Those differ only in the dates of their GDS library and structure
+records and in the SPEF date line. Sign-off gave the same figures, and
+``--record`` wrote the same ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 878 s
+   PASS  drc          3 of 3 items passed, 2000 s
+   PASS  mutants      2 of 2 items passed, 2158 s
+   figures: ... setup_slack_ns=0.027243 hold_slack_ns=0.006709 ...
+   SIGNOFF PASS bonny_jta: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock group was not applicable because the clone had no locked limits
+beside it to compare, so the 28 passed groups of release12-fix-1 read 27
+here. ``make signoff-own`` gave the same verdicts as in section 3: reports
+failed on the clk_core insertion delay alone (435.42, 380.83 and 354.01 ps
+at SS, TT and FF), and reports-bad, scan-shift, scan-shift-bad, xcheck,
+xcheck-fault, handoff, handoff-bad, alias-sdf (late capture at 3 of 40
+phases), alias-sdf-bad and frame-start-sdf (727 ps against 1,015 ps on 16
+of 16 frames) passed. ``make signoff`` took 200 min in all and ended with
+exit status 2 on the reports target.
 

@@ -30,3 +30,4 @@ eco1-fix-1,2026-12-25,d84689d (ECO-1 with the repair stage on the database of ec
 release-1.1,2026-12-26,3d74de3 (make eco1 from a clean checkout with an empty build folder),final (sign-off and own checks not ended at this commit; final DEF and netlist equal to eco1-fix-1's),not read,not read,not read,0,0 (router),not read
 release12-1,2026-12-26,bc8b8f3 (release 1.2 sources laid out from an empty build folder),final and sign-off (SIGNOFF FAIL: electrical; one port buffer's slew 334 ps at SS),0.027,0.000,0.007,0,0 (router),15335
 release12-fix-1,2026-12-26,492280d (repair stage on the database of release12-1),final and sign-off (SIGNOFF PASS),0.027,0.000,0.007,0,0 (router),15336
+release-1.2,2026-12-27,5a13041 (make signoff from a clean checkout with an empty build folder),final and sign-off (SIGNOFF PASS; every database and the final DEF and netlist equal to release12-fix-1's),0.027,0.000,0.007,0,0 (router),15336

@@ -42,7 +42,11 @@ ps against 320 at SS, a scan port buffer 178 um from its port). The repair
 stage of commit 492280d buffered that port, and run `release12-fix-1`
 gave **SIGNOFF PASS** (28 passed) from `signoff run
 signoff/bonny_jta.toml --record`. Its own checks passed but for the clk_core
-insertion delay (Release 1.2 Runs, sections 1 to 4).
+insertion delay (Release 1.2 Runs, sections 1 to 4). Run `release-1.2`,
+`make signoff` on a clean clone of commit 5a13041 with an empty build
+folder, rebuilt every database, DEF and netlist of both runs byte for byte
+(the GDS and SPEF differ only in their dates) and gave **SIGNOFF PASS**
+with the same figures (Release 1.2 Runs, section 5).
 
 | Item | Result | Run |
 |---|---|---|
@@ -136,7 +140,6 @@ The items that stay open are listed below.
 | clk_core insertion delay | 435.4 ps SS, 380.8 TT, 354.0 FF against 350 ps | release12-fix-1, make reports | three trees missed it; an estimate from measured stage delays puts the farthest sinks at about 370 ps for the SW pin, and the latest sinks of the release are the west end of the N-band spine (Bonny-JTA Physical Design, section 11) |
 | Refutation of precompensator mutant 91 | not refuted in 1,280 s, so `make mutant-proofs-bad` fails | make mutant-proofs-bad on 533445b | the two-copy miter is too large for the solver within the limit, while the same flow refutes request_without_start in step 1 (verification plan, section 9.1) |
 | Proofs of survivors 95, 101 and 103 | undecided | make mutant-proofs | limits reached, or a miter that was not built; survivor 90 is proved equivalent on a cut miter (verification plan, section 9.1) |
-| Clean-checkout run of release 1.2 | not made; release12-1 started from an empty build folder in a working checkout whose flow inputs were those of bc8b8f3, and the repair stage and sign-off of release12-fix-1 ran there | release12-1, release12-fix-1 | the run takes about three hours on this machine |
 | Release 1.1 (ECO-1) clean-checkout sign-off | `make eco1` of 3d74de3 from an empty build folder rebuilt eco1-fix-1's final DEF and netlist; its sign-off and own checks were ended by a stop and not run again | release-1.1 | superseded by release 1.2 |
 
 In shift mode OpenSTA passes no rising edge through a clock gate whose SE
@@ -147,7 +150,7 @@ any other. `signoff` times these paths itself (Bonny-JTA Physical Design,
 section 8). The block is flat, so flat timing
 across a hierarchy does not apply.
 
-CI on a clean clone of c40cb2d took 1,125 s on an otherwise idle machine,
+CI on a clean clone of 5a13041 took 1,109 s on an otherwise idle machine,
 within the aim of 20 minutes, and 1,336 s and 2,262 s on clones of
 a3cd15a and 492280d beside a detailed route and a sign-off run.
 
