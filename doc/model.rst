@@ -146,16 +146,57 @@ none            1.5     0.21 deg     1.5 Hz      0
 30 dB           1.5     0.32 deg     9.9 Hz      0.25
 none            0..1.5  0.79 deg     37.8 Hz     0.3285
 30 dB           0..1.5  0.51 deg     11.8 Hz     0.3285
-Bound, none             2.5 deg      60 Hz       0.34
+Bound, none             9.3 deg      122 Hz      0.34
 Bound, 30 dB            2.5 deg      20 Hz       0.375
 ==============  ======  ===========  ==========  ==========
 
 Without noise a flat channel quantises every tone of a chain to the same
 ten-bit value, so its rounding error adds coherently. This is why the
-noise-free phase error at path 0 is the largest of the three paths. Where
-the chain phases nearly cancel at the carrier, the same error turns a weak
-sum much further. In the runs above such channels reach 1.72 deg at path 0
-(12 of the 300 without noise) and 3.38 deg in the step search.
+noise-free errors at path 0 are the largest of the three paths, and why a
+few hundred random channels do not reach the worst case. Where the chain
+phases nearly cancel at the carrier, the same error turns a weak sum much
+further. In the runs above such channels reach 1.72 deg at path 0 (12 of
+the 300 without noise) and 3.38 deg in the step search.
+
+The noise-free phase and frequency bounds are therefore derived, and
+``python3 model/test_model.py`` (the default run) computes them and runs
+channels built to reach them. A ten-bit value lies -0.492 to +0.508 LSB
+from its tone in each part (half an LSB of the 16-bit input, then the
+ten-bit rounding), so at most 0.718 LSB away. A tone of gain 0.8 has an
+amplitude of 102.4 LSB.
+
+* Frequency. Each chain and tone adds B conj(A) to the cross-symbol sum,
+  where A and B are the tone's ten-bit values in the two symbols. The
+  self-test takes every pair (A, B) that a tone of amplitude 102.4 to 153.6
+  LSB can give, with B from the tone turned by the 25 kHz angle, and finds
+  the largest angle error of B conj(A): 123.453 LSB (117.73 Hz), for A =
+  (-105, -13) and B = (93, -50). A sum of such terms, each with a positive
+  real part, is off by no more than its worst term, at any path and on
+  either set of tones. The CORDIC adds at most 3.79 LSB for a sum of that
+  size: the rounding errors of its table add up to 3.36 LSB, the angle left
+  after the last stage is 0.32 LSB, and the truncation in the stages adds
+  0.11 LSB. That gives 121.35 Hz, under the bound of 122 Hz. A channel with
+  that tone on all four chains gives 117.87 Hz at path 0.
+* Phase. At path 0 the slope sum is real, the CORDIC gives 0 for it (for
+  every X of 2^21 to 2^22, which the sum is shifted into), and the four
+  chains' rounding errors turn the chain sum, at least 40.96 LSB at a tenth
+  of the gains, by at most asin(4 x 0.718 / 40.96) = 4.02 deg, to which the
+  CORDIC adds at most 0.03 deg. A channel built with all four errors at
+  their largest and its chain sum at 0.1004 of the gains gives 3.988 deg on
+  the used tones and 3.977 deg on every tone. Off path 0, the derotation
+  adds the rotator's output rounding (up to 0.707 LSB a chain and tone), its
+  truncated angle (up to one step of 0.35 deg), and the loss of the tones
+  far from the carrier under an error of the slope. The tangential parts of
+  neighbouring tones' rounding errors cancel in the slope sum but for the
+  ends of each run of tones, so on the used tones the slope is off by at
+  most 0.67 LSB before the CORDIC and 4.46 LSB after it, 0.43 rad at tone
+  1,012. Tones at the same distance on each side of the carrier pair into
+  one direction within a rotator step. Counting every term in full at every
+  tone gives 9.24 deg on the used tones and 9.27 deg on every tone, under
+  the bound of 9.3 deg. The random channels reach 0.79 deg over the paths 0
+  to 1.5 (table above), and no channel was built off path 0.
+* Two fixed random channels at path 0, with phase0 = 0 at time 0, give 77.82
+  Hz on the used tones and 2.56 deg on every tone.
 
 The timing estimate moves in steps of 0.25 DAC samples, because every CORDIC
 angle is even. The angle starts at 0 or 32768, and ten of the sixteen table

@@ -266,12 +266,16 @@ step of the noise-free estimate to 2^-28 FFT sample, and runs 16 random
 channels at 30 dB at the path just below each step (``python3
 model/test_model.py --trials 16 --path-step 64 --step-search 64``). The
 noise-free timing bound lies about 0.01 DAC samples above the largest error
-that the search finds. The bounds are listed below.
+that the search finds. The noise-free phase and frequency bounds are derived
+from the largest rounding error of the ten-bit values and of the rotator and
+from the CORDIC's error, hold at every path, and are checked against
+channels built at path 0 to reach the largest rounding error
+(``python3 model/test_model.py``). The bounds are listed below.
 
 ==================  ===========  =========  ====================
 Noise               Phase        Frequency  Timing (DAC samples)
 ==================  ===========  =========  ====================
-none                2.5 degrees  60 Hz      0.34
+none                9.3 degrees  122 Hz     0.34
 30 dB SNR per tone  2.5 degrees  20 Hz      0.375
 ==================  ===========  =========  ====================
 

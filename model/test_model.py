@@ -25,7 +25,7 @@ CORDIC_BOUND_LSB = 5
 CORDIC_FLOOR_BITS = 14
 ROTATOR_BOUND_LSB = 3.5
 MEASUREMENT_BOUNDS = {
-    "noise-free": {"phase_deg": 2.5, "freq_hz": 60.0, "timing_samples": 0.34},
+    "noise-free": {"phase_deg": 9.3, "freq_hz": 122.0, "timing_samples": 0.34},
     "30 dB": {"phase_deg": 2.5, "freq_hz": 20.0, "timing_samples": 0.375},
 }
 TRACKED_BOUNDS = {"phase_deg": 1.0, "freq_hz": 20.0, "timing_samples": 0.375}
@@ -348,6 +348,241 @@ def test_step_search(channels, trials, jobs):
 
 
 # ----------------------------------------------------------------------
+# Noise-free worst cases
+# ----------------------------------------------------------------------
+
+# A ten-bit value less its exact tone, in each part, in ten-bit LSB: the
+# 16-bit input is within half an LSB of 16 bits of the tone, and top_bits
+# then adds -31/64 to +32/64
+TEN_BIT_ERROR = (-0.5 + 1 / 64 - 1 / 128, 0.5 + 1 / 128)
+TONE_RANGE = (0.8 * cases.AMPLITUDE / 64, 1.2 * cases.AMPLITUDE / 64)
+LSB_PER_RADIAN = 65536 / (2 * math.pi)
+HZ_PER_LSB = cases.CLOCK_HZ / cases.SYMBOL_SPACING / 65536
+ROTATOR_STEP = 2 * math.pi / 1024
+ROTATOR_GAIN = 2047 / 2048
+
+
+def cordic_bound(bits):
+    # Inputs with max(|X|, |Y|) of at least 2^bits: the table's rounding,
+    # the angle left after the last stage, the truncation of stages 1 to 15
+    # and that of the normalising shift
+    table = sum(abs(stored - math.atan(2.0 ** -i) * LSB_PER_RADIAN)
+                for i, stored in enumerate(model.CORDIC_ANGLES))
+    residual = math.atan(2.0 ** -15) * LSB_PER_RADIAN
+    truncation = (15 * math.sqrt(2) / 2 ** bits + math.sqrt(2) / 2 ** 21) * LSB_PER_RADIAN
+    return table + residual + truncation
+
+
+def clip_polygon(polygon, a, b, c):
+    # the part of a convex polygon where a x + b y <= c
+    kept = []
+    for p, q in zip(polygon, polygon[1:] + polygon[:1]):
+        fp, fq = a * p[0] + b * p[1] - c, a * q[0] + b * q[1] - c
+        if fp <= 0:
+            kept.append(p)
+        if fp * fq < 0:
+            t = fp / (fp - fq)
+            kept.append((p[0] + t * (q[0] - p[0]), p[1] + t * (q[1] - p[1])))
+    return kept
+
+
+def cross_product_worst():
+    # Every pair of ten-bit values (A, B) that a tone of the admitted
+    # amplitudes takes in the two symbols, with B from the tone turned by
+    # the 25 kHz angle. The angle of B conj(A) less the true angle is the
+    # rounding error of one chain and tone. Returns the largest, with a
+    # tone inside its region.
+    low, high = TEN_BIT_ERROR
+    turn = 2 * math.pi * DR1_FREQ_HZ * cases.SYMBOL_SPACING / cases.CLOCK_HZ
+    cos_t, sin_t = math.cos(turn), math.sin(turn)
+    reach = int(TONE_RANGE[1]) + 2
+    worst = (0.0, None, None)
+    for ax in range(-reach, reach + 1):
+        for ay in range(-reach, reach + 1):
+            if not TONE_RANGE[0] - 1 <= math.hypot(ax, ay) <= TONE_RANGE[1] + 1:
+                continue
+            # tones whose value is A: A - tone in [low, high] in each part
+            cell = [(ax - high, ay - high), (ax - low, ay - high), (ax - low, ay - low), (ax - high, ay - low)]
+            turned = (ax * cos_t - ay * sin_t, ax * sin_t + ay * cos_t)
+            for bx in range(round(turned[0]) - 1, round(turned[0]) + 2):
+                for by in range(round(turned[1]) - 1, round(turned[1]) + 2):
+                    region = cell
+                    region = clip_polygon(region, cos_t, -sin_t, bx - low)
+                    region = clip_polygon(region, -cos_t, sin_t, high - bx)
+                    region = clip_polygon(region, sin_t, cos_t, by - low)
+                    region = clip_polygon(region, -sin_t, -cos_t, high - by)
+                    if len(region) < 3:
+                        continue
+                    # the region must reach the admitted amplitudes (a
+                    # superset at the upper end)
+                    radii = [math.hypot(*v) for v in region]
+                    if max(radii) < TONE_RANGE[0] or min(radii) > TONE_RANGE[1] + 2:
+                        continue
+                    product = complex(bx, by) * complex(ax, -ay) * complex(cos_t, -sin_t)
+                    error = abs(math.atan2(product.imag, product.real)) * LSB_PER_RADIAN
+                    if error > worst[0]:
+                        inside = [v for v in region if math.hypot(*v) >= TONE_RANGE[0]]
+                        if len(inside) == len(region):
+                            tone = complex(sum(v[0] for v in region), sum(v[1] for v in region)) / len(region)
+                        else:
+                            tone = None
+                        worst = (error, (ax, ay, bx, by), tone)
+    return worst
+
+
+def tone_sets():
+    # runs of adjacent tones, tones, farthest tone, tones without a mirror
+    # image about the carrier
+    low, high = cases.USED_TONES
+    used = (2, 2 * (high - low + 1), high, 0)
+    every = (1, model.TONES, model.CARRIER_TONE, 1)
+    return (("used tones", cases.USED_TONES, used), ("every tone", EVERY_TONE, every))
+
+
+def derived_bounds(cross_worst):
+    # Frequency: at any path, every chain and tone adds B conj(A) with an
+    # angle error of at most cross_worst, so the sum does too
+    radius = TONE_RANGE[0]
+    freq_lsb = cross_worst + cordic_bound(21)
+    freq_hz = freq_lsb * HZ_PER_LSB
+    largest = math.hypot(TEN_BIT_ERROR[1], TEN_BIT_ERROR[1])
+    out_rounding = math.hypot(0.5, 0.5)
+    coefficient = math.hypot(0.5, 0.5) / 2048
+    phase = {}
+    for name, _, (runs, tones, farthest, unpaired) in tone_sets():
+        # slope from symbol 0: the tangential errors of neighbouring tones
+        # cancel within a run, leaving its two ends and the products of errors
+        pairs = tones - runs
+        im = 2 * runs * largest * radius + pairs * largest ** 2
+        re = pairs * (radius ** 2 - 2 * largest * radius - largest ** 2)
+        # the slope and frequency sums are shifted into 2^21..2^22
+        assert 4 * re >= 2 ** 21
+        slope_lsb = math.atan(im / re) * LSB_PER_RADIAN + cordic_bound(21)
+        edge = slope_lsb / LSB_PER_RADIAN * farthest
+
+        # Mirror tones pair into real multiples of one vector within one
+        # rotator step (the angle is truncated); the ten-bit and output
+        # rounding of each chain and tone, against the weakest admitted sum
+        weight = math.cos(edge + ROTATOR_STEP / 2) * math.cos(ROTATOR_STEP)
+        chain_sum = 0.1 * 4 * radius
+        error = 4 * ((ROTATOR_GAIN + coefficient) * largest + out_rounding)
+        spread = error / chain_sum + coefficient + unpaired / tones
+        kept = ROTATOR_GAIN * weight - coefficient - unpaired / tones
+        relative = spread / kept
+        # the phase sum lies where the CORDIC figures hold
+        assert tones * chain_sum * (kept - spread) >= 2 ** 14
+        cordic_lsb = max(CORDIC_BOUND_LSB, cordic_bound(17))
+        phase[name] = math.degrees(ROTATOR_STEP + math.asin(relative)) + cordic_lsb * 360 / 65536
+    return freq_hz, phase
+
+
+def phase_channel():
+    # four chains whose ten-bit values all sit at the largest error, their
+    # sum at a tenth of the gains and turned as far as those errors allow
+    corner = TEN_BIT_ERROR[1] - 0.01 / 64
+    errors = complex(4 * corner, 4 * corner)
+    band = (TONE_RANGE[0] + 0.001, TONE_RANGE[0] + 0.5)
+    values = [complex(x, y) for x in range(-110, 111) for y in range(-110, 111)
+              if band[0] <= abs(complex(x - corner, y - corner)) <= band[1]]
+    floor = PHASE_SUM_FLOOR * 4 * band[1]
+    target, turned = None, 0.0
+    for tx in range(-50, 51):
+        for ty in range(-50, 51):
+            total = complex(tx, ty)
+            if abs(total - errors) < floor:
+                continue
+            angle = abs(numpy.angle(total / (total - errors)))
+            if angle > turned:
+                target, turned = total, angle
+    pairs = {}
+    for i, p in enumerate(values):
+        for q in values[i:]:
+            pairs.setdefault(p + q, (p, q))
+    for total, first in pairs.items():
+        if target - total in pairs:
+            chosen = first + pairs[target - total]
+            return [v - complex(corner, corner) for v in chosen]
+    return None
+
+
+# Two random channels at path 0 with large errors, at phase0 = 0 and time 0:
+# 77.8 Hz on the used tones and 2.56 deg on every tone
+FIXED_CHANNELS = (
+    (cases.USED_TONES, (1.060049, 0.835879, 0.803286, 1.102052), (0.335508, 0.428262, 0.996076, 0.769736)),
+    (EVERY_TONE, (0.880672, 1.189250, 0.811490, 0.832198), (0.218266, 0.836078, 0.656510, 0.380106)),
+)
+
+
+def channel_of(values):
+    # gains and phases of ten-bit tone values, with phase0 = 0 at time 0
+    return ([abs(v) * 64 / cases.AMPLITUDE for v in values],
+            [float(numpy.angle(v) / (2 * math.pi)) % 1.0 for v in values])
+
+
+def constructed_errors(gains, phases, tones):
+    peer = cases.PeerChannel(delay=0.0, freq_hz=DR1_FREQ_HZ, phase0=0.0, gains=tuple(gains),
+                             chain_phases=tuple(phases))
+    rng = numpy.random.default_rng([cases.BASE_SEED, 127])
+    signs = cases.random_signs(rng)
+    symbol0, symbol1 = cases.synthesise(rng, peer, 0, signs, noise_rms=0.0, tones=tones)
+    result = model.estimate_sounding(symbol0, symbol1, signs)
+    turn = DR1_FREQ_HZ * cases.SYMBOL_SPACING / cases.CLOCK_HZ
+    rounding = abs(math.atan2(result.f_sum[1], result.f_sum[0]) / (2 * math.pi) - turn) * 65536
+    return measurement_errors(peer, 0, result), rounding, peer
+
+
+def test_worst_case():
+    bounds = MEASUREMENT_BOUNDS["noise-free"]
+    cross_worst, values, tone = cross_product_worst()
+    freq_hz, phase = derived_bounds(cross_worst)
+    check("derived noise-free frequency bound", freq_hz, bounds["freq_hz"], "Hz")
+    for name, value in phase.items():
+        check(f"derived noise-free phase bound, {name}", value, bounds["phase_deg"], "deg")
+    notes.append(f"largest rounding error of one chain's cross-symbol product: {cross_worst:.3f} LSB "
+                 f"for ten-bit values {values[:2]} and {values[2:]}; CORDIC above 2^21 within "
+                 f"{cordic_bound(21):.2f} LSB, above 2^17 within {cordic_bound(17):.2f} LSB")
+
+    # the frequency channel: the worst pair on every chain
+    channel = [tone] * 4 if tone is not None else None
+    check("frequency worst case has a tone inside the amplitudes", int(channel is None), 0, "")
+    for name, tones, _ in tone_sets():
+        if channel is None:
+            break
+        errors, rounding, _ = constructed_errors(*channel_of(channel), tones)
+        check(f"frequency worst case at path 0, {name}, rounding less the search's",
+              abs(rounding - cross_worst), 1e-6, "LSB")
+        check(f"frequency worst case at path 0, {name}", errors[1], bounds["freq_hz"], "Hz")
+        notes.append(f"frequency worst case at path 0, {name}: {errors[1]:.2f} Hz, rounding {rounding:.3f} LSB")
+
+    # at path 0 the slope sum is real and shifted into 2^21..2^22
+    x = numpy.arange(1 << 21, 1 << 22, dtype=numpy.int64)
+    slopes = cordic_array(x, numpy.zeros_like(x))
+    check("CORDIC of (X, 0), every X of 2^21 to 2^22, nonzero", int(numpy.count_nonzero(slopes)), 0, "")
+
+    # the phase channel
+    channel = phase_channel()
+    check("phase worst case found", int(channel is None), 0, "")
+    for name, tones, _ in tone_sets():
+        if channel is None:
+            break
+        errors, _, peer = constructed_errors(*channel_of(channel), tones)
+        share = abs(sum(g * numpy.exp(2j * numpy.pi * p) for g, p in zip(peer.gains, peer.chain_phases))) \
+            / sum(peer.gains)
+        check(f"phase worst case at path 0, {name}, chain sum share", share, PHASE_SUM_FLOOR, "",
+              passed=share >= PHASE_SUM_FLOOR)
+        check(f"phase worst case at path 0, {name}", errors[0], bounds["phase_deg"], "deg")
+        notes.append(f"phase worst case at path 0, {name}: {errors[0]:.3f} deg, chain sum {share:.4f} of the "
+                     f"gains, gains {', '.join(f'{g:.6f}' for g in peer.gains)}, phases "
+                     f"{', '.join(f'{p:.6f}' for p in peer.chain_phases)}")
+
+    for tones, gains, phases in FIXED_CHANNELS:
+        errors, _, _ = constructed_errors(gains, phases, tones)
+        label = f"fixed channel at path 0, tones {tones[0]} to {tones[1]}"
+        check(f"{label}, phase error", errors[0], bounds["phase_deg"], "deg")
+        check(f"{label}, frequency error", errors[1], bounds["freq_hz"], "Hz")
+
+
+# ----------------------------------------------------------------------
 # Tracker and transmit prediction
 # ----------------------------------------------------------------------
 
@@ -604,6 +839,7 @@ def main():
         test_path_sweep(args.path_step, args.trials)
     if args.step_search:
         test_step_search(args.step_search, args.trials, args.jobs)
+    test_worst_case()
     test_tracking()
     test_covariance()
     test_long_gaps()
