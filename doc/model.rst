@@ -295,3 +295,8 @@ within 7.01 LSB from 2^13 to 2^14, 12.71 LSB from 2^12 to 2^13 and 146.6
 LSB from 2^8 to 2^9. The rotator truncates its angle to ten bits, which
 turns every rotation by 0.18 deg less on average, and this shows as a small
 negative phase error in the cases with a slope.
+
+The 30 dB bounds of specification 2.8 lie above the largest errors of the
+runs of section 3 with a margin, and are not hard bounds: the noise has no
+bound, so a sounding can exceed them. The share of soundings that do was
+not run.
