@@ -207,7 +207,10 @@ two grid points is one step of 0.25 up. A change that returns within 1/256
 FFT sample would not be seen. The largest error is 0.3285 DAC samples, just
 below path 1.4571151 on the used tones, where the estimate is 5.5 against a
 true 5.8285. On every tone the largest is 0.3276, just below 1.4568977. The
-1/64 grid alone finds at most 0.3125, at 1.453125.
+1/64 grid alone finds at most 0.3125, at 1.453125. The timing bound is not
+derived like those of phase and frequency: the CORDIC's 3.79 LSB and the
+slope's 0.67 LSB of rounding above would allow 0.56 DAC samples, because
+they count every term in full.
 
 The CORDIC was run on every input of magnitude 2^14 to 2^17, and on
 1,000,000 random inputs in each octave from 2^17 to the 36-bit limit
